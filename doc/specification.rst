@@ -1,0 +1,214 @@
+XPRESS Huffman decompression subsystem
+======================================
+
+``xhd_top`` decompresses XPRESS Huffman streams (the LZ77 and Huffman format of the Xpress
+Compression Algorithm specification, sections 2.1 and 2.2) for a storage offload SoC. It is
+built in ASAP7 for a 900 MHz core clock. Six identical hardened engine partitions
+(``xhd_engine``, instances ``u_engine0`` to ``u_engine5``) do the decoding. The shared top holds
+the AHB-Lite registers, the job and completion queues, dispatch, the input router and the
+output merge. Each engine holds 19 SRAM macros, so the subsystem has 114.
+
+The ports, the register map and every rule seen from outside are in :doc:`interface`. This
+chapter describes how the design meets them.
+
+Stream format
+-------------
+
+A job is one stream. Each chunk of the stream arrives as one input frame, and the rules below
+bind the reference model and the RTL alike.
+
+- A chunk starts with a 256-byte table of 4-bit code lengths for symbols 0 to 511. Symbol 2i
+  takes the low nibble of byte i and symbol 2i+1 the high nibble. A length of 0 marks an unused
+  symbol, and the longest code has 15 bits.
+- Codes are canonical. Symbols are ordered by length and then by value, and the first code of
+  the shortest length is all zeros. The used lengths must fill the code exactly, that is the
+  sum of 2^(15 - length) is 2^15.
+- The bit stream follows the table as 16-bit little-endian words, read from the most
+  significant bit. The decoder holds 32 bits and loads the next word whenever fewer than 16
+  unread bits remain.
+- A symbol below 256 is a literal. A symbol s of 256 or more is a match with length header
+  s mod 16 and (s - 256) / 16 offset bits. The offset is 2^count plus the next count bits.
+- A length header of 15 is followed by an extra length byte at the byte position where the
+  next word would be read, and the bit stream resumes after it. A byte of 255 is followed there
+  by a 16-bit little-endian length. The match length is the header plus 3, the byte plus 18,
+  or the 16-bit value plus 3, and a 16-bit value below 15 is invalid.
+- The bit buffer starts with the words at bytes 256 and 258 of the frame, and the read
+  position starts at byte 260. A refill follows each step that consumes bits (a code, or a
+  match's offset bits). A match therefore takes its code, a refill, the extra length bytes at
+  the read position, its offset bits and another refill, in that order. A match whose offset
+  and length are both wrong is reported as DISTANCE.
+- A chunk ends at the first symbol boundary at or after 65,536 bytes of its output, so a match
+  may run past that point. The rest of the frame (the end symbol and padding) is discarded.
+- A job ends when its stated output size is reached. Offsets reach up to 65,535 bytes back,
+  across chunk boundaries within the job, never before the job's first byte, and no match may
+  run past the job's end.
+
+The reference model in ``model/xhd_model.py`` decodes exactly these rules and reports each
+status of :doc:`interface`. ``model/xhd_encoder.py`` writes valid and deliberately faulty
+streams, and ``model/gen_cases.py`` writes the test cases in ``tests/cases/``.
+
+Engine
+------
+
+Each engine decodes one job at a time and holds a second one, whose first table is built while
+the current job's last chunk decodes. Its five units run as a pipeline, with the input buffer
+ahead of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Memory
+   * - Input buffer
+     - Writes the input bytes as 32-bit words into a 1 KB ring and records where each frame
+       starts. The writer, the decoder's refill and the table builder share the ring's single
+       access a cycle.
+     - one ``fakeram7_256x32``, the staging memory
+   * - Table builder
+     - Reads the next chunk's 256 bytes of lengths from the ring, counts codes per length,
+       checks that the code is complete, computes each length's first code, first index and
+       literal count, and writes the symbols in canonical order into the idle symbol table.
+     - two ``fakeram7_256x32`` symbol tables, used ping-pong, two 16-bit entries a word
+   * - Bit reader and Huffman decoder
+     - Decodes one code a cycle: compares the next 15 bits with the 15 per-length limits,
+       encodes the length and shifts. The code's index reads the active table in the next
+       cycle. The literal count tells literals from matches before the table is read.
+     -
+   * - Match-header decoder
+     - Takes extra length bytes and offset bits and emits a literal or a (length, offset)
+       token. It checks offsets against the job position and lengths against the job size.
+     -
+   * - Copy unit
+     - Reads up to ``COPY_BYTES`` bytes a cycle from the window: registered address, SRAM
+       access with the 16:1 bank mux, byte align, staging register.
+     - sixteen ``fakeram_256x128`` window banks
+   * - Output line assembly
+     - Places literals and copied bytes into a 32-byte two-line buffer, writes each full line
+       to its bank and sends it on the output.
+     -
+
+The window maps job byte position p to line p[15:4], bank p[7:4] and row p[15:8]. An unaligned
+16-byte read needs lines L and L+1, which always lie in different banks. The banks have no write
+mask, so only whole lines are written, and the line being assembled is never in SRAM. A source
+byte is taken from the line buffer or from a bank by its distance, never by its line number,
+because the window wraps every 64 KB. A read issues only when its last source byte has reached
+the line buffer or its bank, so a match that depends on bytes still in the copy pipeline
+waits. Offsets below 16 repeat the staged pattern, rotated by 16 mod offset.
+
+Top
+---
+
+The AHB-Lite slave and the registers run on ``hclk``. The job queue is an asynchronous FIFO of
+16 descriptors from ``hclk`` to ``clk``, and the completion queue carries records back. Dispatch
+hands the oldest job to an engine whose ``cmd_ready`` is 1, preferring an engine that holds no
+job. The input router holds one 256-bit beat per engine and passes it on as up to four 64-bit
+transfers, so the engines take input in parallel. The merge gives each engine a two-line buffer,
+serves the engines round robin, counts each job's bytes and queues the completion record when
+the job's last beat leaves the output port.
+
+Clocks and resets
+-----------------
+
+``clk`` reaches the top's flops, every engine flop and the 114 SRAM clock pins. Each engine
+publishes its port-to-sink latency, and the top's tree delays the near engines so that every
+engine pin's arrival plus its published latency equals the arrival at the top's own flops. SRAM
+clock pins hang on each engine's register tree and arrive 0 to 15 ps before their neighbouring
+flops, which limits the hold buffers at SRAM inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget at SS
+     - Value
+   * - Top trunk, root to the engine pins at the tips
+     - 260 ps at most
+   * - Engine clock port to any sink
+     - 300 ps at most
+   * - Insertion, root to any flop or SRAM clock pin
+     - 600 ps at most
+   * - Skew over the whole domain, flat
+     - 100 ps at most, of which 40 ps inside an engine
+   * - Published latency against the flat figure
+     - 25 ps at most
+
+The core domain's reset is the combination of ``rst_n`` and ``hresetn``, synchronized into
+``clk`` in the top. The synchronized reset drives the top's core logic and each engine's
+``rst_n``, which each engine synchronizes again. ``hresetn`` is the synchronous reset of the
+``hclk`` domain. The ``hclk`` side learns of a core reset through its own synchronizer and
+resets its side of both queues. No scanned flop has an asynchronous reset, and ``test_mode``
+routes ``rst_n`` around its synchronizer.
+
+Floorplan
+---------
+
+The die is an L around the host DMA station, which sits in the notch. All ports are on the two
+notch edges, and ``clk`` enters at the notch's inner corner.
+
+Engine size
+~~~~~~~~~~~
+
+The window banks dominate the engine. A ``fakeram_256x128`` is 16.72 x 84 um (1,404 um2) and a
+``fakeram7_256x32`` is 8.36 x 42 um (351 um2), so the 19 macros take 23,520 um2. At the planned
+24,000 cells and about 0.12 um2 a cell, the standard cells take about 2,900 um2. At 52%
+utilization (standard cells, taps and macros over the core) the core needs 50,800 um2, which
+gives a square partition of 225 um. It is rounded up to 230 x 230 um, where the estimate gives
+50%.
+
+Inside the engine the 16 banks stand in two rows of eight at the bottom, as four facing pairs a
+row. The left bank of a pair is mirrored (MY) and the right one is not (R0), so both turn their
+M4 pins towards a shared channel of about 20 um. The channel holds its four banks' share of the
+bank mux and the write-data buffers. Eight banks and four channels span 8 x 16.72 + 4 x 20 =
+214 um of the 230, and two rows of 84 um leave a band of 62 um along the top edge. The band
+holds the input buffer and symbol tables, the decoder, the table builder and the pin cluster at
+one end, with the final bank mux, byte align and line assembly above the channels.
+
+Top outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Pin cluster
+   * - ``u_engine0`` (elbow)
+     - (0, 0)
+     - R0
+     - top edge, right end
+   * - ``u_engine1`` to ``u_engine3`` (horizontal arm)
+     - x = 240, 480, 720; y = 0
+     - MY
+     - top edge, left end
+   * - ``u_engine4``, ``u_engine5`` (vertical arm)
+     - x = 0; y = 240, 480
+     - R0
+     - top edge, right end
+
+Partitions are 230 um wide with 10 um channels, so the horizontal arm ends at x = 950 and the
+vertical arm at y = 710. A 30 um strip above the horizontal arm (y = 230 to 260) and one beside
+the vertical arm (x = 230 to 260) hold the top's logic, its repeaters and its horizontal
+routes, because M7 runs only vertically over the partitions. The notch is x > 260 and y > 260,
+with its inner corner at (260, 260). ``in_*`` and the scan pins sit on the horizontal notch edge
+and ``out_*``, ``ahb_*`` and ``irq`` on the vertical one, all near the corner.
+
+Partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry power.
+
+Power
+~~~~~
+
+Each engine has M1 and M2 rails, M5 straps over the banks (which take power on M4) and M6
+straps, which are its supply pins. The top has M8 and M9 straps over the whole L, dropped to
+each engine's M6 pins and to its own rows in the strips. It is fed from bumps on a 40 um grid
+for each rail, which sign-off takes as the power sources. The bank fields draw about 2.2 W/mm2,
+above the L's average of about 1.6 W/mm2. The 2% static drop per rail is shared as 0.4% inside
+an engine and 1.6% at the top. For IR analysis a ``fakeram_256x128`` counts 5 mW and a
+``fakeram7_256x32`` 2 mW at full activity.
+
+Test
+----
+
+The design has full scan. Each engine has four chains and the top four (three on ``clk``, one
+on ``hclk``), each chain in one clock domain, none ending on a synchronizer's first stage.
+Clock gates use the ASAP7 ICG behind ``xhd_clock_gate``, with the test enable on ``scan_en``.
