@@ -15,11 +15,11 @@ model-test:
 	$(PYTHON) -m unittest discover -s tests/model -v
 
 cases:
-	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py --dir tests/cases
 
 cases-check:
 	rm -rf build/cases-check
-	$(PYTHON) model/gen_cases.py --out build/cases-check
+	$(PYTHON) model/gen_cases.py --dir build/cases-check
 	diff -r -q tests/cases build/cases-check
 
 # testbenches on the RTL

@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan, and a second time later from the same two documents. Each finding below has a failing
+case that was worked through the plan, the fix that the design carries, and the test or run
+that covers it. Testbench runs are named as ``bench:+test=NAME``, the engine's bench
+(``tb/xhd_engine_tb.v``) or the top's (``tb/xhd_top_tb.v``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A full 1 KB ring in one engine holds a single shared ``in_ready``, so a 22 KB frame
+       starves the other five engines within about 1,200 cycles. A router that holds one beat at
+       a time also caps the input near 3.2 bytes a cycle, against the 5 that 15 output bytes a
+       cycle need at 3:1.
+     - One 256-bit beat register per engine in the router, and ``in_room``, one bit a tag, so the
+       station offers only beats that can be taken.
+     - top ``+test=workload`` (station driven by ``in_room``), top ``+test=stalled_job`` (one
+       job's data withheld while the other engines keep their rate)
+   * - R2
+     - serious
+     - A literal at 16L+12 and then a match of offset 3 and length 40 from 16L+13. The second
+       read needs byte 16L+26, still in the copy pipeline, and returns stale bank data.
+     - A read issues only when its last source byte has reached the line buffer or its bank.
+       Offsets below 16 rotate the staged pattern.
+     - engine ``+test=formats`` (every offset 1 to 64 at every line phase, back-to-back
+       dependent matches)
+   * - R3
+     - serious
+     - The first table of each job is built while the engine idles, about 414 cycles, so a
+       4 KB job runs at 2.2 bytes a cycle.
+     - Each engine takes a second job once its current job has received its final frame, and
+       builds that job's first table behind the current job's last chunk.
+     - engine and top ``+test=workload`` (jobs of 4 KB to several chunks, figure per engine)
+   * - R4
+     - serious
+     - Five engines busy, engine 0 free, the queue holds A then G. A goes to engine 0, the
+       station opens G first, and G's beat stalls the port with A's data behind it.
+     - Room per tag, shown only once the tag is dispatched.
+     - top ``+test=out_of_order`` (station offers jobs out of posting order)
+   * - R5
+     - serious
+     - Output at 16L+4 and a match of offset 65,530 and length 8. Its source line number
+       equals the open line's, so forwarding by line number takes six bytes from the empty part
+       of the open line.
+     - Line buffer or bank is chosen by distance, never by line number.
+     - engine ``+test=formats`` (offsets 65,520 to 65,535 at every line phase)
+   * - R6
+     - serious
+     - ``rst_n`` alone for 20 cycles after seven jobs returns the core side's queue pointers to
+       0, so stale jobs and completions reappear, and job writes are still answered OKAY.
+     - A reset of either domain resets both sides of both queues. ``CORE_RESET`` shows the core
+       in reset, and job writes get ERROR meanwhile.
+     - top ``+test=core_reset``, top ``+test=fabric_reset``
+   * - R7
+     - serious
+     - With a synchronizer on ``hresetn`` inside the ``hclk`` domain, a write at the first edge
+       after release is answered OKAY but never captured.
+     - ``hresetn`` is the ``hclk`` domain's synchronous reset, used directly. Only its path
+       into ``clk`` is synchronized.
+     - top ``+test=fabric_reset`` (write and read in the first cycle after release)
+   * - R8
+     - serious
+     - A job ending inside its last frame, or stopped by an error, leaves beats whose tag holds
+       no engine, and the port stalls for good.
+     - The descriptor carries the frame count. The engine keeps the tag until every frame has
+       arrived and discards what is left.
+     - engine ``+test=formats`` (long padded final frame, 65,537 bytes in one frame), engine
+       ``+test=errors`` (invalid table in the second of four chunks)
+   * - R9
+     - serious
+     - SRAM clock pins up to 40 ps ahead of the flops, plus gated-tree spread and the published
+       latency error, leave no room in 100 ps of flat skew.
+     - SRAM lead limited to 0 to 15 ps.
+     - flat clock report per partition and SRAM group, both corners (not run yet)
+   * - R10
+     - serious
+     - The bank field draws about 2.2 W/mm2. Fed from bumps 50 um apart, the top's drop over
+       it is about 1.8%, above a 1.5% share.
+     - Bumps on a 40 um grid per rail as sign-off sources. Drop shared 0.4% in the engine and
+       1.6% at the top.
+     - ``signoff run`` ir at both levels (not run yet)
+   * - m1
+     - minor
+     - A 16-bit extended length of 10 decodes as 13.
+     - A 16-bit length below 15 ends the job with LENGTH.
+     - engine ``+test=errors``
+   * - m2
+     - minor
+     - A gated output register under back-pressure keeps a stale line and tag through a core
+       reset.
+     - Each clock-gate wrapper opens while its domain's reset is asserted.
+     - top ``+test=core_reset`` (``rst_n`` asserted while ``out_ready`` is low)
+   * - m3
+     - minor
+     - The engine clock from a corner pin to the far bank takes about 200 ps before the flops
+       and gates, over a 220 ps share.
+     - Split changed to 260 ps for the top trunk and 300 ps in the engine.
+     - flat clock report (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - Job A (tag 5, 100 frames) fails on its first table. If its completion is posted at its
+       last output beat, software reuses tag 5 for job B on another engine while A's remaining
+       frames still arrive, and those frames are decoded as B's data.
+     - The engine sends a job's last beat only after the job's final frame has been taken, so
+       the completion follows it. A ``JOB_SUBMIT`` write with a tag in use gets ERROR.
+     - top ``+test=tag_reuse``, engine ``+test=errors``
+   * - S2
+     - serious
+     - ``hresetn`` alone leaves a running job A (tag 3) in its engine. Software reuses tag 3 for
+       job B, both own ``in_room[3]``, and A's completion is taken for B's.
+     - The core domain is reset while either reset is asserted, so ``hresetn`` drops every job,
+       and the stream ports are not ready meanwhile.
+     - top ``+test=fabric_reset``
+   * - S3
+     - serious
+     - A descriptor states 100,000 bytes and one frame holding one 65,536-byte chunk, or a frame
+       is cut to 100 bytes. No error condition of the plan occurs and the engine waits for ever.
+     - TRUNCATED ends the job when a table or symbol needs bytes beyond its frame, or when the
+       frames are used up before the output size.
+     - engine ``+test=errors``
+   * - S4
+     - serious
+     - A station with registered outputs sends a second beat of a tag in the cycle after the
+       first, while ``in_room`` still shows room, and blocks the port behind a stalled engine.
+     - The interface states how long ``in_room`` lags a taken beat, and the station waits for
+       it.
+     - top ``+test=room_timing``, top ``+test=no_room``
+   * - S5
+     - serious
+     - Chunk 2's table is invalid and is built while 768 bytes of chunk 1 are unread. Acting on
+       the error at once cuts off chunk 1's tail, or fails a good job ahead of a bad one.
+     - A table error is kept with its symbol table and acted on only when decoding switches to
+       that table.
+     - engine ``+test=errors``, engine ``+test=two_jobs``

@@ -1,0 +1,29 @@
+include = "signoff/xhd_engine.limits.toml"
+design = "designs/xhd_engine.json"
+
+[files]
+synth = "build/xhd_engine/results/asap7/xhd_engine/base/1_2_yosys.v"
+odb = "build/xhd_engine/results/asap7/xhd_engine/base/6_final.odb"
+gds = "build/xhd_engine/results/asap7/xhd_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xhd_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xhd_engine.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"
