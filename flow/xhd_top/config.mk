@@ -1,0 +1,66 @@
+export DESIGN_NAME = xhd_top
+export PLATFORM = asap7
+
+export XHD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_DIR := $(XHD_ROOT)/flow/xhd_top
+
+# engine abstracts
+ENGINE_VIEWS ?= $(XHD_ROOT)/build/xhd_engine/results/asap7/xhd_engine/base
+export ENGINE_LEF ?= $(ENGINE_VIEWS)/xhd_engine.lef
+export ENGINE_LIB_SLOW ?= $(ENGINE_VIEWS)/xhd_engine_slow.lib
+export ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/xhd_engine_fast.lib
+# The port-to-sink latency (ps) that the engine views contain, 0 for views written before
+# the engine's clock tree. The SDC takes it off the engine clock pins until the top's tree.
+export ENGINE_CLOCK_LATENCY ?= 0
+export ADDITIONAL_LEFS = $(ENGINE_LEF)
+export ADDITIONAL_LIBS = $(ENGINE_LIB_SLOW)
+
+# sources
+# The engine is read from its Liberty view, so none of its files is listed.
+TOP_RTL_DIR ?= $(XHD_ROOT)/rtl
+TOP_FILES = xhd_top.v xhd_core_reset.v xhd_ahb_regs.v xhd_async_fifo.v xhd_dispatch.v \
+            xhd_input_router.v xhd_input_lane.v xhd_merge.v xhd_merge_lane.v xhd_sync.v \
+            xhd_reset_sync.v xhd_clock_gate.v
+export VERILOG_FILES = $(addprefix $(TOP_RTL_DIR)/,$(TOP_FILES))
+export SDC_FILE = $(XHD_ROOT)/constraints/xhd_top.sdc
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export POST_SYNTH_TCL = $(TOP_DIR)/synth.tcl
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_LIB_FAST)
+
+# floorplan
+# The die is the L of the engine partitions and the two 30 um strips, with the host
+# DMA station in the notch above (260.01, 260.01). Edges lie on whole rows (0.27 um) and
+# sites (0.054 um). The width leaves room for the 0.04 um that place_macro adds to put
+# the mirrored engines' pins on track.
+export TOP_OUTLINE = 0 0 950.4 0 950.4 260.01 260.01 260.01 260.01 720.09 0 720.09
+export DIE_AREA = $(TOP_OUTLINE)
+
+# The rows of the horizontal strip stop one row short of the notch. A rail on the notch
+# edge itself would be cut by the notch's obstruction and leave that row unpowered.
+export CORE_AREA = 0 0 950.4 0 950.4 259.74 260.01 259.74 260.01 720.09 0 720.09
+export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PRE_TAPCELL_TCL = $(TOP_DIR)/strips.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/bumps.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.40
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/placed.tcl

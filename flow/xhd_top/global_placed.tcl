@@ -1,0 +1,3 @@
+# scan chains
+source $::env(XHD_ROOT)/flow/scripts/top_scan_chains.tcl
+top_scan_chains

@@ -1,0 +1,1 @@
+source $::env(XHD_ROOT)/flow/scripts/scan_swap.tcl

@@ -1,0 +1,35 @@
+include = ["signoff/xhd_top.limits.toml", "flow/xhd_top/power_sources.toml"]
+design = "designs/xhd_top.json"
+
+[files]
+synth = "build/xhd_top/results/asap7/xhd_top/base/1_2_yosys.v"
+odb = "build/xhd_top/results/asap7/xhd_top/base/6_final.odb"
+gds = "build/xhd_top/results/asap7/xhd_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xhd_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xhd_top.sdc"]
+
+[[macro]]
+name = "xhd_engine"
+lef = "build/xhd_engine/results/asap7/xhd_engine/base/xhd_engine.lef"
+gds = "build/xhd_engine/results/asap7/xhd_engine/base/6_final.gds"
+lib = { slow = "build/xhd_engine/results/asap7/xhd_engine/base/xhd_engine_slow.lib", typical = "build/xhd_engine/results/asap7/xhd_engine/base/xhd_engine_typical.lib", fast = "build/xhd_engine/results/asap7/xhd_engine/base/xhd_engine_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after placement"

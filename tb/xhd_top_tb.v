@@ -1,0 +1,1536 @@
+`timescale 1ns/1ps
+
+module xhd_top_tb;
+
+  localparam integer JOB_LIMIT = 1024;
+  localparam integer FRAME_LIMIT = 16384;
+  localparam integer IN_LIMIT = 1 << 23;
+  localparam integer OUT_LIMIT = 1 << 24;
+  localparam integer SLOT_LIMIT = 2048;
+  localparam integer PROGRESS_LIMIT = 60000;
+
+  localparam [11:0] ID_ADDRESS = 12'h000;
+  localparam [11:0] STATUS_ADDRESS = 12'h004;
+  localparam [11:0] IRQ_ENABLE_ADDRESS = 12'h008;
+  localparam [11:0] IRQ_STATUS_ADDRESS = 12'h00C;
+  localparam [11:0] JOB_SIZE_ADDRESS = 12'h010;
+  localparam [11:0] JOB_SUBMIT_ADDRESS = 12'h014;
+  localparam [11:0] COMPLETION_ADDRESS = 12'h018;
+  localparam [11:0] TAGS_BUSY_ADDRESS = 12'h01C;
+  localparam [31:0] ID_VALUE = 32'h58484401;
+
+  localparam [1:0] IDLE = 2'd0;
+  localparam [1:0] BUSY = 2'd1;
+  localparam [1:0] NONSEQ = 2'd2;
+
+  // clocks and resets
+  reg clk;
+  reg hclk;
+  reg rst_n;
+  reg hresetn;
+  real period_ns;
+  real clk_high;
+  real clk_low;
+
+  // ports
+  reg ahb_hsel;
+  reg [11:0] ahb_haddr;
+  reg [1:0] ahb_htrans;
+  reg ahb_hwrite;
+  reg [2:0] ahb_hsize;
+  reg [2:0] ahb_hburst;
+  reg [3:0] ahb_hprot;
+  reg [31:0] ahb_hwdata;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  wire irq;
+  reg in_valid;
+  reg [255:0] in_data;
+  reg [3:0] in_tag;
+  reg [5:0] in_count;
+  reg in_last;
+  wire in_ready;
+  wire [15:0] in_room;
+  wire out_valid;
+  wire [255:0] out_data;
+  wire [3:0] out_tag;
+  wire [5:0] out_count;
+  wire out_last;
+  wire out_error;
+  reg out_ready;
+  wire [27:0] scan_out;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  xhd_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .irq           (irq),
+    .in_valid      (in_valid),
+    .in_data       (in_data),
+    .in_tag        (in_tag),
+    .in_count      (in_count),
+    .in_last       (in_last),
+    .in_ready      (in_ready),
+    .in_room       (in_room),
+    .out_valid     (out_valid),
+    .out_data      (out_data),
+    .out_tag       (out_tag),
+    .out_count     (out_count),
+    .out_last      (out_last),
+    .out_error     (out_error),
+    .out_ready     (out_ready),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (28'd0),
+    .scan_out      (scan_out)
+  );
+
+  // case data
+  reg [31:0] file_word [0:8*JOB_LIMIT];
+  reg [31:0] frame_length [0:FRAME_LIMIT-1];
+  reg [7:0] in_byte [0:IN_LIMIT-1];
+  reg [7:0] out_byte [0:OUT_LIMIT-1];
+  int job_total;
+  int frame_total;
+  int in_total;
+  int out_total;
+  reg [3:0] job_tag [0:JOB_LIMIT-1];
+  int job_size [0:JOB_LIMIT-1];
+  int job_frames [0:JOB_LIMIT-1];
+  int job_first_frame [0:JOB_LIMIT-1];
+  int job_in_offset [0:JOB_LIMIT-1];
+  int job_status [0:JOB_LIMIT-1];
+  int job_count [0:JOB_LIMIT-1];
+  int job_out_offset [0:JOB_LIMIT-1];
+
+  // slots: one posted job each
+  int slot_total;
+  int slot_job [0:SLOT_LIMIT-1];
+  int slot_tag [0:SLOT_LIMIT-1];
+  int slot_state [0:SLOT_LIMIT-1];
+  int slot_frame [0:SLOT_LIMIT-1];
+  int slot_offset [0:SLOT_LIMIT-1];
+  int slot_position [0:SLOT_LIMIT-1];
+  int slot_out_position [0:SLOT_LIMIT-1];
+  longint slot_post [0:SLOT_LIMIT-1];
+  longint slot_final [0:SLOT_LIMIT-1];
+  longint slot_first_beat [0:SLOT_LIMIT-1];
+  longint slot_last_beat [0:SLOT_LIMIT-1];
+  int slot_first_count [0:SLOT_LIMIT-1];
+  bit slot_room_seen [0:SLOT_LIMIT-1];
+  localparam integer WAITING = 0;
+  localparam integer POSTED = 1;
+  localparam integer FINISHED = 2;
+  localparam integer READ = 3;
+  localparam integer DROPPED = 4;
+
+  // shared state
+  string test;
+  longint cycle;
+  longint hcycle;
+  int tag_slot [0:15];
+  longint tag_take [0:15];
+  int done_tag [$];
+  int done_status [$];
+  int done_count [$];
+  int post_list [$];
+  int slots_read;
+  longint bytes_out;
+  longint first_post_cycle;
+  longint last_beat_cycle;
+  int next_tag;
+
+  // station and receiver state
+  bit offer;
+  int offer_slot;
+  bit offer_final;
+  bit offer_keeps_rule;
+  int round_robin;
+  reg [15:0] room_before;
+  longint reset_cycle;
+  int reset_edges;
+  longint idle_cycles;
+  bit out_wait;
+  reg [255:0] wait_data;
+  reg [5:0] wait_count;
+  reg [3:0] wait_tag;
+  reg wait_last;
+  reg wait_error;
+
+  // settings
+  bit newest_first;
+  bit eager;
+  bit early_offer;
+  bit check_in_ready;
+  int held_cycles;
+  reg [15:0] hold_tags;
+  reg [15:0] ignore_room;
+  int station_percent;
+  int out_ready_percent;
+  int out_stall_period;
+  int out_stall_length;
+  int out_stall_left;
+  bit poll_completions;
+  bit irq_enabled;
+  longint irq_change;
+  bit post_enabled;
+  int pending_cycles;
+  int empty_cycles;
+  longint watchdog_cycles;
+
+  task automatic fail(input string message);
+    $display("cycle %0d hcycle %0d: %s", cycle, hcycle, message);
+    $display("BENCH FAIL");
+    $error("%s", message);
+    $finish;
+  endtask
+
+  // case files
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic load_set(input string name, output int first, output int count);
+    string prefix;
+    int frame_base;
+    int in_base;
+    int out_base;
+    int frame_end;
+    int in_end;
+    int out_end;
+    int j;
+    int k;
+    int length;
+
+    prefix = {"tests/cases/", name};
+    if (!file_exists({prefix, ".jobs.hex"}) || !file_exists({prefix, ".frames.hex"})
+        || !file_exists({prefix, ".in.hex"}) || !file_exists({prefix, ".out.hex"}))
+      fail($sformatf("case set %s is missing", name));
+    for (k = 0; k <= 8 * JOB_LIMIT; k++)
+      file_word[k] = 0;
+    $readmemh({prefix, ".jobs.hex"}, file_word);
+    count = file_word[0];
+    first = job_total;
+    if (count < 1 || job_total + count > JOB_LIMIT)
+      fail($sformatf("case set %s holds %0d jobs", name, count));
+
+    frame_base = frame_total;
+    in_base = in_total;
+    out_base = out_total;
+    frame_end = 0;
+    out_end = 0;
+    for (j = 0; j < count; j++) begin
+      job_tag[first + j] = file_word[1 + 8 * j][3:0];
+      job_size[first + j] = file_word[2 + 8 * j];
+      job_frames[first + j] = file_word[3 + 8 * j];
+      job_first_frame[first + j] = frame_base + file_word[4 + 8 * j];
+      job_in_offset[first + j] = in_base + file_word[5 + 8 * j];
+      job_status[first + j] = file_word[6 + 8 * j];
+      job_count[first + j] = file_word[7 + 8 * j];
+      job_out_offset[first + j] = out_base + file_word[8 + 8 * j];
+      if (file_word[4 + 8 * j] + file_word[3 + 8 * j] > frame_end)
+        frame_end = file_word[4 + 8 * j] + file_word[3 + 8 * j];
+      if (file_word[8 + 8 * j] + file_word[7 + 8 * j] > out_end)
+        out_end = file_word[8 + 8 * j] + file_word[7 + 8 * j];
+    end
+    if (frame_base + frame_end > FRAME_LIMIT || out_base + out_end > OUT_LIMIT)
+      fail($sformatf("case set %s does not fit the bench arrays", name));
+    $readmemh({prefix, ".frames.hex"}, frame_length, frame_base);
+
+    in_end = 0;
+    for (j = first; j < first + count; j++) begin
+      length = 0;
+      for (k = 0; k < job_frames[j]; k++) begin
+        if (frame_length[job_first_frame[j] + k] < 1)
+          fail($sformatf("case set %s job %0d has an empty frame", name, j - first));
+        length += frame_length[job_first_frame[j] + k];
+      end
+      if (job_in_offset[j] - in_base + length > in_end)
+        in_end = job_in_offset[j] - in_base + length;
+      if (job_size[j] < 1 || job_size[j] > 24'hFFFFFF || job_frames[j] < 1 || job_frames[j] > 511
+          || job_count[j] > job_size[j] || job_status[j] > 5
+          || (job_status[j] == 0 && job_count[j] != job_size[j]))
+        fail($sformatf("case set %s job %0d is not a valid job", name, j - first));
+    end
+    if (in_base + in_end > IN_LIMIT)
+      fail($sformatf("case set %s does not fit the bench arrays", name));
+    $readmemh({prefix, ".in.hex"}, in_byte, in_base);
+    if (out_end > 0)
+      $readmemh({prefix, ".out.hex"}, out_byte, out_base);
+
+    job_total += count;
+    frame_total = frame_base + frame_end;
+    in_total = in_base + in_end;
+    out_total = out_base + out_end;
+  endtask
+
+  function automatic int find_job(input int first, input int count, input int status,
+                                  input int min_size, input int max_size, input int min_frames);
+    int j;
+    for (j = first; j < first + count; j++)
+      if ((status < 0 || job_status[j] == status) && job_size[j] >= min_size && job_size[j] <= max_size
+          && job_frames[j] >= min_frames)
+        return j;
+    return -1;
+  endfunction
+
+  // slots
+
+  function automatic int add_slot(input int job, input int tag);
+    if (slot_total >= SLOT_LIMIT) begin
+      $display("BENCH FAIL");
+      $fatal(1, "more than %0d slots", SLOT_LIMIT);
+    end
+    slot_job[slot_total] = job;
+    slot_tag[slot_total] = tag;
+    slot_state[slot_total] = WAITING;
+    slot_frame[slot_total] = 0;
+    slot_offset[slot_total] = 0;
+    slot_position[slot_total] = job_in_offset[job];
+    slot_out_position[slot_total] = 0;
+    slot_post[slot_total] = -1;
+    slot_final[slot_total] = -1;
+    slot_first_beat[slot_total] = -1;
+    slot_last_beat[slot_total] = -1;
+    slot_first_count[slot_total] = 0;
+    slot_room_seen[slot_total] = 0;
+    post_list.push_back(slot_total);
+    slot_total++;
+    return slot_total - 1;
+  endfunction
+
+  function automatic bit slot_has_data(input int slot);
+    return slot_state[slot] == POSTED && slot_frame[slot] < job_frames[slot_job[slot]];
+  endfunction
+
+  function automatic bit slots_settled();
+    int s;
+    for (s = 0; s < slot_total; s++)
+      if (slot_state[s] != READ && slot_state[s] != DROPPED)
+        return 0;
+    return 1;
+  endfunction
+
+  // drop every job, as a reset of either domain does
+  task automatic drop_all();
+    int s;
+    for (s = 0; s < slot_total; s++)
+      if (slot_state[s] != READ)
+        slot_state[s] = DROPPED;
+    for (s = 0; s < 16; s++) begin
+      tag_slot[s] = -1;
+      tag_take[s] = -1000;
+    end
+    post_list.delete();
+    done_tag.delete();
+    done_status.delete();
+    done_count.delete();
+  endtask
+
+  // station: one beat of a slot
+  task automatic present_beat(input int slot);
+    int job;
+    int length;
+    int count;
+    reg [255:0] data;
+    int k;
+
+    job = slot_job[slot];
+    length = frame_length[job_first_frame[job] + slot_frame[slot]];
+    count = length - slot_offset[slot];
+    if (count > 32)
+      count = 32;
+    data = 256'd0;
+    for (k = 0; k < count; k++)
+      data[8*k +: 8] = in_byte[slot_position[slot] + k];
+    in_valid <= 1'b1;
+    in_data <= data;
+    in_tag <= slot_tag[slot][3:0];
+    in_count <= count[5:0];
+    in_last <= (slot_offset[slot] + count == length);
+    offer = 1;
+    offer_slot = slot;
+    offer_final = (slot_offset[slot] + count == length) && (slot_frame[slot] == job_frames[job] - 1);
+    offer_keeps_rule = !ignore_room[slot_tag[slot]];
+  endtask
+
+  task automatic beat_taken();
+    int slot;
+    int job;
+    int length;
+    int count;
+
+    slot = offer_slot;
+    job = slot_job[slot];
+    length = frame_length[job_first_frame[job] + slot_frame[slot]];
+    count = length - slot_offset[slot];
+    if (count > 32)
+      count = 32;
+    slot_offset[slot] += count;
+    slot_position[slot] += count;
+    if (slot_offset[slot] == length) begin
+      slot_offset[slot] = 0;
+      slot_frame[slot]++;
+    end
+    if (offer_final)
+      slot_final[slot] = cycle;
+    tag_take[slot_tag[slot]] = cycle;
+  endtask
+
+  function automatic bit may_offer(input int tag);
+    int slot;
+    slot = tag_slot[tag];
+    if (slot < 0 || hold_tags[tag])
+      return 0;
+    if (!slot_has_data(slot))
+      return 0;
+    if (ignore_room[tag])
+      return early_offer || slot_room_seen[slot];
+    return room_before[tag] && cycle + 1 >= tag_take[tag] + 3;
+  endfunction
+
+  task automatic choose_beat();
+    int k;
+    int tag;
+    int best;
+
+    best = -1;
+    for (k = 0; k < 16; k++) begin
+      tag = (round_robin + k) % 16;
+      if (may_offer(tag)) begin
+        if (best < 0)
+          best = tag;
+        else if (newest_first && slot_post[tag_slot[tag]] > slot_post[tag_slot[best]])
+          best = tag;
+        else if (eager && tag_take[tag] == cycle - 2 && tag_take[best] != cycle - 2)
+          best = tag;
+      end
+    end
+    if (best >= 0) begin
+      present_beat(tag_slot[best]);
+      round_robin = (best + 1) % 16;
+    end
+  endtask
+
+  // output beats
+  task automatic check_beat();
+    int slot;
+    int job;
+    int k;
+    reg [7:0] expected;
+
+    slot = tag_slot[out_tag];
+    if (slot < 0 || slot_state[slot] != POSTED)
+      fail($sformatf("output beat of tag %0d, which has no job in progress", out_tag));
+    job = slot_job[slot];
+    if (!out_last && (out_count !== 6'd32 || out_error !== 1'b0))
+      fail($sformatf("tag %0d job %0d: beat at byte %0d has out_count %0d out_error %0d without out_last",
+                     out_tag, job, slot_out_position[slot], out_count, out_error));
+    if (out_count > 32)
+      fail($sformatf("tag %0d job %0d: out_count %0d", out_tag, job, out_count));
+    if (out_last && out_count == 0 && job_status[job] == 0)
+      fail($sformatf("tag %0d job %0d: empty last beat of a job without error", out_tag, job));
+    if (slot_out_position[slot] + out_count > job_count[job])
+      fail($sformatf("tag %0d job %0d: %0d bytes delivered, expected %0d in all",
+                     out_tag, job, slot_out_position[slot] + out_count, job_count[job]));
+    for (k = 0; k < out_count; k++) begin
+      expected = out_byte[job_out_offset[job] + slot_out_position[slot] + k];
+      if (out_data[8*k +: 8] !== expected)
+        fail($sformatf("tag %0d job %0d: byte %0d is %02h, expected %02h",
+                       out_tag, job, slot_out_position[slot] + k, out_data[8*k +: 8], expected));
+    end
+    if (slot_first_beat[slot] < 0) begin
+      slot_first_beat[slot] = cycle;
+      slot_first_count[slot] = out_count;
+    end
+    slot_out_position[slot] += out_count;
+    bytes_out += out_count;
+    last_beat_cycle = cycle;
+
+    if (out_last) begin
+      if (slot_out_position[slot] != job_count[job])
+        fail($sformatf("tag %0d job %0d: last beat after %0d bytes, expected %0d",
+                       out_tag, job, slot_out_position[slot], job_count[job]));
+      if (out_error !== (job_status[job] != 0))
+        fail($sformatf("tag %0d job %0d: out_error %0d, expected status %0d", out_tag, job, out_error, job_status[job]));
+      slot_last_beat[slot] = cycle;
+      slot_state[slot] = FINISHED;
+      done_tag.push_back(out_tag);
+      done_status.push_back(job_status[job]);
+      done_count.push_back(job_count[job]);
+    end
+  endtask
+
+  // port rules, checked every cycle before this edge's transfers count
+  task automatic check_ports();
+    int t;
+    int slot;
+    int shown;
+
+    if (out_wait) begin
+      if (!out_valid || out_data !== wait_data || out_count !== wait_count || out_tag !== wait_tag
+          || out_last !== wait_last || out_error !== wait_error)
+        fail("output beat changed or withdrawn before out_ready");
+    end
+    if (out_valid) begin
+      slot = tag_slot[out_tag];
+      if (slot < 0 || slot_state[slot] != POSTED)
+        fail($sformatf("out_valid for tag %0d, which has no job in progress", out_tag));
+      if (out_last && (slot_final[slot] < 0 || slot_final[slot] >= cycle))
+        fail($sformatf("tag %0d job %0d: last beat offered before the final frame was taken", out_tag, slot_job[slot]));
+    end
+    if (offer && !in_ready)
+      held_cycles++;
+    if (offer && offer_keeps_rule && check_in_ready && !in_ready)
+      fail($sformatf("in_ready low for a beat of tag %0d offered by the in_room rule", in_tag));
+
+    shown = 0;
+    for (t = 0; t < 16; t++) begin
+      slot = tag_slot[t];
+      if (in_room[t]) begin
+        shown++;
+        if (slot >= 0)
+          slot_room_seen[slot] = 1;
+        if (slot < 0 || slot_state[slot] != POSTED)
+          fail($sformatf("in_room[%0d] with no job of that tag", t));
+        if (slot_final[slot] >= 0 && cycle >= slot_final[slot] + 2)
+          fail($sformatf("in_room[%0d] two cycles after the final frame was taken", t));
+      end
+      if (room_before[t] && !in_room[t] && cycle > reset_cycle + 2
+          && tag_take[t] != cycle - 1 && tag_take[t] != cycle - 2)
+        fail($sformatf("in_room[%0d] fell with no beat of that tag taken", t));
+    end
+    if (shown > 6)
+      fail($sformatf("in_room shows %0d tags for six engines", shown));
+  endtask
+
+  // clk side of the bench
+  always @(posedge clk) begin
+    bit in_taken;
+    bit out_taken;
+
+    if (!rst_n || !hresetn) begin
+      reset_edges++;
+      reset_cycle = cycle;
+      if (reset_edges >= 2 && (in_ready || in_room != 16'd0 || out_valid))
+        fail($sformatf("core in reset: in_ready %0d in_room %04h out_valid %0d", in_ready, in_room, out_valid));
+      if (reset_edges == 1) begin
+        drop_all();
+        offer = 0;
+        out_wait = 0;
+        in_valid <= 1'b0;
+      end
+      idle_cycles = 0;
+    end
+    else begin
+      reset_edges = 0;
+      check_ports();
+      in_taken = in_valid && in_ready;
+      out_taken = out_valid && out_ready;
+
+      if (in_taken) begin
+        beat_taken();
+        offer = 0;
+        in_valid <= 1'b0;
+      end
+      if (out_taken)
+        check_beat();
+      out_wait = out_valid && !out_ready;
+      wait_data = out_data;
+      wait_count = out_count;
+      wait_tag = out_tag;
+      wait_last = out_last;
+      wait_error = out_error;
+
+      // station
+      room_before = in_room;
+      if (!offer && ($urandom % 100) < station_percent)
+        choose_beat();
+
+      // receiver
+      if (out_stall_left > 0)
+        out_stall_left--;
+      else if (out_stall_period > 0 && ($urandom % out_stall_period) == 0)
+        out_stall_left = 1 + $urandom % out_stall_length;
+      out_ready <= (out_stall_left == 0) && (($urandom % 100) < out_ready_percent);
+
+      if (in_taken || out_taken || out_stall_left > 0 || slots_settled() || hold_tags != 16'd0)
+        idle_cycles = 0;
+      else
+        idle_cycles++;
+      if (idle_cycles > PROGRESS_LIMIT)
+        fail($sformatf("no stream transfer for %0d cycles", PROGRESS_LIMIT));
+    end
+    room_before = in_room;
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
+    cycle <= cycle + 1;
+  end
+
+  // hclk side: interrupt rule
+  always @(posedge hclk) begin
+    if (!hresetn || !rst_n) begin
+      pending_cycles = 0;
+      empty_cycles = 0;
+    end
+    else begin
+      if (done_tag.size() > 0) begin
+        pending_cycles++;
+        empty_cycles = 0;
+      end
+      else begin
+        pending_cycles = 0;
+        empty_cycles++;
+      end
+      if (hcycle > irq_change + 4) begin
+        if (irq_enabled && pending_cycles > 40 && !irq)
+          fail("irq low with a completion waiting");
+        if (irq && (!irq_enabled || empty_cycles > 8))
+          fail("irq high with no completion waiting or DONE_ENABLE clear");
+      end
+    end
+    hcycle <= hcycle + 1;
+  end
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    clk_high = $floor(period_ns * 500.0) / 1000.0;
+    clk_low = period_ns - clk_high;
+    #0.3;
+    forever begin
+      clk = 1'b1;
+      #(clk_high);
+      clk = 1'b0;
+      #(clk_low);
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.737;
+    forever begin
+      hclk = 1'b1;
+      #1.25;
+      hclk = 1'b0;
+      #1.25;
+    end
+  end
+
+  // AHB outputs as seen at the next hclk edge; taken at the falling edge because a task that
+  // resumes on the rising edge may run after the design's registers have updated
+  reg ready_seen;
+  reg resp_seen;
+  reg [31:0] rdata_seen;
+  reg irq_seen;
+
+  always @(negedge hclk) begin
+    ready_seen = ahb_hreadyout;
+    resp_seen = ahb_hresp;
+    rdata_seen = ahb_hrdata;
+    irq_seen = irq;
+  end
+
+  // The software side drives the bus 0.1 ns after each rising edge of hclk, as a register would,
+  // so that no input changes in the time step of the edge that samples it.
+  task automatic next_hclk();
+    @(posedge hclk);
+    #0.1;
+  endtask
+
+  // AHB master: a sequence of transfers, pipelined
+  reg sequence_select [0:15];
+  reg [1:0] sequence_trans [0:15];
+  reg sequence_write [0:15];
+  reg [2:0] sequence_size [0:15];
+  reg [11:0] sequence_address [0:15];
+  reg [31:0] sequence_wdata [0:15];
+  reg [31:0] sequence_rdata [0:15];
+  reg sequence_error [0:15];
+  int sequence_waits [0:15];
+
+  task automatic drive_address(input int k);
+    ahb_hsel <= sequence_select[k];
+    ahb_htrans <= sequence_trans[k];
+    ahb_hwrite <= sequence_write[k];
+    ahb_hsize <= sequence_size[k];
+    ahb_haddr <= sequence_address[k];
+    ahb_hburst <= 3'd0;
+    ahb_hprot <= 4'b0011;
+  endtask
+
+  task automatic drive_idle();
+    ahb_htrans <= IDLE;
+    ahb_hwrite <= 1'b0;
+    ahb_haddr <= 12'h000;
+    ahb_hsize <= 3'd2;
+  endtask
+
+  task automatic ahb_sequence(input int count);
+    int address_phase;
+    int data_phase;
+    int next;
+    bit last_wait_error;
+    bit error_seen;
+
+    drive_address(0);
+    address_phase = 0;
+    data_phase = -1;
+    next = 1;
+    last_wait_error = 0;
+    error_seen = 0;
+    while (address_phase >= 0 || data_phase >= 0) begin
+      next_hclk();
+      if (!hresetn)
+        fail("AHB transfer cut by hresetn");
+      if (data_phase >= 0) begin
+        if (!ready_seen) begin
+          if (last_wait_error && !resp_seen)
+            fail("ERROR response withdrawn");
+          if (resp_seen)
+            error_seen = 1;
+          last_wait_error = resp_seen;
+          sequence_waits[data_phase]++;
+        end
+        else begin
+          if (resp_seen && !last_wait_error)
+            fail($sformatf("one-cycle ERROR response at %03h", sequence_address[data_phase]));
+          if (!resp_seen && error_seen)
+            fail($sformatf("ERROR response turned to OKAY at %03h", sequence_address[data_phase]));
+          sequence_error[data_phase] = resp_seen;
+          sequence_rdata[data_phase] = rdata_seen;
+          data_phase = -1;
+          last_wait_error = 0;
+          error_seen = 0;
+        end
+      end
+      if (ready_seen && data_phase < 0) begin
+        if (address_phase >= 0) begin
+          data_phase = address_phase;
+          sequence_waits[data_phase] = 0;
+          ahb_hwdata <= sequence_wdata[data_phase];
+        end
+        if (next < count) begin
+          drive_address(next);
+          address_phase = next;
+          next++;
+        end
+        else begin
+          drive_idle();
+          address_phase = -1;
+        end
+      end
+    end
+  endtask
+
+  task automatic set_transfer(input int k, input bit write, input [11:0] address, input [31:0] data);
+    sequence_select[k] = 1'b1;
+    sequence_trans[k] = NONSEQ;
+    sequence_write[k] = write;
+    sequence_size[k] = 3'd2;
+    sequence_address[k] = address;
+    sequence_wdata[k] = data;
+  endtask
+
+  // wait states and response of a plain word transfer
+  task automatic check_response(input int k, input bit expect_error);
+    int waits;
+    waits = (sequence_write[k] && sequence_address[k] == JOB_SUBMIT_ADDRESS) ? 1 : 0;
+    if (sequence_error[k] !== expect_error)
+      fail($sformatf("%s at %03h: %s response, expected %s", sequence_write[k] ? "write" : "read",
+                     sequence_address[k], sequence_error[k] ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    if (!expect_error && sequence_waits[k] != waits)
+      fail($sformatf("%s at %03h: %0d wait states, expected %0d", sequence_write[k] ? "write" : "read",
+                     sequence_address[k], sequence_waits[k], waits));
+    if (expect_error && sequence_waits[k] > waits + 1)
+      fail($sformatf("%s at %03h: ERROR after %0d cycles", sequence_write[k] ? "write" : "read",
+                     sequence_address[k], sequence_waits[k]));
+  endtask
+
+  task automatic ahb_write(input [11:0] address, input [31:0] data, input bit expect_error);
+    set_transfer(0, 1'b1, address, data);
+    ahb_sequence(1);
+    check_response(0, expect_error);
+    if (address == IRQ_ENABLE_ADDRESS && !expect_error) begin
+      irq_enabled = data[0];
+      irq_change = hcycle;
+    end
+  endtask
+
+  task automatic ahb_read(input [11:0] address, output [31:0] data);
+    set_transfer(0, 1'b0, address, 32'd0);
+    ahb_sequence(1);
+    check_response(0, 1'b0);
+    data = sequence_rdata[0];
+  endtask
+
+  task automatic expect_read(input [11:0] address, input [31:0] mask, input [31:0] value);
+    reg [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== value)
+      fail($sformatf("read %03h: %08h, expected %08h under mask %08h", address, data, value, mask));
+  endtask
+
+  task automatic hclk_cycles(input int count);
+    repeat (count)
+      next_hclk();
+  endtask
+
+  // software: posts and completions
+
+  task automatic take_record(input [31:0] record);
+    int slot;
+    if (!record[31]) begin
+      if (record !== 32'd0)
+        fail($sformatf("empty COMPLETION read %08h, expected 0", record));
+      return;
+    end
+    if (done_tag.size() == 0)
+      fail($sformatf("completion record %08h with no job finished", record));
+    if (record[27:24] != done_tag[0] || record[30:28] != done_status[0] || record[23:0] != done_count[0])
+      fail($sformatf("completion record tag %0d status %0d count %0d, expected tag %0d status %0d count %0d",
+                     record[27:24], record[30:28], record[23:0], done_tag[0], done_status[0], done_count[0]));
+    slot = tag_slot[done_tag[0]];
+    slot_state[slot] = READ;
+    tag_slot[done_tag[0]] = -1;
+    slots_read++;
+    void'(done_tag.pop_front());
+    void'(done_status.pop_front());
+    void'(done_count.pop_front());
+  endtask
+
+  task automatic read_completion();
+    reg [31:0] record;
+    ahb_read(COMPLETION_ADDRESS, record);
+    take_record(record);
+  endtask
+
+  function automatic int free_tag(input int slot);
+    int k;
+    int tag;
+    if (slot_tag[slot] >= 0)
+      return tag_slot[slot_tag[slot]] < 0 ? slot_tag[slot] : -1;
+    for (k = 0; k < 16; k++) begin
+      tag = (next_tag + k) % 16;
+      if (tag_slot[tag] < 0)
+        return tag;
+    end
+    return -1;
+  endfunction
+
+  task automatic post_job(input int slot, input int tag);
+    int job;
+    job = slot_job[slot];
+    ahb_write(JOB_SIZE_ADDRESS, job_size[job], 1'b0);
+    slot_tag[slot] = tag;
+    slot_state[slot] = POSTED;
+    slot_post[slot] = cycle;
+    tag_slot[tag] = slot;
+    tag_take[tag] = -1000;
+    set_transfer(0, 1'b1, JOB_SUBMIT_ADDRESS, {7'd0, job_frames[job][8:0], 12'd0, tag[3:0]});
+    ahb_sequence(1);
+    check_response(0, 1'b0);
+    if (first_post_cycle < 0)
+      first_post_cycle = cycle;
+    next_tag = (tag + 1) % 16;
+  endtask
+
+  // one step of the software loop, called at an hclk edge
+  task automatic software_step();
+    int slot;
+    int tag;
+    if ((irq_enabled && irq_seen) || (poll_completions && (done_tag.size() > 0 || ($urandom % 4) == 0))) begin
+      read_completion();
+      return;
+    end
+    if (post_enabled && post_list.size() > 0) begin
+      slot = post_list[0];
+      tag = free_tag(slot);
+      if (tag >= 0) begin
+        void'(post_list.pop_front());
+        post_job(slot, tag);
+        return;
+      end
+    end
+    next_hclk();
+  endtask
+
+  task automatic run_software();
+    while (!slots_settled() || post_list.size() > 0)
+      software_step();
+  endtask
+
+  // state after all jobs are done
+  task automatic check_quiet();
+    hclk_cycles(20);
+    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(STATUS_ADDRESS, 32'h3F01FFF1, 32'd0);
+    expect_read(IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    if (irq_seen || out_valid || in_room != 16'd0)
+      fail($sformatf("not quiet: irq %0d out_valid %0d in_room %04h", irq, out_valid, in_room));
+  endtask
+
+  task automatic start();
+    hclk_cycles(4);
+    hresetn = 1'b1;
+    #0.4;
+    rst_n = 1'b1;
+    wait_core();
+  endtask
+
+  // until CORE_RESET reads 0
+  task automatic wait_core();
+    reg [31:0] data;
+    int tries;
+    next_hclk();
+    tries = 0;
+    data = 32'd1;
+    while (data[0]) begin
+      ahb_read(STATUS_ADDRESS, data);
+      tries++;
+      if (tries > 100)
+        fail("CORE_RESET stays 1");
+    end
+  endtask
+
+  task automatic run_set(input string name, input int ready_percent);
+    int first;
+    int count;
+    int j;
+    load_set(name, first, count);
+    out_ready_percent = ready_percent;
+    start();
+    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+    for (j = first; j < first + count; j++)
+      void'(add_slot(j, -1));
+    run_software();
+    check_quiet();
+  endtask
+
+  // runs
+
+  task automatic workload_run();
+    int first;
+    int count;
+    int j;
+    int s;
+    real rate;
+    real slowest;
+    real job_rate;
+    int slowest_slot;
+    load_set("workload", first, count);
+    watchdog_cycles = 3000000;
+    start();
+    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+    for (j = first; j < first + count; j++)
+      void'(add_slot(j, -1));
+    run_software();
+
+    rate = real'(bytes_out) / real'(last_beat_cycle - first_post_cycle + 1);
+    slowest = 1.0e9;
+    slowest_slot = -1;
+    for (s = 0; s < slot_total; s++)
+      if (slot_last_beat[s] > slot_first_beat[s]) begin
+        job_rate = real'(job_count[slot_job[s]] - slot_first_count[s]) / real'(slot_last_beat[s] - slot_first_beat[s]);
+        if (job_rate < slowest) begin
+          slowest = job_rate;
+          slowest_slot = s;
+        end
+      end
+    if (slowest_slot < 0)
+      fail("no job of two beats or more");
+    $display("top workload: %0d jobs, %0d bytes in %0d cycles; slowest job %0d (%0d bytes)",
+             count, bytes_out, last_beat_cycle - first_post_cycle + 1, slot_job[slowest_slot],
+             job_count[slot_job[slowest_slot]]);
+    $display("FIGURE bytes_per_cycle %0.3f", rate);
+    $display("FIGURE engine_bytes_per_cycle %0.3f", slowest);
+    check_quiet();
+  endtask
+
+  task automatic formats_run();
+    poll_completions = 1;
+    run_set("formats", 90);
+  endtask
+
+  task automatic errors_run();
+    int first;
+    int count;
+    int good_first;
+    int good_count;
+    int good;
+    int j;
+    load_set("errors", first, count);
+    load_set("formats", good_first, good_count);
+    good = find_job(good_first, good_count, 0, 1000, 20000, 1);
+    if (good < 0)
+      fail("no short good job in the formats set");
+    out_ready_percent = 80;
+    start();
+    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+    for (j = first; j < first + count; j++) begin
+      void'(add_slot(j, -1));
+      void'(add_slot(good, -1));
+    end
+    run_software();
+    check_quiet();
+  endtask
+
+  // one job's data withheld while the others run, then released
+  function automatic real job_rate(input int slot);
+    if (slot_last_beat[slot] <= slot_first_beat[slot])
+      return -1.0;
+    return real'(job_count[slot_job[slot]] - slot_first_count[slot])
+           / real'(slot_last_beat[slot] - slot_first_beat[slot]);
+  endfunction
+
+  // one job's data withheld while the others run, then released
+  task automatic stalled_job_run();
+    int first;
+    int count;
+    int j;
+    int s;
+    int held;
+    real rate;
+    real slowest;
+    load_set("workload", first, count);
+    watchdog_cycles = 3000000;
+    start();
+    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+    held = add_slot(first, 5);
+    hold_tags = 16'h0020;
+    for (j = first + 1; j < first + count; j++)
+      void'(add_slot(j, -1));
+    while (slots_read < count - 1)
+      software_step();
+    if (slot_state[held] != POSTED || slot_frame[held] != 0 || !in_room[5])
+      fail($sformatf("withheld job: state %0d frame %0d in_room[5] %0d", slot_state[held], slot_frame[held], in_room[5]));
+    slowest = 1.0e9;
+    for (s = 0; s < slot_total; s++) begin
+      rate = job_rate(s);
+      if (s != held && rate >= 0.0 && rate < slowest)
+        slowest = rate;
+    end
+    $display("stalled_job: slowest of the other jobs %0.3f bytes per cycle", slowest);
+    if (slowest < 2.5)
+      fail($sformatf("a job ran at %0.3f bytes per cycle while one engine was stalled", slowest));
+    hold_tags = 16'h0000;
+    run_software();
+    check_quiet();
+  endtask
+
+  task automatic out_of_order_run();
+    newest_first = 1;
+    run_set("workload", 100);
+  endtask
+
+  task automatic traffic_until(input longint bytes);
+    while (bytes_out < bytes)
+      software_step();
+    while (post_list.size() > 0)
+      software_step();
+  endtask
+
+  // no job, record or beat left over from before a reset
+  task automatic check_clean();
+    wait_core();
+    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    hclk_cycles(20);
+    expect_read(STATUS_ADDRESS, 32'h3F01FFF1, 32'd0);
+    expect_read(IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    hclk_cycles(200);
+    if (in_room != 16'd0)
+      fail($sformatf("in_room %04h after a reset with no job", in_room));
+  endtask
+
+  task automatic add_jobs(input int first, input int count);
+    int j;
+    for (j = first; j < first + count; j++)
+      void'(add_slot(j, -1));
+  endtask
+
+  // rst_n alone, twice in mid-traffic, the first time with out_ready held low
+  task automatic core_reset_run();
+    int first;
+    int count;
+    load_set("workload", first, count);
+    watchdog_cycles = 3000000;
+    start();
+    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+
+    add_jobs(first, 12);
+    traffic_until(20000);
+    #0.05;
+    out_stall_left = 1000000;
+    hclk_cycles(200);
+    #0.53;
+    rst_n = 1'b0;
+    hclk_cycles(8);
+    expect_read(STATUS_ADDRESS, 32'h00000001, 32'h00000001);
+    ahb_write(JOB_SIZE_ADDRESS, 32'd4096, 1'b0);
+    ahb_write(JOB_SUBMIT_ADDRESS, 32'h00010003, 1'b1);
+    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    hclk_cycles(4);
+    out_stall_left = 0;
+    #0.29;
+    rst_n = 1'b1;
+
+    // first cycle after the release: a write, then reads
+    next_hclk();
+    set_transfer(0, 1'b1, JOB_SIZE_ADDRESS, 32'd5000);
+    set_transfer(1, 1'b0, JOB_SIZE_ADDRESS, 32'd0);
+    set_transfer(2, 1'b0, IRQ_ENABLE_ADDRESS, 32'd0);
+    set_transfer(3, 1'b0, COMPLETION_ADDRESS, 32'd0);
+    ahb_sequence(4);
+    check_response(0, 1'b0);
+    check_response(1, 1'b0);
+    check_response(2, 1'b0);
+    check_response(3, 1'b0);
+    if (sequence_rdata[1] !== 32'd5000 || sequence_rdata[2] !== 32'd1 || sequence_rdata[3] !== 32'd0)
+      fail($sformatf("after rst_n: JOB_SIZE %08h IRQ_ENABLE %08h COMPLETION %08h",
+                     sequence_rdata[1], sequence_rdata[2], sequence_rdata[3]));
+    check_clean();
+
+    // the same tags again, then rst_n with a read first
+    next_tag = 0;
+    add_jobs(first, 12);
+    traffic_until(bytes_out + 30000);
+    #0.71;
+    rst_n = 1'b0;
+    hclk_cycles(6);
+    #0.17;
+    rst_n = 1'b1;
+    next_hclk();
+    set_transfer(0, 1'b0, STATUS_ADDRESS, 32'd0);
+    set_transfer(1, 1'b1, IRQ_ENABLE_ADDRESS, 32'd1);
+    set_transfer(2, 1'b0, COMPLETION_ADDRESS, 32'd0);
+    set_transfer(3, 1'b0, TAGS_BUSY_ADDRESS, 32'd0);
+    ahb_sequence(4);
+    check_response(0, 1'b0);
+    check_response(1, 1'b0);
+    check_response(2, 1'b0);
+    check_response(3, 1'b0);
+    if (!sequence_rdata[0][0] || sequence_rdata[2] !== 32'd0 || sequence_rdata[3] !== 32'd0)
+      fail($sformatf("after rst_n: STATUS %08h COMPLETION %08h TAGS_BUSY %08h",
+                     sequence_rdata[0], sequence_rdata[2], sequence_rdata[3]));
+    check_clean();
+
+    next_tag = 0;
+    add_jobs(first, count);
+    run_software();
+    check_quiet();
+  endtask
+
+  // hresetn alone, twice in mid-traffic, then the tags in use before it posted again
+  task automatic fabric_reset_run();
+    int first;
+    int count;
+    int s;
+    load_set("workload", first, count);
+    watchdog_cycles = 3000000;
+    start();
+    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+
+    // completions left unread when hresetn comes
+    add_jobs(first, 12);
+    traffic_until(40000);
+    hclk_cycles(300);
+    #0.81;
+    hresetn = 1'b0;
+    ahb_htrans = IDLE;
+    irq_enabled = 0;
+    irq_change = hcycle;
+    hclk_cycles(12);
+    hresetn = 1'b1;
+    set_transfer(0, 1'b1, JOB_SIZE_ADDRESS, 32'h00ABCDEF);
+    set_transfer(1, 1'b0, JOB_SIZE_ADDRESS, 32'd0);
+    set_transfer(2, 1'b0, ID_ADDRESS, 32'd0);
+    set_transfer(3, 1'b0, IRQ_ENABLE_ADDRESS, 32'd0);
+    set_transfer(4, 1'b0, COMPLETION_ADDRESS, 32'd0);
+    ahb_sequence(5);
+    for (s = 0; s < 5; s++)
+      check_response(s, 1'b0);
+    if (sequence_rdata[1] !== 32'h00ABCDEF)
+      fail($sformatf("write in the first cycle after hresetn lost: JOB_SIZE %08h", sequence_rdata[1]));
+    if (sequence_rdata[2] !== ID_VALUE || sequence_rdata[3] !== 32'd0 || sequence_rdata[4] !== 32'd0)
+      fail($sformatf("after hresetn: ID %08h IRQ_ENABLE %08h COMPLETION %08h",
+                     sequence_rdata[2], sequence_rdata[3], sequence_rdata[4]));
+    check_clean();
+
+    // the same tags again, then hresetn with a read first
+    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+    next_tag = 0;
+    add_jobs(first, 12);
+    traffic_until(bytes_out + 30000);
+    #0.33;
+    hresetn = 1'b0;
+    ahb_htrans = IDLE;
+    irq_enabled = 0;
+    irq_change = hcycle;
+    hclk_cycles(7);
+    hresetn = 1'b1;
+    set_transfer(0, 1'b0, STATUS_ADDRESS, 32'd0);
+    set_transfer(1, 1'b1, IRQ_ENABLE_ADDRESS, 32'd1);
+    set_transfer(2, 1'b0, IRQ_ENABLE_ADDRESS, 32'd0);
+    set_transfer(3, 1'b0, JOB_SIZE_ADDRESS, 32'd0);
+    ahb_sequence(4);
+    for (s = 0; s < 4; s++)
+      check_response(s, 1'b0);
+    irq_enabled = 1;
+    irq_change = hcycle;
+    if (sequence_rdata[0] !== 32'h00000001 || sequence_rdata[2] !== 32'd1 || sequence_rdata[3] !== 32'd0)
+      fail($sformatf("after hresetn: STATUS %08h IRQ_ENABLE %08h JOB_SIZE %08h",
+                     sequence_rdata[0], sequence_rdata[2], sequence_rdata[3]));
+    check_clean();
+
+    next_tag = 0;
+    add_jobs(first, count);
+    run_software();
+    check_quiet();
+  endtask
+
+  function automatic [31:0] tags_in_use();
+    int t;
+    tags_in_use = 32'd0;
+    for (t = 0; t < 16; t++)
+      tags_in_use[t] = tag_slot[t] >= 0;
+  endfunction
+
+  task automatic registers_run();
+    int first;
+    int count;
+    int j;
+    int s;
+    int good;
+    load_set("formats", first, count);
+    good = find_job(first, count, 0, 1000, 20000, 1);
+    if (good < 0)
+      fail("no short good job in the formats set");
+
+    // reset values while the core is still in reset
+    hclk_cycles(4);
+    hresetn = 1'b1;
+    next_hclk();
+    expect_read(ID_ADDRESS, 32'hFFFFFFFF, ID_VALUE);
+    expect_read(STATUS_ADDRESS, 32'hFFFFFFFF, 32'h00000001);
+    expect_read(IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(JOB_SUBMIT_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    ahb_write(JOB_SIZE_ADDRESS, 32'd100, 1'b0);
+    ahb_write(JOB_SUBMIT_ADDRESS, 32'h00010002, 1'b1);
+    #0.4;
+    rst_n = 1'b1;
+    wait_core();
+
+    // read and write fields
+    expect_read(ID_ADDRESS, 32'hFFFFFFFF, ID_VALUE);
+    ahb_write(ID_ADDRESS, 32'h12345678, 1'b0);
+    expect_read(ID_ADDRESS, 32'hFFFFFFFF, ID_VALUE);
+    ahb_write(IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 1'b0);
+    expect_read(IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 32'd1);
+    ahb_write(IRQ_ENABLE_ADDRESS, 32'd0, 1'b0);
+    expect_read(IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    ahb_write(JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 1'b0);
+    expect_read(JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'h00FFFFFF);
+    ahb_write(IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 1'b0);
+    ahb_write(STATUS_ADDRESS, 32'hFFFFFFFF, 1'b0);
+    ahb_write(COMPLETION_ADDRESS, 32'hFFFFFFFF, 1'b0);
+    ahb_write(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 1'b0);
+    expect_read(IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+
+    // unmapped addresses
+    ahb_write(12'h020, 32'hFFFFFFFF, 1'b0);
+    ahb_write(12'hFFC, 32'hFFFFFFFF, 1'b0);
+    ahb_write(12'h110, 32'h00000005, 1'b0);
+    expect_read(12'h020, 32'hFFFFFFFF, 32'd0);
+    expect_read(12'h800, 32'hFFFFFFFF, 32'd0);
+    expect_read(12'hFFC, 32'hFFFFFFFF, 32'd0);
+    expect_read(12'h110, 32'hFFFFFFFF, 32'd0);
+    expect_read(JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'h00FFFFFF);
+
+    // sizes other than a word and unaligned addresses: ERROR and no effect
+    for (s = 0; s < 8; s++)
+      if (s != 2) begin
+        set_transfer(0, 1'b1, JOB_SIZE_ADDRESS, 32'd7);
+        sequence_size[0] = s[2:0];
+        set_transfer(1, 1'b0, ID_ADDRESS, 32'd0);
+        sequence_size[1] = s[2:0];
+        ahb_sequence(2);
+        check_response(0, 1'b1);
+        check_response(1, 1'b1);
+      end
+    for (s = 1; s < 4; s++) begin
+      set_transfer(0, 1'b1, JOB_SIZE_ADDRESS + s, 32'd7);
+      set_transfer(1, 1'b0, ID_ADDRESS + s, 32'd0);
+      ahb_sequence(2);
+      check_response(0, 1'b1);
+      check_response(1, 1'b1);
+    end
+    expect_read(JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'h00FFFFFF);
+
+    // idle, busy and unselected transfers: OKAY and no effect
+    set_transfer(0, 1'b1, JOB_SIZE_ADDRESS, 32'd9);
+    sequence_trans[0] = IDLE;
+    set_transfer(1, 1'b1, JOB_SIZE_ADDRESS, 32'd9);
+    sequence_trans[1] = BUSY;
+    set_transfer(2, 1'b1, JOB_SIZE_ADDRESS, 32'd9);
+    sequence_select[2] = 1'b0;
+    set_transfer(3, 1'b0, JOB_SIZE_ADDRESS, 32'd0);
+    ahb_sequence(4);
+    for (s = 0; s < 4; s++)
+      check_response(s, 1'b0);
+    if (sequence_rdata[3] !== 32'h00FFFFFF)
+      fail($sformatf("JOB_SIZE %08h after idle, busy and unselected writes", sequence_rdata[3]));
+
+    // JOB_SUBMIT refusals: size 0, frames 0, byte and unaligned accesses
+    ahb_write(JOB_SIZE_ADDRESS, 32'd0, 1'b0);
+    ahb_write(JOB_SUBMIT_ADDRESS, 32'h00010004, 1'b1);
+    ahb_write(JOB_SIZE_ADDRESS, job_size[good], 1'b0);
+    ahb_write(JOB_SUBMIT_ADDRESS, 32'h00000004, 1'b1);
+    set_transfer(0, 1'b1, JOB_SUBMIT_ADDRESS, 32'h00010004);
+    sequence_size[0] = 3'd1;
+    ahb_sequence(1);
+    check_response(0, 1'b1);
+    set_transfer(0, 1'b1, JOB_SUBMIT_ADDRESS + 2, 32'h00010004);
+    ahb_sequence(1);
+    check_response(0, 1'b1);
+    hclk_cycles(20);
+    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    if (in_room != 16'd0)
+      fail("in_room after refused submissions");
+
+    // sixteen jobs with their data withheld: every tag busy, six engines busy, ten queued
+    hold_tags = 16'hFFFF;
+    for (s = 0; s < 16; s++) begin
+      j = add_slot(good, s);
+      void'(post_list.pop_front());
+      post_job(j, s);
+    end
+    ahb_write(JOB_SUBMIT_ADDRESS, {7'd0, job_frames[good][8:0], 12'd0, 4'd9}, 1'b1);
+    hclk_cycles(40);
+    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'h0000FFFF);
+    expect_read(STATUS_ADDRESS, 32'hFFFFFFFF, {2'd0, 6'h3F, 7'd0, 5'd0, 3'd0, 5'd10, 4'd0});
+    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+
+    // completions waiting, with the interrupt masked, then enabled, then read one by one
+    hold_tags = 16'h0000;
+    while (done_tag.size() < 16)
+      next_hclk();
+    hclk_cycles(40);
+    if (irq_seen)
+      fail("irq with DONE_ENABLE clear");
+    expect_read(STATUS_ADDRESS, 32'hFFFFFFFF, {2'd0, 6'h00, 7'd0, 5'd16, 3'd0, 5'd0, 4'd0});
+    expect_read(IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd1);
+    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+    hclk_cycles(2);
+    if (!irq_seen)
+      fail("irq low with DONE_ENABLE set and 16 completions waiting");
+    ahb_write(JOB_SUBMIT_ADDRESS, {7'd0, job_frames[good][8:0], 12'd0, 4'd3}, 1'b1);
+    for (s = 0; s < 16; s++) begin
+      read_completion();
+      hclk_cycles(12);
+      expect_read(STATUS_ADDRESS, 32'h0001F000, (15 - s) << 12);
+      expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, tags_in_use());
+    end
+    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    hclk_cycles(2);
+    if (irq_seen)
+      fail("irq after the last completion was read");
+
+    // a tag is free again once its record is read
+    j = add_slot(good, 3);
+    run_software();
+    check_quiet();
+  endtask
+
+  // beats offered without room wait in the port and are not lost
+  task automatic no_room_run();
+    int first;
+    int count;
+    int s;
+    int late;
+    load_set("workload", first, count);
+    if (count < 14)
+      fail("workload set too small for no_room");
+    watchdog_cycles = 3000000;
+    check_in_ready = 0;
+    start();
+    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+
+    // twelve jobs fully sent hold every engine twice; a thirteenth, undispatched, is offered at once
+    add_jobs(first, 12);
+    while (post_list.size() > 0)
+      software_step();
+    for (s = 0; s < 12; s++)
+      while (slot_frame[s] < job_frames[slot_job[s]])
+        next_hclk();
+    late = add_slot(first + 12, 15);
+    ignore_room = 16'h8000;
+    early_offer = 1;
+    void'(post_list.pop_front());
+    post_job(late, 15);
+    while (slot_state[late] == POSTED)
+      software_step();
+    if (held_cycles == 0)
+      fail("the beat offered before dispatch was taken at once");
+    $display("no_room: undispatched beats waited %0d cycles", held_cycles);
+
+    // then every dispatched job offered back to back, without waiting for room
+    held_cycles = 0;
+    ignore_room = 16'hFFFF;
+    early_offer = 0;
+    add_jobs(first + 13, count - 13);
+    run_software();
+    if (held_cycles == 0)
+      fail("no beat waited in the port");
+    $display("no_room: beats waited %0d cycles", held_cycles);
+    check_quiet();
+  endtask
+
+  // a job of many frames with an early table error, then its tag again; a truncated job
+  task automatic tag_reuse_run();
+    int first;
+    int count;
+    int good_first;
+    int good_count;
+    int long_job;
+    int truncated;
+    int good;
+    int slot;
+    int refused;
+    load_set("errors", first, count);
+    load_set("formats", good_first, good_count);
+    long_job = find_job(first, count, 1, 1, 24'hFFFFFF, 100);
+    truncated = find_job(first, count, 5, 1, 24'hFFFFFF, 1);
+    good = find_job(good_first, good_count, 0, 1000, 20000, 1);
+    if (long_job < 0 || truncated < 0 || good < 0)
+      fail("case sets lack a long job with a table error, a truncated job or a short good job");
+    watchdog_cycles = 3000000;
+    start();
+    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+
+    slot = add_slot(long_job, 6);
+    void'(post_list.pop_front());
+    post_job(slot, 6);
+    refused = 0;
+    ahb_write(JOB_SIZE_ADDRESS, job_size[good], 1'b0);
+    while (slot_state[slot] != READ) begin
+      if (irq_seen)
+        read_completion();
+      else begin
+        ahb_write(JOB_SUBMIT_ADDRESS, {7'd0, job_frames[good][8:0], 12'd0, 4'd6}, 1'b1);
+        refused++;
+      end
+    end
+    if (refused < 10)
+      fail($sformatf("only %0d submissions tried while the long job ran", refused));
+    void'(add_slot(good, 6));
+    void'(add_slot(truncated, 6));
+    void'(add_slot(good, 6));
+    run_software();
+    check_quiet();
+  endtask
+
+  task automatic room_timing_run();
+    eager = 1;
+    run_set("workload", 100);
+  endtask
+
+  task automatic backpressure_run();
+    out_stall_period = 4000;
+    out_stall_length = 20000;
+    run_set("workload", 85);
+  endtask
+
+  // main
+
+  initial begin
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = 12'd0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'd0;
+    ahb_hwdata = 32'd0;
+    in_valid = 1'b0;
+    in_data = 256'd0;
+    in_tag = 4'd0;
+    in_count = 6'd0;
+    in_last = 1'b0;
+    out_ready = 1'b1;
+    cycle = 0;
+    hcycle = 0;
+    first_post_cycle = -1;
+    last_beat_cycle = -1;
+    reset_cycle = 0;
+    check_in_ready = 1;
+    station_percent = 100;
+    out_ready_percent = 100;
+    post_enabled = 1;
+    watchdog_cycles = 2000000;
+    for (int t = 0; t < 16; t++) begin
+      tag_slot[t] = -1;
+      tag_take[t] = -1000;
+    end
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+
+    case (test)
+      "workload": workload_run();
+      "formats": formats_run();
+      "errors": errors_run();
+      "stalled_job": stalled_job_run();
+      "out_of_order": out_of_order_run();
+      "core_reset": core_reset_run();
+      "fabric_reset": fabric_reset_run();
+      "registers": registers_run();
+      "no_room": no_room_run();
+      "tag_reuse": tag_reuse_run();
+      "room_timing": room_timing_run();
+      "backpressure": backpressure_run();
+      default: fail({"unknown test ", test});
+    endcase
+
+    $display("%s: %0d jobs read, %0d bytes, %0d cycles", test, slots_read, bytes_out, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
