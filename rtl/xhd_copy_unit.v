@@ -1,5 +1,5 @@
 module xhd_copy_unit #(
-  parameter COPY_BYTES = 16
+  parameter COPY_BYTES = 8
 ) (
   input  wire                      clk,
   input  wire                      reset,

@@ -1,4 +1,6 @@
-module xhd_engine (
+module xhd_engine #(
+  parameter COPY_BYTES = 8
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
@@ -283,7 +285,7 @@ module xhd_engine (
   // copy unit and line assembly
   wire         land_valid;
   wire [4:0]   land_count;
-  wire [127:0] land_data;
+  wire [8*COPY_BYTES-1:0] land_data;
   wire [3:0]   land_tag;
   wire [5:0]   buffered_bytes;
   wire         end_request;
@@ -296,7 +298,9 @@ module xhd_engine (
   wire [127:0] write_data;
   wire [255:0] slot_data;
 
-  xhd_copy_unit u_copy_unit (
+  xhd_copy_unit #(
+    .COPY_BYTES (COPY_BYTES)
+  ) u_copy_unit (
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
@@ -333,7 +337,9 @@ module xhd_engine (
   wire         line_last;
   wire [2:0]   line_status;
 
-  xhd_line_assembly u_line_assembly (
+  xhd_line_assembly #(
+    .COPY_BYTES (COPY_BYTES)
+  ) u_line_assembly (
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),

@@ -1,5 +1,5 @@
 module xhd_line_assembly #(
-  parameter COPY_BYTES = 16
+  parameter COPY_BYTES = 8
 ) (
   input  wire                    clk,
   input  wire                    reset,

@@ -1,0 +1,25 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(ENGINE_ABSTRACT_STAGE)
+set corner $::env(CORNERS)
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# clk undriven in the views
+set ::env(ENGINE_ABSTRACT) 1
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+read_sdc $::env(ENGINE_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# write_timing_model adds any source latency to every arc
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name xhd_engine_$corner -cell_name xhd_engine \
+  $::env(RESULTS_DIR)/xhd_engine_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/xhd_engine.lef
+}

@@ -1,0 +1,79 @@
+ENGINE_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ENGINE_WORK := $(ENGINE_REPO)/build/xhd_engine
+ENGINE_RESULTS := $(ENGINE_WORK)/results/asap7/xhd_engine/base
+ENGINE_REPORTS := $(ENGINE_WORK)/reports/asap7/xhd_engine/base
+FLOW_HOME ?= /opt/orfs/flow
+ENGINE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's line. DFFHQx4 has
+# no scan twin, and SDF* stays usable so that repair can size the scan flops.
+ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(ENGINE_REPO)/flow/xhd_engine/config.mk \
+              FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ENGINE_WORK) NUM_CORES=4 \
+              DONT_USE_CELLS='$(ENGINE_DONT_USE)'
+ENGINE_OPENROAD = openroad -exit -no_init -no_splash
+
+.PHONY: engine-synth engine-floorplan engine-place engine-ci engine-timing engine-abstract \
+        engine-check engine-check-ci engine-check-turned engine-picture engine-clean
+
+# stages, each database saved by the flow
+engine-synth:
+	$(ENGINE_ORFS) synth
+
+engine-floorplan:
+	$(ENGINE_ORFS) floorplan
+
+engine-place:
+	$(ENGINE_ORFS) place
+
+# CI: through global placement, then constraints, supplies, macros and the floorplan targets
+engine-ci:
+	$(ENGINE_ORFS) 3_3_place_gp
+	ENGINE_CI_STAGE=3_3_place_gp \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_REPO)/flow/scripts/engine_ci.tcl RUN_LOG_NAME_STEM=engine_ci
+	$(MAKE) --no-print-directory -f $(ENGINE_REPO)/flow/xhd_engine.mk engine-check-ci
+
+# worst paths of the placed engine by unit
+engine-timing:
+	ENGINE_TIMING_STAGE=3_place ENGINE_TIMING_REPORT=$(ENGINE_REPORTS)/engine_timing.rpt \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_REPO)/flow/scripts/engine_timing.tcl RUN_LOG_NAME_STEM=engine_timing
+
+# timing views, one corner a session, and the abstract LEF
+ENGINE_ABSTRACT_STAGE ?= 3_place
+
+engine-abstract: engine-abstract-slow engine-abstract-typical engine-abstract-fast
+
+engine-abstract-%:
+	ENGINE_ABSTRACT_STAGE=$(ENGINE_ABSTRACT_STAGE) \
+	  $(ENGINE_ORFS) run CORNERS=$* RUN_SCRIPT=$(ENGINE_REPO)/flow/scripts/engine_abstract.tcl \
+	  RUN_LOG_NAME_STEM=engine_abstract_$*
+
+# floorplan and scan targets
+ENGINE_CHECK = $(ENGINE_OPENROAD) $(ENGINE_REPO)/flow/scripts/engine_check.tcl
+
+engine-check:
+	ENGINE_CHECK_DB=$(ENGINE_RESULTS)/3_place.odb ENGINE_CHECK_LEGAL=1 \
+	  $(ENGINE_CHECK) > $(ENGINE_REPORTS)/engine_check.txt; \
+	  status=$$?; cat $(ENGINE_REPORTS)/engine_check.txt; exit $$status
+
+engine-check-ci:
+	ENGINE_CHECK_DB=$(ENGINE_RESULTS)/3_3_place_gp.odb \
+	  $(ENGINE_CHECK) > $(ENGINE_REPORTS)/engine_check_ci.txt; \
+	  status=$$?; cat $(ENGINE_REPORTS)/engine_check_ci.txt; exit $$status
+
+# A copy of the placed engine with bank 0 turned from MY to R0. The check must miss
+# macro orientation on it, so this target ends in an error.
+engine-check-turned:
+	ENGINE_CHECK_SOURCE=$(ENGINE_RESULTS)/3_place.odb ENGINE_CHECK_DB=$(ENGINE_WORK)/turned_bank.odb \
+	  $(ENGINE_OPENROAD) $(ENGINE_REPO)/flow/scripts/engine_turn_bank.tcl
+	ENGINE_CHECK_DB=$(ENGINE_WORK)/turned_bank.odb ENGINE_CHECK_LEGAL=1 $(ENGINE_CHECK)
+
+# layout picture of the placed engine
+engine-picture:
+	$(ENGINE_ORFS) 3_place.odb.def
+	$(ENGINE_PYTHON) $(ENGINE_REPO)/flow/scripts/engine_picture.py $(ENGINE_RESULTS)/3_place.odb.def \
+	  $(ENGINE_REPORTS)/engine_placed.png
+
+engine-clean:
+	rm -rf $(ENGINE_WORK)

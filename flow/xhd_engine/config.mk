@@ -1,0 +1,69 @@
+ENGINE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ENGINE_REPO_DIR := $(abspath $(ENGINE_FLOW_DIR)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = xhd_engine
+export DESIGN_NICKNAME = xhd_engine
+export NUM_CORES ?= 4
+
+# design
+# Every RTL file is read, and synthesis keeps what xhd_engine instantiates.
+ENGINE_RTL_DIR ?= $(ENGINE_REPO_DIR)/rtl
+export VERILOG_FILES = $(sort $(wildcard $(ENGINE_RTL_DIR)/xhd_*.v))
+export SDC_FILE = $(ENGINE_REPO_DIR)/constraints/xhd_engine.sdc
+export ENGINE_SDC_FILE = $(SDC_FILE)
+
+# kit
+# LVT comes first, so flops and clock buffers are LVT. SLVT stays available to synthesis
+# and repair, within the limit of 32% of cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ENGINE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                           $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ENGINE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS += $(ENGINE_MACRO_LEFS)
+export ADDITIONAL_LIBS += $(ENGINE_MACRO_LIBS)
+
+# corners
+# Synthesis maps at the slow corner, and every later stage repairs at slow and fast. The
+# fakerams have one view, which serves each corner.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ENGINE_MACRO_LIBS)
+
+# synthesis
+# The stock adder map (FAx1, HAxp5) and ABC's generic pass give slow arithmetic at this
+# size, so both are left out and ABC's speed script maps the whole design.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# floorplan
+export DIE_AREA = 0 0 230 230
+export CORE_AREA = 1.08 1.08 228.96 228.96
+export POST_FLOORPLAN_TCL = $(ENGINE_FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(ENGINE_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(ENGINE_FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(ENGINE_FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW_DIR)/supplies.tcl
+export POST_RESIZE_TCL = $(ENGINE_FLOW_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW_DIR)/supplies.tcl
+
+# repair
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
