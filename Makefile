@@ -4,8 +4,8 @@ JOBS ?= 4
 
 export TMPDIR := /tmp
 
-.PHONY: all test check model-test cases cases-check bench bench-engine bench-top \
-	mutants mutants-engine mutants-top early early-engine early-top ci-flow signoff clean
+.PHONY: all test check check-branch flow-check model-test cases cases-check bench bench-engine bench-top \
+	mutants mutants-engine mutants-top early early-engine early-top ci-flow clean
 
 all: test
 
@@ -40,12 +40,37 @@ mutants-engine:
 mutants-top:
 	signoff run signoff/xhd_top.toml --only mutants -j $(JOBS) --out build/signoff/xhd_top.mutants
 
--include flow/xhd_engine.mk
--include flow/xhd_top.mk
+include flow/xhd_engine.mk
+include flow/xhd_top.mk
+
+# constraints and taps before routing: the engine on its globally placed database, the
+# top on its synthesized netlist, timed against engine views of that placement
+ENGINE_BASE = build/xhd_engine/results/asap7/xhd_engine/base
+
+early: early-engine early-top
+
+early-engine:
+	signoff run signoff/xhd_engine.toml --early $(ENGINE_BASE)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/xhd_engine.early
+
+early-top:
+	signoff run signoff/xhd_top.toml --early build/xhd_top/synth.v -j $(JOBS) --out build/signoff/xhd_top.early
+
+ci-flow:
+	$(MAKE) engine-ci
+	$(MAKE) engine-abstract ENGINE_ABSTRACT_STAGE=3_3_place_gp
+	$(MAKE) top-synth
+
+flow-check: ci-flow
+	$(MAKE) early
 
 check: model-test cases-check bench
 
-test: check mutants ci-flow early
+# the testbench branch and the flow branch run side by side
+test:
+	$(MAKE) -j2 check-branch flow-check
+
+check-branch: check
+	$(MAKE) mutants
 
 clean:
 	rm -rf build/*

@@ -286,7 +286,9 @@ Engine partition
 ----------------
 
 ``xhd_engine`` has the ports below. Each is driven by or captured in a flop next to its pin.
-While the engine is in reset, ``cmd_ready``, ``in_ready`` and ``out_valid`` are 0.
+While the engine is in reset, ``cmd_ready``, ``in_ready`` and ``out_valid`` are 0. ``rst_n``
+passes two synchronizer flops, so the engine leaves reset at the third rising edge of ``clk``
+at which ``rst_n`` is high, and ``cmd_ready`` and ``in_ready`` rise at that edge.
 
 .. list-table::
    :header-rows: 1

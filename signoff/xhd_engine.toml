@@ -27,3 +27,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+# engine port budgets: the top keeps 650 ps of each cycle for its own flop, route and
+# repeaters to or from the farthest engine
+[[timing.port]]
+name = "*"
+input_ns = [0.02, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -5,8 +5,10 @@ set stage $::env(ENGINE_ABSTRACT_STAGE)
 set corner $::env(CORNERS)
 read_db $::env(RESULTS_DIR)/$stage.odb
 
-# clk undriven in the views
+# clk undriven in the views, and the functional mode, so that rst_n reaches only its
+# synchronizer and not every flop through the test-mode bypass
 set ::env(ENGINE_ABSTRACT) 1
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $::env(ENGINE_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
