@@ -260,6 +260,88 @@ def length15_tokens(rng):
     return tokens
 
 
+def split_code(rng, count):
+    """Code lengths of a complete code of count codes: one code is split in two until there are
+    count of them, none longer than 15."""
+    lengths = [1, 1]
+    while len(lengths) < count:
+        index = rng.choice([i for i, length in enumerate(lengths) if length < 15])
+        lengths[index] += 1
+        lengths.append(lengths[index])
+    return sorted(lengths)
+
+
+def odd_starts(code_lengths):
+    """Lengths whose codes start at an odd index of the sorted symbol table."""
+    starts = []
+    index = 0
+    for length in range(1, 16):
+        count = code_lengths.count(length)
+        if count and index % 2:
+            starts.append(length)
+        index += count
+    return starts
+
+
+def forced_code_job(rng, code_lengths, size):
+    """Give the code lengths to the end symbol and to randomly chosen literals and matches of
+    offset bit counts 0 to 6, then write a stream that uses every one of them."""
+    pool = list(range(256)) + list(range(257, 256 + 16 * 7))
+    while True:
+        chosen = rng.sample(pool, len(code_lengths) - 1)
+        if any(s < 256 for s in chosen):
+            break
+    symbols = chosen + [256]
+    rng.shuffle(symbols)
+    lengths = [0] * SYMBOLS
+    for symbol, length in zip(symbols, code_lengths):
+        lengths[symbol] = length
+    assert table_is_complete(lengths)
+
+    used = [s for s in symbols if s != 256]
+    letters = [s for s in used if s < 256]
+    tokens = [literal(rng.choice(letters)) for _ in range(128)]
+    order = list(used)
+    rng.shuffle(order)
+    produced = len(tokens)
+    while order or produced < size:
+        symbol = order.pop() if order else rng.choice(used)
+        if symbol < 256:
+            tokens.append(literal(symbol))
+            produced += 1
+            continue
+        bits, header = divmod(symbol - 256, 16)
+        distance = rng.randint(1 << bits, (2 << bits) - 1)
+        if header < 15:
+            token = match(header + 3, distance, "short")
+        elif rng.random() < 0.7:
+            token = match(rng.randint(18, 272), distance, "byte")
+        else:
+            token = match(rng.randint(18, 400), distance, "word")
+        tokens.append(token)
+        produced += token[1]
+    return tokens, lengths
+
+
+def boundary_job(rng):
+    """Literals and matches of 3 to 24 bytes starting at every byte of the two-line buffer, with
+    short, near and far offsets, so every chunk alignment across both line boundaries occurs."""
+    tokens = literals(random_bytes(rng, 2000))
+    produced = 2000
+    distances = [1, 2, 3, 4, 5, 7, 8, 9, 12, 15, 16, 17, 23, 31, 32, 33, 47, 64, 65, 200, 1999]
+    for start in range(32):
+        for length in [1] + list(range(3, 25)):
+            pad = (start - produced) % 32
+            tokens += literals(random_bytes(rng, pad))
+            produced += pad
+            if length == 1:
+                tokens.append(literal(rng.randrange(256)))
+            else:
+                tokens.append(match(length, rng.choice(distances)))
+            produced += length
+    return tokens
+
+
 def build_formats():
     cases = CaseSet("formats")
     rng = random.Random(101)
@@ -362,6 +444,28 @@ def build_formats():
     cases.add("all 512 symbols of length 9", encode_job(tokens=tokens,
                                                         chunk_lengths={0: [9] * SYMBOLS}).frames,
               produced)
+
+    # canonical placement when codes of a length start at an odd table index
+    fixed = [list(range(1, 15)) + [15, 15],
+             [1] + [n for n in range(3, 15) for _ in range(2)] + [15] * 4]
+    for count in (3, 5, 9, 17, 33, 70, 160, 300):
+        while True:
+            code_lengths = split_code(rng, count)
+            if len(odd_starts(code_lengths)) >= min(4, len(set(code_lengths)) - 1):
+                break
+        fixed.append(code_lengths)
+    for code_lengths in fixed:
+        tokens, lengths = forced_code_job(rng, code_lengths, 3000)
+        size = sum(token_bytes(t) for t in tokens)
+        cases.add("%d codes, lengths %d to %d, odd starts at lengths %s" % (
+            len(code_lengths), code_lengths[0], code_lengths[-1],
+            " ".join(str(n) for n in odd_starts(code_lengths)) or "none"),
+            encode_job(tokens=tokens, chunk_lengths={0: lengths}).frames, size)
+
+    tokens = boundary_job(rng)
+    size = sum(token_bytes(t) for t in tokens)
+    cases.add("literals and matches from every byte of the two-line buffer",
+              encode_job(tokens=tokens).frames, size)
 
     data = TextGenerator(20).generate(140000)
     cases.good("text, three chunks", data)
@@ -548,6 +652,57 @@ def truncated_cases(cases, rng, recovery):
     recovery()
 
 
+# drops
+
+def build_drops():
+    """Jobs that end in an early frame while small frames of theirs wait in the ring, so that a
+    frame is dropped with its table built, being built or not yet begun."""
+    cases = CaseSet("drops")
+    rng = random.Random(404)
+    seeds = iter(range(600, 700))
+
+    def small(count):
+        return [encode_job(TextGenerator(next(seeds)).generate(rng.randint(10, 60))).frames[0]
+                for _ in range(count)]
+
+    for size in (150, 400, 1500):
+        data = TextGenerator(next(seeds)).generate(size)
+        cases.add("size %d reached in the first of five frames, four small frames after" % size,
+                  encode_job(data).frames + small(4), size)
+
+    data = TextGenerator(next(seeds)).generate(300)
+    frames = encode_job(data).frames + [incomplete_table(f) for f in small(2)]
+    frames += [zero_table(f) for f in small(2)]
+    cases.add("size reached in the first frame, four small frames with invalid tables after",
+              frames, 300)
+
+    data = TextGenerator(next(seeds)).generate(300)
+    frames = encode_job(data).frames + [b"\x11", bytes(8), random_bytes(rng, 40)] + small(1)
+    cases.add("size reached in the first frame, frames of 1, 8, 40 and about 280 bytes after",
+              frames, 300)
+
+    for size in (200, 1200):
+        tokens = text_tokens(next(seeds), size)
+        produced = sum(token_bytes(t) for t in tokens)
+        tokens.append(match(10, produced + 1))
+        cases.add("distance error after %d bytes in the first of five frames" % produced,
+                  encode_job(tokens=tokens).frames + small(4), produced + 10, DISTANCE, produced)
+
+    tokens = text_tokens(next(seeds), 500) + [match(30, 200)]
+    produced = sum(token_bytes(t) for t in tokens)
+    cases.add("overrun in the first of four frames", encode_job(tokens=tokens).frames + small(3),
+              produced - 1, OVERRUN, produced - 30)
+
+    tokens = [literal(rng.randrange(256)), match(CHUNK_BYTES - 1, 1)]
+    frames = [encode_chunk(tokens, final=False), incomplete_table(small(1)[0])] + small(3)
+    cases.add("invalid table in the second of five frames, small frames after", frames,
+              CHUNK_BYTES + 5000, TABLE, CHUNK_BYTES)
+
+    data = TextGenerator(next(seeds)).generate(2000)
+    cases.good("good job after a drop", data)
+    return cases
+
+
 # workload
 
 WORKLOAD_SIZES = [
@@ -572,6 +727,7 @@ def build_workload(name, sizes, seed):
 BUILDERS = {
     "formats": build_formats,
     "errors": build_errors,
+    "drops": build_drops,
     "workload": lambda: build_workload("workload", WORKLOAD_SIZES, 1000),
     "workload_engine": lambda: build_workload("workload_engine", ENGINE_SIZES, 2000),
 }

@@ -109,6 +109,8 @@ module xhd_engine_tb;
   longint first_cmd_cycle;
   longint last_beat_cycle;
   int reset_edges;
+  int high_edges;
+  bit reset_pulse;
   longint idle_cycles;
   bit out_wait;
   reg [127:0] wait_data;
@@ -129,6 +131,7 @@ module xhd_engine_tb;
   int feed_gap_period;
   int feed_gap_length;
   int feed_gap_left;
+  int feed_frame_gap;
   longint watchdog_cycles;
 
   task automatic fail(input string message);
@@ -279,6 +282,7 @@ module xhd_engine_tb;
     if (feed_offset == length) begin
       feed_offset = 0;
       feed_frame++;
+      feed_gap_left = feed_frame_gap;
       if (feed_frame == job_frames[job]) begin
         void'(feed.pop_front());
         feed_frame = 0;
@@ -372,6 +376,12 @@ module xhd_engine_tb;
       fail($sformatf("second job refused 64 cycles after the final frame of slot %0d was taken", held[0]));
   endtask
 
+  // a pulse of rst_n that no edge sees still resets the engine
+  always @(negedge rst_n) begin
+    high_edges = 0;
+    reset_pulse = 1;
+  end
+
   // one edge of the bench
 
   always @(posedge clk) begin
@@ -380,7 +390,19 @@ module xhd_engine_tb;
     bit in_taken;
     bit out_taken;
 
-    if (!rst_n) begin
+    // the engine leaves reset at the third edge with rst_n high
+    if (rst_n && high_edges < 4) begin
+      high_edges++;
+      if (high_edges > 1 && high_edges < 4 && (cmd_ready || in_ready || out_valid))
+        fail($sformatf("cmd_ready %0d in_ready %0d out_valid %0d after edge %0d with rst_n high",
+                       cmd_ready, in_ready, out_valid, high_edges - 1));
+      if (high_edges == 4 && (cmd_ready !== 1'b1 || in_ready !== 1'b1 || out_valid !== 1'b0))
+        fail($sformatf("cmd_ready %0d in_ready %0d out_valid %0d after the third edge with rst_n high",
+                       cmd_ready, in_ready, out_valid));
+    end
+
+    if (!rst_n || reset_pulse) begin
+      reset_pulse = 0;
       reset_edges++;
       if (reset_edges >= 2 && (cmd_ready || in_ready || out_valid))
         fail($sformatf("in reset: cmd_ready %0d in_ready %0d out_valid %0d", cmd_ready, in_ready, out_valid));
@@ -600,8 +622,13 @@ module xhd_engine_tb;
     int bad;
     int good;
     int j;
+    int drop_first;
+    int drop_count;
+    int drop_hold [3] = '{0, 700, 1500};
+    int drop_gap [3] = '{0, 120, 400};
     load_set("errors", first, count);
     load_set("formats", good_first, good_count);
+    load_set("drops", drop_first, drop_count);
     bad = find_job(first, count, 1, 1, 24'hFFFFFF, 0);
     while (bad >= 0 && job_count[bad] != 0)
       bad = find_job(bad + 1, first + count - bad - 1, 1, 1, 24'hFFFFFF, 0);
@@ -619,6 +646,23 @@ module xhd_engine_tb;
           || (slot_final[2 * (j - good_first)] + 64 < slot_last_beat[2 * (j - good_first)]
               && slot_accept[2 * (j - good_first) + 1] > slot_last_beat[2 * (j - good_first)]))
         fail($sformatf("job %0d: the next job was not taken before its last beat", j));
+
+    // jobs ending early while their later frames wait in the ring, each followed by a good job;
+    // the held output and the gaps between frames move the end against the table builds
+    good = find_job(drop_first, drop_count, 0, 2000, 2000, 0);
+    if (good < 0)
+      fail("no good job in the drops set");
+    foreach (drop_hold[h])
+      foreach (drop_gap[g])
+        for (j = drop_first; j < drop_first + drop_count; j++)
+          if (j != good) begin
+            feed_frame_gap = drop_gap[g];
+            out_stall_left = drop_hold[h];
+            void'(add_slot(j));
+            void'(add_slot(good));
+            wait_idle();
+          end
+    feed_frame_gap = 0;
   endtask
 
   task automatic stalls_run();
@@ -642,6 +686,7 @@ module xhd_engine_tb;
     int long_job;
     int short_job;
     int slot;
+    int pulse;
     load_set("formats", first, count);
     long_job = find_job(first, count, 0, 65537, 24'hFFFFFF, 0);
     short_job = find_job(first, count, 0, 100, 20000, 0);
@@ -694,16 +739,33 @@ module xhd_engine_tb;
     wait_idle();
     if (slot_last_beat[slot] >= 0)
       fail("the job cut by reset finished");
-  endtask
 
-  task automatic select_run(input string name);
-    int first;
-    int count;
-    load_set(name, first, count);
-    watchdog_cycles = 4000000;
-    out_ready_percent = 95;
-    release_reset();
-    run_jobs(first, count);
+    // pulse between two edges in mid-output with a second job held, then one across a single edge
+    for (pulse = 0; pulse < 2; pulse++) begin
+      slot = add_slot(long_job);
+      void'(add_slot(short_job));
+      while (!(held.size() == 2 && out_position > 2000))
+        @(posedge clk);
+      if (pulse == 0) begin
+        #0.2;
+        rst_n = 1'b0;
+        slot_next = slot_total;
+        #0.25;
+        rst_n = 1'b1;
+      end
+      else begin
+        #(period_ns - 0.15);
+        rst_n = 1'b0;
+        slot_next = slot_total;
+        #0.3;
+        rst_n = 1'b1;
+      end
+      wait_idle();
+      void'(add_slot(short_job));
+      wait_idle();
+      if (slot_last_beat[slot] >= 0 || slot_last_beat[slot + 1] >= 0)
+        fail($sformatf("a job cut by the pulse of rst_n finished (pulse %0d)", pulse));
+    end
   endtask
 
   // main

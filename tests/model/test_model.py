@@ -273,7 +273,7 @@ class TopRules(unittest.TestCase):
 class CaseFiles(unittest.TestCase):
     def test_cases_agree_with_model(self):
         directory = os.path.join(ROOT, "tests", "cases")
-        for name in ("formats", "errors", "workload", "workload_engine"):
+        for name in ("formats", "errors", "drops", "workload", "workload_engine"):
             with self.subTest(case=name):
                 self.assertTrue(os.path.exists(os.path.join(directory, name + ".jobs.hex")))
                 jobs = load_case(directory, name)
