@@ -84,8 +84,14 @@ module xhd_input_buffer (
 
   // frames taken at the pins; a frame end may be counted before its job is loaded
   reg [9:0] port_frames_taken;
+  reg       port_frame_end;
 
-  wire port_frame_end = skid_push && in_last;
+  always @(posedge clk) begin
+    if (reset)
+      port_frame_end <= 1'b0;
+    else
+      port_frame_end <= skid_push && in_last;
+  end
 
   assign port_job_done = port_job_valid && port_frames_taken >= {1'b0, port_job_frames};
 
