@@ -163,6 +163,79 @@ bank mux and the write-data buffers. Eight banks and four channels span 8 x 16.7
 holds the input buffer and symbol tables, the decoder, the table builder and the pin cluster at
 one end, with the final bank mux, byte align and line assembly above the channels.
 
+Cell counts and copy width
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``COPY_BYTES`` sets how many bytes the copy unit reads and aligns a cycle, and it moves the
+engine's size most. The engine was first synthesized at 16, the planned width, by the flow's
+own synthesis at 1.111 ns (``make engine-synth``), and then at 8. The counts are the standard
+cells of each unit in the synthesis statistics, clock gates included and macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``COPY_BYTES`` = 16
+     - ``COPY_BYTES`` = 8
+   * - Copy unit
+     - 9,965
+     - 7,696
+   * - Table builder
+     - 6,472
+     - 6,472
+   * - Huffman decoder
+     - 5,665
+     - 5,665
+   * - Output line assembly
+     - 3,170
+     - 2,623
+   * - Input buffer
+     - 1,797
+     - 1,797
+   * - Match-header decoder
+     - 1,772
+     - 1,772
+   * - Job slots
+     - 568
+     - 568
+   * - Engine top (port registers, reset synchronizer, clock gates)
+     - 772
+     - 772
+   * - Engine total
+     - 30,181
+     - 27,365
+
+Neither width reaches the planned 24,000 cells. ``COPY_BYTES`` is set to 8, the width that
+comes nearest, so the throughput target per engine becomes 2.0 bytes a cycle. The engine's
+testbench measures 2.724 bytes a cycle on the sustained workload at 8 and 2.781 at 16,
+because on 3:1 data the decoder, not the copy width, sets the rate.
+
+The top's own logic, synthesized with its hierarchy kept for a count by unit, is 18,949
+cells against the planned 14,000. Most of it is the six 256-bit beat registers of the input
+router and the six two-line buffers of the merge, one of each for every engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Input router
+     - 7,616
+   * - Merge
+     - 5,941
+   * - Job queue (37-bit entries)
+     - 2,020
+   * - Completion queue (31-bit entries)
+     - 1,841
+   * - Dispatch
+     - 818
+   * - AHB-Lite slave and registers
+     - 659
+   * - Core reset and top level
+     - 54
+   * - Top total
+     - 18,949
+
 Top outline
 ~~~~~~~~~~~
 

@@ -1,0 +1,56 @@
+Integration notes
+=================
+
+``xhd_top`` is integrated as one hardened block on ``clk`` and ``hclk``. Its six engines are
+hardened partitions of their own, placed by the top's floorplan. This chapter lists what chip
+integration needs beyond :doc:`interface`.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Where it is built
+     - State
+   * - Engine LEF and Liberty (slow, typical, fast)
+     - ``make engine-abstract``, under ``build/xhd_engine/results/asap7/xhd_engine/base/``
+     - written from the placed engine with ideal clocks, one corner a session, in the
+       functional mode and without a driving cell on ``clk``
+   * - Engine and top netlists, SPEF, GDS
+     - not built yet
+     - the clock tree, routing and extraction are the next stage
+   * - Constraints
+     - ``constraints/xhd_engine.sdc``, ``constraints/xhd_top.sdc``
+     - one file a level, with the mode chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``)
+
+The engine views do not yet contain the engine's clock insertion, because the engine has no
+clock tree yet. The published port-to-sink latency follows with the tree. The top's
+constraints take a latency from ``ENGINE_CLOCK_LATENCY`` off the engine clock pins until the
+top's own tree is built.
+
+Engine port budgets
+-------------------
+
+Every engine port is registered next to its pin on both sides, so one set of budgets serves
+all six placements. Counted from the mean clock arrival at the port registers, the top is given
+650 ps of each 1,111 ps cycle for its own flop, route and repeaters to or from the farthest
+engine (about 480 um from the corner), and the engine keeps 461 ps for its port buffer and
+flop. Engine inputs may change no earlier than 20 ps after the mean clock edge.
+
+Power
+-----
+
+The top's supply is fed from bumps on a 40 um grid for each rail over the whole L. Their
+coordinates, written by ``flow/xhd_top/bumps.tcl``, are in ``flow/xhd_top/power_sources.toml``,
+which the top's sign-off configuration includes as its power sources. VDD bumps sit at
+(20 + 40i, 20 + 40j) um and VSS bumps at (40 + 40i, 40 + 40j) um, each a 16 um pad wholly
+inside the L.
+
+Test
+----
+
+``scan_in[4e+3:4e]`` and ``scan_out[4e+3:4e]`` reach the four chains of ``u_engine``\\ e.
+``scan_in[26:24]`` and ``scan_out[26:24]`` are the top's ``clk`` chains and bit 27 its
+``hclk`` chain. Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.

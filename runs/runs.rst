@@ -1,0 +1,64 @@
+Runs
+====
+
+Every run that decided something, newest last. Slacks are at SS (0.63 V, 100 C) with 5% OCV
+and 35 ps setup uncertainty, on ideal clocks and placement parasitics, as the flow's own
+timing reports give them after placement. Hold is at FF with 8 ps uncertainty. Overflow is
+the global router's total, in gcell units, from a trial global route of the placed database.
+DRC counts are not available before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - engine-copy16-place
+     - ``xhd_engine``
+     - e3c8aab
+     - detailed placement
+     - -28.3
+     - -217.9
+     - -12.2
+     - 3,460
+     - not routed
+     - 53.6% of 51,929 um2
+   * - top-place-1
+     - ``xhd_top``
+     - e3c8aab
+     - detailed placement
+     - -56.5
+     - n/a
+     - not judged
+     - not run
+     - not routed
+     - 3,629 um2 of cells in the strips
+   * - engine-copy8-place
+     - ``xhd_engine``
+     - b65055d
+     - detailed placement
+     - +18.5
+     - 0
+     - -12.2
+     - 1,218
+     - not routed
+     - 52.9% of 51,929 um2
+   * - top-place-2
+     - ``xhd_top``
+     - b2c5f39
+     - detailed placement
+     - +0.9
+     - 0
+     - not judged
+     - not run
+     - not routed
+     - 3,803 um2 of cells in the strips
+
+The records are in this folder, one a run, each named after its run.
