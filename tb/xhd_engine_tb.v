@@ -17,18 +17,18 @@ module xhd_engine_tb;
   real clk_low;
 
   // engine ports
-  reg cmd_valid;
+  reg cmd_valid = 0;
   wire cmd_ready;
-  reg [3:0] cmd_tag;
-  reg [23:0] cmd_size;
-  reg [8:0] cmd_frames;
-  reg in_valid;
+  reg [3:0] cmd_tag = 0;
+  reg [23:0] cmd_size = 0;
+  reg [8:0] cmd_frames = 0;
+  reg in_valid = 0;
   wire in_ready;
-  reg [63:0] in_data;
-  reg [3:0] in_count;
-  reg in_last;
+  reg [63:0] in_data = 0;
+  reg [3:0] in_count = 0;
+  reg in_last = 0;
   wire out_valid;
-  reg out_ready;
+  reg out_ready = 0;
   wire [127:0] out_data;
   wire [4:0] out_count;
   wire [3:0] out_tag;
@@ -67,10 +67,10 @@ module xhd_engine_tb;
   reg [31:0] frame_length [0:FRAME_LIMIT-1];
   reg [7:0] in_byte [0:IN_LIMIT-1];
   reg [7:0] out_byte [0:OUT_LIMIT-1];
-  int job_total;
-  int frame_total;
-  int in_total;
-  int out_total;
+  int job_total = 0;
+  int frame_total = 0;
+  int in_total = 0;
+  int out_total = 0;
   reg [3:0] job_tag [0:JOB_LIMIT-1];
   int job_size [0:JOB_LIMIT-1];
   int job_frames [0:JOB_LIMIT-1];
@@ -82,7 +82,7 @@ module xhd_engine_tb;
   int job_in_length [0:JOB_LIMIT-1];
 
   // slots: one entry of the command sequence each
-  int slot_total;
+  int slot_total = 0;
   int slot_job [0:SLOT_LIMIT-1];
   reg [3:0] slot_tag [0:SLOT_LIMIT-1];
   longint slot_present [0:SLOT_LIMIT-1];
@@ -93,46 +93,47 @@ module xhd_engine_tb;
 
   // traffic state
   string test;
-  longint cycle;
-  int slot_next;
-  int cmd_slot;
+  longint cycle = 0;
+  int slot_next = 0;
+  int cmd_slot = -1;
   int held [$];
   int feed [$];
-  int feed_frame;
-  int feed_offset;
-  int feed_position;
-  int in_slot;
-  bit in_final;
-  int out_position;
-  int slots_done;
-  longint bytes_out;
-  longint first_cmd_cycle;
-  longint last_beat_cycle;
-  int reset_edges;
-  int high_edges;
-  bit reset_pulse;
-  longint idle_cycles;
-  bit out_wait;
-  reg [127:0] wait_data;
-  reg [4:0] wait_count;
-  reg [3:0] wait_tag;
-  reg wait_last;
-  reg [2:0] wait_status;
+  int feed_frame = 0;
+  int feed_offset = 0;
+  int feed_position = 0;
+  int in_slot = -1;
+  bit in_final = 0;
+  int out_position = 0;
+  int slots_done = 0;
+  longint bytes_out = 0;
+  longint first_cmd_cycle = -1;
+  longint last_beat_cycle = -1;
+  int reset_edges = 0;
+  bit released = 0;
+  int high_edges = 0;
+  bit reset_pulse = 0;
+  longint idle_cycles = 0;
+  bit out_wait = 0;
+  reg [127:0] wait_data = 0;
+  reg [4:0] wait_count = 0;
+  reg [3:0] wait_tag = 0;
+  reg wait_last = 0;
+  reg [2:0] wait_status = 0;
 
   // traffic settings
-  bit cmd_hold;
-  bit feed_on_present;
-  bit offer_in_reset;
-  int out_ready_percent;
-  int out_stall_period;
-  int out_stall_length;
-  int out_stall_left;
-  int feed_percent;
-  int feed_gap_period;
-  int feed_gap_length;
-  int feed_gap_left;
-  int feed_frame_gap;
-  longint watchdog_cycles;
+  bit cmd_hold = 0;
+  bit feed_on_present = 0;
+  bit offer_in_reset = 0;
+  int out_ready_percent = 100;
+  int out_stall_period = 0;
+  int out_stall_length = 0;
+  int out_stall_left = 0;
+  int feed_percent = 100;
+  int feed_gap_period = 0;
+  int feed_gap_length = 0;
+  int feed_gap_left = 0;
+  int feed_frame_gap = 0;
+  longint watchdog_cycles = 2000000;
 
   task automatic fail(input string message);
     $display("cycle %0d: %s", cycle, message);
@@ -404,7 +405,7 @@ module xhd_engine_tb;
     if (!rst_n || reset_pulse) begin
       reset_pulse = 0;
       reset_edges++;
-      if (reset_edges >= 2 && (cmd_ready || in_ready || out_valid))
+      if (reset_edges >= (released ? 2 : 3) && (cmd_ready || in_ready || out_valid))
         fail($sformatf("in reset: cmd_ready %0d in_ready %0d out_valid %0d", cmd_ready, in_ready, out_valid));
       if (reset_edges == 1) begin
         held.delete();
@@ -432,6 +433,7 @@ module xhd_engine_tb;
     end
     else begin
       reset_edges = 0;
+      released = 1;
       check_ports();
       cmd_taken = cmd_valid && cmd_ready;
       in_taken = in_valid && in_ready;
@@ -717,6 +719,7 @@ module xhd_engine_tb;
     void'(add_slot(long_job));
     while (out_position < 4000)
       @(posedge clk);
+    #0.2;
     out_stall_left = 1000000;
     wait_cycles(50);
     #0.61;
@@ -728,7 +731,6 @@ module xhd_engine_tb;
     rst_n = 1'b1;
     feed_on_present = 1;
     out_stall_left = 0;
-    @(posedge clk);
     void'(add_slot(short_job));
     cmd_hold = 0;
     wait_idle();

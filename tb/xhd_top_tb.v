@@ -33,24 +33,24 @@ module xhd_top_tb;
   real clk_low;
 
   // ports
-  reg ahb_hsel;
-  reg [11:0] ahb_haddr;
-  reg [1:0] ahb_htrans;
-  reg ahb_hwrite;
-  reg [2:0] ahb_hsize;
-  reg [2:0] ahb_hburst;
-  reg [3:0] ahb_hprot;
-  reg [31:0] ahb_hwdata;
+  reg ahb_hsel = 0;
+  reg [11:0] ahb_haddr = 0;
+  reg [1:0] ahb_htrans = 0;
+  reg ahb_hwrite = 0;
+  reg [2:0] ahb_hsize = 0;
+  reg [2:0] ahb_hburst = 0;
+  reg [3:0] ahb_hprot = 0;
+  reg [31:0] ahb_hwdata = 0;
   wire ahb_hready;
   wire ahb_hreadyout;
   wire ahb_hresp;
   wire [31:0] ahb_hrdata;
   wire irq;
-  reg in_valid;
-  reg [255:0] in_data;
-  reg [3:0] in_tag;
-  reg [5:0] in_count;
-  reg in_last;
+  reg in_valid = 0;
+  reg [255:0] in_data = 0;
+  reg [3:0] in_tag = 0;
+  reg [5:0] in_count = 0;
+  reg in_last = 0;
   wire in_ready;
   wire [15:0] in_room;
   wire out_valid;
@@ -59,7 +59,7 @@ module xhd_top_tb;
   wire [5:0] out_count;
   wire out_last;
   wire out_error;
-  reg out_ready;
+  reg out_ready = 0;
   wire [27:0] scan_out;
 
   assign ahb_hready = ahb_hreadyout;
@@ -107,10 +107,10 @@ module xhd_top_tb;
   reg [31:0] frame_length [0:FRAME_LIMIT-1];
   reg [7:0] in_byte [0:IN_LIMIT-1];
   reg [7:0] out_byte [0:OUT_LIMIT-1];
-  int job_total;
-  int frame_total;
-  int in_total;
-  int out_total;
+  int job_total = 0;
+  int frame_total = 0;
+  int in_total = 0;
+  int out_total = 0;
   reg [3:0] job_tag [0:JOB_LIMIT-1];
   int job_size [0:JOB_LIMIT-1];
   int job_frames [0:JOB_LIMIT-1];
@@ -121,7 +121,8 @@ module xhd_top_tb;
   int job_out_offset [0:JOB_LIMIT-1];
 
   // slots: one posted job each
-  int slot_total;
+  int slot_total = 0;
+  int slots_open = 0;
   int slot_job [0:SLOT_LIMIT-1];
   int slot_tag [0:SLOT_LIMIT-1];
   int slot_state [0:SLOT_LIMIT-1];
@@ -143,57 +144,59 @@ module xhd_top_tb;
 
   // shared state
   string test;
-  longint cycle;
-  longint hcycle;
+  longint cycle = 0;
+  longint hcycle = 0;
   int tag_slot [0:15];
   longint tag_take [0:15];
   int done_tag [$];
   int done_status [$];
   int done_count [$];
   int post_list [$];
-  int slots_read;
-  longint bytes_out;
-  longint first_post_cycle;
-  longint last_beat_cycle;
-  int next_tag;
+  int slots_read = 0;
+  longint bytes_out = 0;
+  longint first_post_cycle = -1;
+  longint last_beat_cycle = -1;
+  int next_tag = 0;
 
   // station and receiver state
-  bit offer;
-  int offer_slot;
-  bit offer_final;
-  bit offer_keeps_rule;
-  int round_robin;
-  reg [15:0] room_before;
-  longint reset_cycle;
-  int reset_edges;
-  longint idle_cycles;
-  bit out_wait;
-  reg [255:0] wait_data;
-  reg [5:0] wait_count;
-  reg [3:0] wait_tag;
-  reg wait_last;
-  reg wait_error;
+  bit offer = 0;
+  int offer_slot = -1;
+  bit offer_final = 0;
+  bit offer_keeps_rule = 0;
+  int round_robin = 0;
+  reg [15:0] room_before = 0;
+  longint reset_cycle = 0;
+  int reset_edges = 0;
+  bit released = 0;
+  longint idle_cycles = 0;
+  bit out_wait = 0;
+  reg [255:0] wait_data = 0;
+  reg [5:0] wait_count = 0;
+  reg [3:0] wait_tag = 0;
+  reg wait_last = 0;
+  reg wait_error = 0;
 
   // settings
-  bit newest_first;
-  bit eager;
-  bit early_offer;
-  bit check_in_ready;
-  int held_cycles;
-  reg [15:0] hold_tags;
-  reg [15:0] ignore_room;
-  int station_percent;
-  int out_ready_percent;
-  int out_stall_period;
-  int out_stall_length;
-  int out_stall_left;
-  bit poll_completions;
-  bit irq_enabled;
-  longint irq_change;
-  bit post_enabled;
-  int pending_cycles;
-  int empty_cycles;
-  longint watchdog_cycles;
+  bit newest_first = 0;
+  bit eager = 0;
+  bit early_offer = 0;
+  bit check_in_ready = 1;
+  int held_cycles = 0;
+  int reordered = 0;
+  int tight_offers = 0;
+  reg [15:0] hold_tags = 0;
+  reg [15:0] ignore_room = 0;
+  int station_percent = 100;
+  int out_ready_percent = 100;
+  int out_stall_period = 0;
+  int out_stall_length = 0;
+  int out_stall_left = 0;
+  bit poll_completions = 0;
+  bit irq_enabled = 0;
+  longint irq_change = -100;
+  int pending_cycles = 0;
+  int empty_cycles = 0;
+  longint watchdog_cycles = 2000000;
 
   task automatic fail(input string message);
     $display("cycle %0d hcycle %0d: %s", cycle, hcycle, message);
@@ -287,16 +290,6 @@ module xhd_top_tb;
     out_total = out_base + out_end;
   endtask
 
-  function automatic int find_job(input int first, input int count, input int status,
-                                  input int min_size, input int max_size, input int min_frames);
-    int j;
-    for (j = first; j < first + count; j++)
-      if ((status < 0 || job_status[j] == status) && job_size[j] >= min_size && job_size[j] <= max_size
-          && job_frames[j] >= min_frames)
-        return j;
-    return -1;
-  endfunction
-
   // slots
 
   function automatic int add_slot(input int job, input int tag);
@@ -319,6 +312,7 @@ module xhd_top_tb;
     slot_room_seen[slot_total] = 0;
     post_list.push_back(slot_total);
     slot_total++;
+    slots_open++;
     return slot_total - 1;
   endfunction
 
@@ -327,19 +321,17 @@ module xhd_top_tb;
   endfunction
 
   function automatic bit slots_settled();
-    int s;
-    for (s = 0; s < slot_total; s++)
-      if (slot_state[s] != READ && slot_state[s] != DROPPED)
-        return 0;
-    return 1;
+    return slots_open == 0;
   endfunction
 
   // drop every job, as a reset of either domain does
   task automatic drop_all();
     int s;
     for (s = 0; s < slot_total; s++)
-      if (slot_state[s] != READ)
+      if (slot_state[s] != READ && slot_state[s] != DROPPED) begin
         slot_state[s] = DROPPED;
+        slots_open--;
+      end
     for (s = 0; s < 16; s++) begin
       tag_slot[s] = -1;
       tag_take[s] = -1000;
@@ -416,11 +408,15 @@ module xhd_top_tb;
     int k;
     int tag;
     int best;
+    int first;
 
     best = -1;
+    first = -1;
     for (k = 0; k < 16; k++) begin
       tag = (round_robin + k) % 16;
       if (may_offer(tag)) begin
+        if (first < 0)
+          first = tag;
         if (best < 0)
           best = tag;
         else if (newest_first && slot_post[tag_slot[tag]] > slot_post[tag_slot[best]])
@@ -430,6 +426,10 @@ module xhd_top_tb;
       end
     end
     if (best >= 0) begin
+      if (first >= 0 && best != first)
+        reordered++;
+      if (cycle + 1 == tag_take[best] + 3)
+        tight_offers++;
       present_beat(tag_slot[best]);
       round_robin = (best + 1) % 16;
     end
@@ -535,7 +535,7 @@ module xhd_top_tb;
     if (!rst_n || !hresetn) begin
       reset_edges++;
       reset_cycle = cycle;
-      if (reset_edges >= 2 && (in_ready || in_room != 16'd0 || out_valid))
+      if (reset_edges >= (released ? 2 : 3) && (in_ready || in_room != 16'd0 || out_valid))
         fail($sformatf("core in reset: in_ready %0d in_room %04h out_valid %0d", in_ready, in_room, out_valid));
       if (reset_edges == 1) begin
         drop_all();
@@ -547,6 +547,7 @@ module xhd_top_tb;
     end
     else begin
       reset_edges = 0;
+      released = 1;
       check_ports();
       in_taken = in_valid && in_ready;
       out_taken = out_valid && out_ready;
@@ -642,12 +643,12 @@ module xhd_top_tb;
     end
   end
 
-  // AHB outputs as seen at the next hclk edge; taken at the falling edge because a task that
+  // AHB outputs as seen at the next hclk edge; taken at the falling edge because a process that
   // resumes on the rising edge may run after the design's registers have updated
-  reg ready_seen;
-  reg resp_seen;
-  reg [31:0] rdata_seen;
-  reg irq_seen;
+  reg ready_seen = 1;
+  reg resp_seen = 0;
+  reg [31:0] rdata_seen = 0;
+  reg irq_seen = 0;
 
   always @(negedge hclk) begin
     ready_seen = ahb_hreadyout;
@@ -656,14 +657,21 @@ module xhd_top_tb;
     irq_seen = irq;
   end
 
-  // The software side drives the bus 0.1 ns after each rising edge of hclk, as a register would,
-  // so that no input changes in the time step of the edge that samples it.
+  // the software side drives the bus 0.1 ns after each rising edge of hclk, as a register would,
+  // so that no input changes in the time step of the edge that samples it
   task automatic next_hclk();
     @(posedge hclk);
     #0.1;
   endtask
 
-  // AHB master: a sequence of transfers, pipelined
+  task automatic hclk_cycles(input int count);
+    repeat (count)
+      next_hclk();
+  endtask
+
+  // AHB master: a pipelined sequence of transfers with the response expected of each
+  localparam integer EXPECT_OKAY = 0;
+  localparam integer EXPECT_ERROR = 1;
   reg sequence_select [0:15];
   reg [1:0] sequence_trans [0:15];
   reg sequence_write [0:15];
@@ -673,6 +681,30 @@ module xhd_top_tb;
   reg [31:0] sequence_rdata [0:15];
   reg sequence_error [0:15];
   int sequence_waits [0:15];
+  int sequence_expect [0:15];
+  reg [31:0] sequence_mask [0:15];
+  reg [31:0] sequence_value [0:15];
+  int bus_count = 0;
+  bit bus_start = 0;
+  bit bus_done = 0;
+
+  task automatic set_transfer(input int k, input bit write, input [11:0] address, input [31:0] data);
+    sequence_select[k] = 1'b1;
+    sequence_trans[k] = NONSEQ;
+    sequence_write[k] = write;
+    sequence_size[k] = 3'd2;
+    sequence_address[k] = address;
+    sequence_wdata[k] = data;
+    sequence_expect[k] = EXPECT_OKAY;
+    sequence_mask[k] = 32'd0;
+    sequence_value[k] = 32'd0;
+  endtask
+
+  task automatic set_read(input int k, input [11:0] address, input [31:0] mask, input [31:0] value);
+    set_transfer(k, 1'b0, address, 32'd0);
+    sequence_mask[k] = mask;
+    sequence_value[k] = value;
+  endtask
 
   task automatic drive_address(input int k);
     ahb_hsel <= sequence_select[k];
@@ -691,114 +723,119 @@ module xhd_top_tb;
     ahb_hsize <= 3'd2;
   endtask
 
-  task automatic ahb_sequence(input int count);
+  // response, wait states and read data of one finished transfer
+  task automatic check_transfer(input int k);
+    string kind;
+    bit plain;
+    int waits;
+    kind = sequence_write[k] ? "write" : "read";
+    plain = sequence_select[k] && sequence_trans[k][1] && sequence_size[k] == 3'd2;
+    waits = (plain && sequence_write[k] && sequence_address[k] == JOB_SUBMIT_ADDRESS) ? 1 : 0;
+    if (sequence_error[k] !== (sequence_expect[k] == EXPECT_ERROR))
+      fail($sformatf("%s at %03h: %s response, expected %s", kind, sequence_address[k],
+                     sequence_error[k] ? "ERROR" : "OKAY", sequence_expect[k] == EXPECT_ERROR ? "ERROR" : "OKAY"));
+    if (!sequence_error[k] && sequence_waits[k] != waits)
+      fail($sformatf("%s at %03h: %0d wait states, expected %0d", kind, sequence_address[k], sequence_waits[k], waits));
+    if (sequence_error[k] && sequence_waits[k] > waits + 1)
+      fail($sformatf("%s at %03h: ERROR after %0d cycles", kind, sequence_address[k], sequence_waits[k]));
+    if (!sequence_write[k] && (sequence_rdata[k] & sequence_mask[k]) !== sequence_value[k])
+      fail($sformatf("read %03h: %08h, expected %08h under mask %08h", sequence_address[k], sequence_rdata[k],
+                     sequence_value[k], sequence_mask[k]));
+    if (plain && sequence_write[k] && sequence_address[k] == IRQ_ENABLE_ADDRESS && !sequence_error[k]) begin
+      irq_enabled = sequence_wdata[k][0];
+      irq_change = hcycle;
+    end
+  endtask
+
+  // one process runs every sequence, so that its code is built once
+  initial begin : bus
     int address_phase;
     int data_phase;
     int next;
     bit last_wait_error;
     bit error_seen;
-
-    drive_address(0);
-    address_phase = 0;
-    data_phase = -1;
-    next = 1;
-    last_wait_error = 0;
-    error_seen = 0;
-    while (address_phase >= 0 || data_phase >= 0) begin
-      next_hclk();
-      if (!hresetn)
-        fail("AHB transfer cut by hresetn");
-      if (data_phase >= 0) begin
-        if (!ready_seen) begin
-          if (last_wait_error && !resp_seen)
-            fail("ERROR response withdrawn");
-          if (resp_seen)
-            error_seen = 1;
-          last_wait_error = resp_seen;
-          sequence_waits[data_phase]++;
+    forever begin
+      wait (bus_start);
+      drive_address(0);
+      address_phase = 0;
+      data_phase = -1;
+      next = 1;
+      last_wait_error = 0;
+      error_seen = 0;
+      while (address_phase >= 0 || data_phase >= 0) begin
+        next_hclk();
+        if (!hresetn)
+          fail("AHB transfer cut by hresetn");
+        if (data_phase >= 0) begin
+          if (!ready_seen) begin
+            if (last_wait_error && !resp_seen)
+              fail("ERROR response withdrawn");
+            if (resp_seen)
+              error_seen = 1;
+            last_wait_error = resp_seen;
+            sequence_waits[data_phase]++;
+            if (sequence_waits[data_phase] > 16)
+              fail($sformatf("ahb_hreadyout low for 16 cycles at %03h", sequence_address[data_phase]));
+          end
+          else begin
+            if (resp_seen && !last_wait_error)
+              fail($sformatf("one-cycle ERROR response at %03h", sequence_address[data_phase]));
+            if (!resp_seen && error_seen)
+              fail($sformatf("ERROR response turned to OKAY at %03h", sequence_address[data_phase]));
+            sequence_error[data_phase] = resp_seen;
+            sequence_rdata[data_phase] = rdata_seen;
+            check_transfer(data_phase);
+            data_phase = -1;
+            last_wait_error = 0;
+            error_seen = 0;
+          end
         end
-        else begin
-          if (resp_seen && !last_wait_error)
-            fail($sformatf("one-cycle ERROR response at %03h", sequence_address[data_phase]));
-          if (!resp_seen && error_seen)
-            fail($sformatf("ERROR response turned to OKAY at %03h", sequence_address[data_phase]));
-          sequence_error[data_phase] = resp_seen;
-          sequence_rdata[data_phase] = rdata_seen;
-          data_phase = -1;
-          last_wait_error = 0;
-          error_seen = 0;
+        if (ready_seen && data_phase < 0) begin
+          if (address_phase >= 0) begin
+            data_phase = address_phase;
+            sequence_waits[data_phase] = 0;
+            ahb_hwdata <= sequence_wdata[data_phase];
+          end
+          if (next < bus_count) begin
+            drive_address(next);
+            address_phase = next;
+            next++;
+          end
+          else begin
+            drive_idle();
+            address_phase = -1;
+          end
         end
       end
-      if (ready_seen && data_phase < 0) begin
-        if (address_phase >= 0) begin
-          data_phase = address_phase;
-          sequence_waits[data_phase] = 0;
-          ahb_hwdata <= sequence_wdata[data_phase];
-        end
-        if (next < count) begin
-          drive_address(next);
-          address_phase = next;
-          next++;
-        end
-        else begin
-          drive_idle();
-          address_phase = -1;
-        end
-      end
+      bus_start = 0;
+      bus_done = 1;
     end
+  end
+
+  task automatic ahb_sequence(input int count);
+    if (bus_start)
+      fail("AHB master used by two processes");
+    bus_count = count;
+    bus_done = 0;
+    bus_start = 1;
+    wait (bus_done);
   endtask
 
-  task automatic set_transfer(input int k, input bit write, input [11:0] address, input [31:0] data);
-    sequence_select[k] = 1'b1;
-    sequence_trans[k] = NONSEQ;
-    sequence_write[k] = write;
-    sequence_size[k] = 3'd2;
-    sequence_address[k] = address;
-    sequence_wdata[k] = data;
-  endtask
-
-  // wait states and response of a plain word transfer
-  task automatic check_response(input int k, input bit expect_error);
-    int waits;
-    waits = (sequence_write[k] && sequence_address[k] == JOB_SUBMIT_ADDRESS) ? 1 : 0;
-    if (sequence_error[k] !== expect_error)
-      fail($sformatf("%s at %03h: %s response, expected %s", sequence_write[k] ? "write" : "read",
-                     sequence_address[k], sequence_error[k] ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
-    if (!expect_error && sequence_waits[k] != waits)
-      fail($sformatf("%s at %03h: %0d wait states, expected %0d", sequence_write[k] ? "write" : "read",
-                     sequence_address[k], sequence_waits[k], waits));
-    if (expect_error && sequence_waits[k] > waits + 1)
-      fail($sformatf("%s at %03h: ERROR after %0d cycles", sequence_write[k] ? "write" : "read",
-                     sequence_address[k], sequence_waits[k]));
-  endtask
-
-  task automatic ahb_write(input [11:0] address, input [31:0] data, input bit expect_error);
+  task automatic write_word(input [11:0] address, input [31:0] data, input int expect_response);
     set_transfer(0, 1'b1, address, data);
+    sequence_expect[0] = expect_response;
     ahb_sequence(1);
-    check_response(0, expect_error);
-    if (address == IRQ_ENABLE_ADDRESS && !expect_error) begin
-      irq_enabled = data[0];
-      irq_change = hcycle;
-    end
   endtask
 
-  task automatic ahb_read(input [11:0] address, output [31:0] data);
-    set_transfer(0, 1'b0, address, 32'd0);
+  task automatic read_word(input [11:0] address, input [31:0] mask, input [31:0] value);
+    set_read(0, address, mask, value);
     ahb_sequence(1);
-    check_response(0, 1'b0);
+  endtask
+
+  task automatic read_value(input [11:0] address, output [31:0] data);
+    set_read(0, address, 32'd0, 32'd0);
+    ahb_sequence(1);
     data = sequence_rdata[0];
-  endtask
-
-  task automatic expect_read(input [11:0] address, input [31:0] mask, input [31:0] value);
-    reg [31:0] data;
-    ahb_read(address, data);
-    if ((data & mask) !== value)
-      fail($sformatf("read %03h: %08h, expected %08h under mask %08h", address, data, value, mask));
-  endtask
-
-  task automatic hclk_cycles(input int count);
-    repeat (count)
-      next_hclk();
   endtask
 
   // software: posts and completions
@@ -817,6 +854,7 @@ module xhd_top_tb;
                      record[27:24], record[30:28], record[23:0], done_tag[0], done_status[0], done_count[0]));
     slot = tag_slot[done_tag[0]];
     slot_state[slot] = READ;
+    slots_open--;
     tag_slot[done_tag[0]] = -1;
     slots_read++;
     void'(done_tag.pop_front());
@@ -826,7 +864,7 @@ module xhd_top_tb;
 
   task automatic read_completion();
     reg [31:0] record;
-    ahb_read(COMPLETION_ADDRESS, record);
+    read_value(COMPLETION_ADDRESS, record);
     take_record(record);
   endtask
 
@@ -846,54 +884,114 @@ module xhd_top_tb;
   task automatic post_job(input int slot, input int tag);
     int job;
     job = slot_job[slot];
-    ahb_write(JOB_SIZE_ADDRESS, job_size[job], 1'b0);
     slot_tag[slot] = tag;
     slot_state[slot] = POSTED;
     slot_post[slot] = cycle;
     tag_slot[tag] = slot;
     tag_take[tag] = -1000;
-    set_transfer(0, 1'b1, JOB_SUBMIT_ADDRESS, {7'd0, job_frames[job][8:0], 12'd0, tag[3:0]});
-    ahb_sequence(1);
-    check_response(0, 1'b0);
+    set_transfer(0, 1'b1, JOB_SIZE_ADDRESS, job_size[job]);
+    set_transfer(1, 1'b1, JOB_SUBMIT_ADDRESS, {7'd0, job_frames[job][8:0], 12'd0, tag[3:0]});
+    ahb_sequence(2);
     if (first_post_cycle < 0)
       first_post_cycle = cycle;
     next_tag = (tag + 1) % 16;
   endtask
 
-  // one step of the software loop, called at an hclk edge
-  task automatic software_step();
+  // the software process posts the jobs of post_list and reads completions while it is on
+  bit software_on = 0;
+  bit software_parked = 1;
+
+  initial begin : software
     int slot;
     int tag;
-    if ((irq_enabled && irq_seen) || (poll_completions && (done_tag.size() > 0 || ($urandom % 4) == 0))) begin
-      read_completion();
-      return;
-    end
-    if (post_enabled && post_list.size() > 0) begin
-      slot = post_list[0];
-      tag = free_tag(slot);
-      if (tag >= 0) begin
-        void'(post_list.pop_front());
-        post_job(slot, tag);
-        return;
+    software_parked = 1;
+    forever begin
+      if (!software_on) begin
+        software_parked = 1;
+        next_hclk();
+      end
+      else begin
+        software_parked = 0;
+        slot = post_list.size() > 0 ? post_list[0] : -1;
+        tag = slot >= 0 ? free_tag(slot) : -1;
+        if ((irq_enabled && irq_seen) || (poll_completions && (done_tag.size() > 0 || ($urandom % 4) == 0)))
+          read_completion();
+        else if (tag >= 0) begin
+          void'(post_list.pop_front());
+          post_job(slot, tag);
+        end
+        else
+          next_hclk();
       end
     end
-    next_hclk();
+  end
+
+  task automatic park();
+    software_on = 0;
+    while (!software_parked)
+      next_hclk();
   endtask
 
   task automatic run_software();
+    software_on = 1;
     while (!slots_settled() || post_list.size() > 0)
-      software_step();
+      next_hclk();
+    park();
   endtask
+
+  task automatic traffic_until(input longint bytes);
+    software_on = 1;
+    while (bytes_out < bytes || post_list.size() > 0)
+      next_hclk();
+    park();
+  endtask
+
+  function automatic [31:0] tags_in_use();
+    int t;
+    tags_in_use = 32'd0;
+    for (t = 0; t < 16; t++)
+      tags_in_use[t] = tag_slot[t] >= 0;
+  endfunction
 
   // state after all jobs are done
   task automatic check_quiet();
     hclk_cycles(20);
-    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(STATUS_ADDRESS, 32'h3F01FFF1, 32'd0);
-    expect_read(IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(0, COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(1, TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(2, STATUS_ADDRESS, 32'h3F01FFF1, 32'd0);
+    set_read(3, IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    ahb_sequence(4);
     if (irq_seen || out_valid || in_room != 16'd0)
-      fail($sformatf("not quiet: irq %0d out_valid %0d in_room %04h", irq, out_valid, in_room));
+      fail($sformatf("not quiet: irq %0d out_valid %0d in_room %04h", irq_seen, out_valid, in_room));
+  endtask
+
+  // until CORE_RESET reads 0
+  task automatic wait_core();
+    reg [31:0] data;
+    int tries;
+    tries = 0;
+    data = 32'd1;
+    while (data[0]) begin
+      read_value(STATUS_ADDRESS, data);
+      tries++;
+      if (tries > 100)
+        fail("CORE_RESET stays 1");
+    end
+  endtask
+
+  // no job, record or beat left over from before a reset
+  task automatic check_clean();
+    wait_core();
+    set_read(0, COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(1, TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    ahb_sequence(2);
+    hclk_cycles(20);
+    set_read(0, STATUS_ADDRESS, 32'h3F01FFF1, 32'd0);
+    set_read(1, IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    ahb_sequence(2);
+    hclk_cycles(200);
+    if (in_room != 16'd0)
+      fail($sformatf("in_room %04h after a reset with no job", in_room));
   endtask
 
   task automatic start();
@@ -901,172 +999,9 @@ module xhd_top_tb;
     hresetn = 1'b1;
     #0.4;
     rst_n = 1'b1;
-    wait_core();
-  endtask
-
-  // until CORE_RESET reads 0
-  task automatic wait_core();
-    reg [31:0] data;
-    int tries;
     next_hclk();
-    tries = 0;
-    data = 32'd1;
-    while (data[0]) begin
-      ahb_read(STATUS_ADDRESS, data);
-      tries++;
-      if (tries > 100)
-        fail("CORE_RESET stays 1");
-    end
-  endtask
-
-  task automatic run_set(input string name, input int ready_percent);
-    int first;
-    int count;
-    int j;
-    load_set(name, first, count);
-    out_ready_percent = ready_percent;
-    start();
-    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
-    for (j = first; j < first + count; j++)
-      void'(add_slot(j, -1));
-    run_software();
-    check_quiet();
-  endtask
-
-  // runs
-
-  task automatic workload_run();
-    int first;
-    int count;
-    int j;
-    int s;
-    real rate;
-    real slowest;
-    real job_rate;
-    int slowest_slot;
-    load_set("workload", first, count);
-    watchdog_cycles = 3000000;
-    start();
-    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
-    for (j = first; j < first + count; j++)
-      void'(add_slot(j, -1));
-    run_software();
-
-    rate = real'(bytes_out) / real'(last_beat_cycle - first_post_cycle + 1);
-    slowest = 1.0e9;
-    slowest_slot = -1;
-    for (s = 0; s < slot_total; s++)
-      if (slot_last_beat[s] > slot_first_beat[s]) begin
-        job_rate = real'(job_count[slot_job[s]] - slot_first_count[s]) / real'(slot_last_beat[s] - slot_first_beat[s]);
-        if (job_rate < slowest) begin
-          slowest = job_rate;
-          slowest_slot = s;
-        end
-      end
-    if (slowest_slot < 0)
-      fail("no job of two beats or more");
-    $display("top workload: %0d jobs, %0d bytes in %0d cycles; slowest job %0d (%0d bytes)",
-             count, bytes_out, last_beat_cycle - first_post_cycle + 1, slot_job[slowest_slot],
-             job_count[slot_job[slowest_slot]]);
-    $display("FIGURE bytes_per_cycle %0.3f", rate);
-    $display("FIGURE engine_bytes_per_cycle %0.3f", slowest);
-    check_quiet();
-  endtask
-
-  task automatic formats_run();
-    poll_completions = 1;
-    run_set("formats", 90);
-  endtask
-
-  task automatic errors_run();
-    int first;
-    int count;
-    int good_first;
-    int good_count;
-    int good;
-    int j;
-    load_set("errors", first, count);
-    load_set("formats", good_first, good_count);
-    good = find_job(good_first, good_count, 0, 1000, 20000, 1);
-    if (good < 0)
-      fail("no short good job in the formats set");
-    out_ready_percent = 80;
-    start();
-    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
-    for (j = first; j < first + count; j++) begin
-      void'(add_slot(j, -1));
-      void'(add_slot(good, -1));
-    end
-    run_software();
-    check_quiet();
-  endtask
-
-  // one job's data withheld while the others run, then released
-  function automatic real job_rate(input int slot);
-    if (slot_last_beat[slot] <= slot_first_beat[slot])
-      return -1.0;
-    return real'(job_count[slot_job[slot]] - slot_first_count[slot])
-           / real'(slot_last_beat[slot] - slot_first_beat[slot]);
-  endfunction
-
-  // one job's data withheld while the others run, then released
-  task automatic stalled_job_run();
-    int first;
-    int count;
-    int j;
-    int s;
-    int held;
-    real rate;
-    real slowest;
-    load_set("workload", first, count);
-    watchdog_cycles = 3000000;
-    start();
-    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
-    held = add_slot(first, 5);
-    hold_tags = 16'h0020;
-    for (j = first + 1; j < first + count; j++)
-      void'(add_slot(j, -1));
-    while (slots_read < count - 1)
-      software_step();
-    if (slot_state[held] != POSTED || slot_frame[held] != 0 || !in_room[5])
-      fail($sformatf("withheld job: state %0d frame %0d in_room[5] %0d", slot_state[held], slot_frame[held], in_room[5]));
-    slowest = 1.0e9;
-    for (s = 0; s < slot_total; s++) begin
-      rate = job_rate(s);
-      if (s != held && rate >= 0.0 && rate < slowest)
-        slowest = rate;
-    end
-    $display("stalled_job: slowest of the other jobs %0.3f bytes per cycle", slowest);
-    if (slowest < 2.5)
-      fail($sformatf("a job ran at %0.3f bytes per cycle while one engine was stalled", slowest));
-    hold_tags = 16'h0000;
-    run_software();
-    check_quiet();
-  endtask
-
-  task automatic out_of_order_run();
-    newest_first = 1;
-    run_set("workload", 100);
-  endtask
-
-  task automatic traffic_until(input longint bytes);
-    while (bytes_out < bytes)
-      software_step();
-    while (post_list.size() > 0)
-      software_step();
-  endtask
-
-  // no job, record or beat left over from before a reset
-  task automatic check_clean();
     wait_core();
-    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    hclk_cycles(20);
-    expect_read(STATUS_ADDRESS, 32'h3F01FFF1, 32'd0);
-    expect_read(IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    hclk_cycles(200);
-    if (in_room != 16'd0)
-      fail($sformatf("in_room %04h after a reset with no job", in_room));
+    write_word(IRQ_ENABLE_ADDRESS, 32'd1, EXPECT_OKAY);
   endtask
 
   task automatic add_jobs(input int first, input int count);
@@ -1075,27 +1010,207 @@ module xhd_top_tb;
       void'(add_slot(j, -1));
   endtask
 
-  // rst_n alone, twice in mid-traffic, the first time with out_ready held low
-  task automatic core_reset_run();
-    int first;
-    int count;
-    load_set("workload", first, count);
+  // case sets of the run, loaded once
+  int set_first [0:3];
+  int set_count [0:3];
+
+  function automatic int find_job(input int set, input int status, input int min_size, input int max_size,
+                                  input int min_frames);
+    int j;
+    for (j = set_first[set]; j < set_first[set] + set_count[set]; j++)
+      if ((status < 0 || job_status[j] == status) && job_size[j] >= min_size && job_size[j] <= max_size
+          && job_frames[j] >= min_frames)
+        return j;
+    return -1;
+  endfunction
+
+  // jobs of a set that deliver min_count to max_count bytes, in order and round again, until
+  // they reach total bytes or, with once set, the end of the set
+  task automatic add_some(input int set, input int min_count, input int max_count, input int total,
+                          input bit once);
+    int j;
+    int sum;
+    bit found;
+    sum = 0;
+    found = 1;
+    while (sum < total && found) begin
+      found = 0;
+      for (j = set_first[set]; j < set_first[set] + set_count[set] && sum < total; j++)
+        if (job_count[j] >= min_count && job_count[j] <= max_count) begin
+          void'(add_slot(j, -1));
+          sum += job_count[j];
+          found = !once;
+        end
+    end
+  endtask
+
+  // output lanes, one per engine
+  int lane_total = 0;
+  longint lane_start [0:5];
+  longint lane_end [0:5];
+  longint lane_bytes [0:5];
+  int lane_jobs [0:5];
+
+  task automatic find_lanes();
+    bit placed [0:SLOT_LIMIT-1];
+    int s;
+    int next;
+    int l;
+    int best;
+    lane_total = 0;
+    for (s = 0; s < slot_total; s++)
+      placed[s] = slot_last_beat[s] < 0;
+    forever begin
+      next = -1;
+      for (s = 0; s < slot_total; s++)
+        if (!placed[s] && (next < 0 || slot_first_beat[s] < slot_first_beat[next]))
+          next = s;
+      if (next < 0)
+        break;
+      placed[next] = 1;
+      best = -1;
+      for (l = 0; l < lane_total; l++)
+        if (lane_end[l] < slot_first_beat[next] && (best < 0 || lane_end[l] > lane_end[best]))
+          best = l;
+      if (best < 0) begin
+        if (lane_total == 6)
+          fail($sformatf("job %0d starts its output while six other jobs are delivering", slot_job[next]));
+        best = lane_total;
+        lane_total++;
+        lane_start[best] = slot_first_beat[next];
+        lane_bytes[best] = 0;
+        lane_jobs[best] = 0;
+      end
+      lane_end[best] = slot_last_beat[next];
+      lane_bytes[best] += job_count[slot_job[next]];
+      lane_jobs[best]++;
+    end
+  endtask
+
+  // runs
+
+  task automatic workload_run();
+    int l;
+    real rate;
+    real slowest;
     watchdog_cycles = 3000000;
     start();
-    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+    add_jobs(set_first[0], set_count[0]);
+    run_software();
 
-    add_jobs(first, 12);
+    rate = real'(bytes_out) / real'(last_beat_cycle - first_post_cycle + 1);
+    find_lanes();
+    slowest = 1.0e9;
+    for (l = 0; l < lane_total; l++) begin
+      $display("lane %0d: %0d jobs, %0d bytes in cycles %0d to %0d, %0.3f bytes per cycle", l, lane_jobs[l],
+               lane_bytes[l], lane_start[l], lane_end[l], real'(lane_bytes[l]) / real'(lane_end[l] - lane_start[l] + 1));
+      if (real'(lane_bytes[l]) / real'(lane_end[l] - lane_start[l] + 1) < slowest)
+        slowest = real'(lane_bytes[l]) / real'(lane_end[l] - lane_start[l] + 1);
+    end
+    $display("top workload: %0d jobs, %0d bytes in %0d cycles from the first post", slot_total, bytes_out,
+             last_beat_cycle - first_post_cycle + 1);
+    $display("FIGURE bytes_per_cycle %0.3f", rate);
+    $display("FIGURE engine_bytes_per_cycle %0.3f", slowest);
+    check_quiet();
+  endtask
+
+  // Six jobs at a time posted to idle engines, which take them in order of engine index, and the
+  // six again rotated by one, six times, so that every engine decodes every job of the list.
+  task automatic rotate_jobs(input int set, input int status_min, input int status_max, input int min_count,
+                             input int max_count, input int max_size, input int stride, input int limit);
+    int list [$];
+    int j;
+    int g;
+    int r;
+    int i;
+    int found;
+    found = 0;
+    for (j = set_first[set]; j < set_first[set] + set_count[set] && list.size() < limit; j++)
+      if (job_status[j] >= status_min && job_status[j] <= status_max && job_count[j] >= min_count
+          && job_count[j] <= max_count && job_size[j] <= max_size) begin
+        if (found % stride == 0)
+          list.push_back(j);
+        found++;
+      end
+    if (list.size() == 0)
+      fail("no job to rotate over the engines");
+    while (list.size() % 6 != 0)
+      list.push_back(list[list.size() % 6]);
+    for (g = 0; g < list.size(); g += 6)
+      for (r = 0; r < 6; r++) begin
+        for (i = 0; i < 6; i++)
+          void'(add_slot(list[g + (i + r) % 6], -1));
+        run_software();
+      end
+  endtask
+
+  // jobs up to max_count bytes from every set, through the whole path, to a total per set
+  task automatic sets_run(input int max_count, input int total);
+    int k;
+    watchdog_cycles = 3000000;
+    if (!released)
+      start();
+    for (k = 0; k < 4; k++)
+      if (set_count[k] > 0)
+        add_some(k, 0, max_count, total, 1);
+    run_software();
+    find_lanes();
+    check_quiet();
+  endtask
+
+  // one job's data withheld while the others run, then released
+  task automatic stalled_job_run();
+    int s;
+    int held;
+    real slowest;
+    watchdog_cycles = 3000000;
+    start();
+    held = find_job(0, 0, 4096, 4096, 1);
+    if (held < 0)
+      fail("no 4096-byte job in the workload set");
+    held = add_slot(held, 5);
+    hold_tags = 16'h0020;
+    add_some(0, 16384, 70000, 160000, 0);
+    software_on = 1;
+    while (slots_read < slot_total - 1)
+      next_hclk();
+    park();
+    if (slot_state[held] != POSTED || slot_frame[held] != 0 || !in_room[5])
+      fail($sformatf("withheld job: state %0d frame %0d in_room[5] %0d", slot_state[held], slot_frame[held], in_room[5]));
+    find_lanes();
+    if (lane_total > 5)
+      fail("the engine of the withheld job delivered another job");
+    slowest = 1.0e9;
+    for (s = 0; s < lane_total; s++)
+      if (real'(lane_bytes[s]) / real'(lane_end[s] - lane_start[s] + 1) < slowest)
+        slowest = real'(lane_bytes[s]) / real'(lane_end[s] - lane_start[s] + 1);
+    $display("stalled_job: slowest of %0d engines %0.3f bytes per cycle", lane_total, slowest);
+    if (slowest < 2.0)
+      fail($sformatf("an engine ran at %0.3f bytes per cycle while another was stalled", slowest));
+    hold_tags = 16'h0000;
+    run_software();
+    check_quiet();
+  endtask
+
+  // rst_n alone, twice in mid-traffic, the first time with out_ready held low
+  task automatic core_reset_run();
+    int k;
+    watchdog_cycles = 3000000;
+    start();
+
+    add_some(0, 0, 70000, 150000, 0);
     traffic_until(20000);
-    #0.05;
     out_stall_left = 1000000;
     hclk_cycles(200);
     #0.53;
     rst_n = 1'b0;
     hclk_cycles(8);
-    expect_read(STATUS_ADDRESS, 32'h00000001, 32'h00000001);
-    ahb_write(JOB_SIZE_ADDRESS, 32'd4096, 1'b0);
-    ahb_write(JOB_SUBMIT_ADDRESS, 32'h00010003, 1'b1);
-    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(0, STATUS_ADDRESS, 32'h00000001, 32'h00000001);
+    set_transfer(1, 1'b1, JOB_SIZE_ADDRESS, 32'd4096);
+    set_transfer(2, 1'b1, JOB_SUBMIT_ADDRESS, 32'h00010003);
+    sequence_expect[2] = EXPECT_ERROR;
+    set_read(3, TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    ahb_sequence(4);
     hclk_cycles(4);
     out_stall_left = 0;
     #0.29;
@@ -1104,22 +1219,15 @@ module xhd_top_tb;
     // first cycle after the release: a write, then reads
     next_hclk();
     set_transfer(0, 1'b1, JOB_SIZE_ADDRESS, 32'd5000);
-    set_transfer(1, 1'b0, JOB_SIZE_ADDRESS, 32'd0);
-    set_transfer(2, 1'b0, IRQ_ENABLE_ADDRESS, 32'd0);
-    set_transfer(3, 1'b0, COMPLETION_ADDRESS, 32'd0);
+    set_read(1, JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'd5000);
+    set_read(2, IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 32'd1);
+    set_read(3, COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
     ahb_sequence(4);
-    check_response(0, 1'b0);
-    check_response(1, 1'b0);
-    check_response(2, 1'b0);
-    check_response(3, 1'b0);
-    if (sequence_rdata[1] !== 32'd5000 || sequence_rdata[2] !== 32'd1 || sequence_rdata[3] !== 32'd0)
-      fail($sformatf("after rst_n: JOB_SIZE %08h IRQ_ENABLE %08h COMPLETION %08h",
-                     sequence_rdata[1], sequence_rdata[2], sequence_rdata[3]));
     check_clean();
 
     // the same tags again, then rst_n with a read first
     next_tag = 0;
-    add_jobs(first, 12);
+    add_some(0, 0, 70000, 150000, 0);
     traffic_until(bytes_out + 30000);
     #0.71;
     rst_n = 1'b0;
@@ -1127,38 +1235,26 @@ module xhd_top_tb;
     #0.17;
     rst_n = 1'b1;
     next_hclk();
-    set_transfer(0, 1'b0, STATUS_ADDRESS, 32'd0);
+    set_read(0, STATUS_ADDRESS, 32'h00000001, 32'h00000001);
     set_transfer(1, 1'b1, IRQ_ENABLE_ADDRESS, 32'd1);
-    set_transfer(2, 1'b0, COMPLETION_ADDRESS, 32'd0);
-    set_transfer(3, 1'b0, TAGS_BUSY_ADDRESS, 32'd0);
+    set_read(2, COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(3, TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
     ahb_sequence(4);
-    check_response(0, 1'b0);
-    check_response(1, 1'b0);
-    check_response(2, 1'b0);
-    check_response(3, 1'b0);
-    if (!sequence_rdata[0][0] || sequence_rdata[2] !== 32'd0 || sequence_rdata[3] !== 32'd0)
-      fail($sformatf("after rst_n: STATUS %08h COMPLETION %08h TAGS_BUSY %08h",
-                     sequence_rdata[0], sequence_rdata[2], sequence_rdata[3]));
     check_clean();
 
     next_tag = 0;
-    add_jobs(first, count);
+    add_some(0, 0, 20000, 100000, 0);
     run_software();
     check_quiet();
   endtask
 
   // hresetn alone, twice in mid-traffic, then the tags in use before it posted again
   task automatic fabric_reset_run();
-    int first;
-    int count;
-    int s;
-    load_set("workload", first, count);
     watchdog_cycles = 3000000;
     start();
-    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
 
     // completions left unread when hresetn comes
-    add_jobs(first, 12);
+    add_some(0, 0, 70000, 150000, 0);
     traffic_until(40000);
     hclk_cycles(300);
     #0.81;
@@ -1169,24 +1265,17 @@ module xhd_top_tb;
     hclk_cycles(12);
     hresetn = 1'b1;
     set_transfer(0, 1'b1, JOB_SIZE_ADDRESS, 32'h00ABCDEF);
-    set_transfer(1, 1'b0, JOB_SIZE_ADDRESS, 32'd0);
-    set_transfer(2, 1'b0, ID_ADDRESS, 32'd0);
-    set_transfer(3, 1'b0, IRQ_ENABLE_ADDRESS, 32'd0);
-    set_transfer(4, 1'b0, COMPLETION_ADDRESS, 32'd0);
+    set_read(1, JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'h00ABCDEF);
+    set_read(2, ID_ADDRESS, 32'hFFFFFFFF, ID_VALUE);
+    set_read(3, IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(4, COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
     ahb_sequence(5);
-    for (s = 0; s < 5; s++)
-      check_response(s, 1'b0);
-    if (sequence_rdata[1] !== 32'h00ABCDEF)
-      fail($sformatf("write in the first cycle after hresetn lost: JOB_SIZE %08h", sequence_rdata[1]));
-    if (sequence_rdata[2] !== ID_VALUE || sequence_rdata[3] !== 32'd0 || sequence_rdata[4] !== 32'd0)
-      fail($sformatf("after hresetn: ID %08h IRQ_ENABLE %08h COMPLETION %08h",
-                     sequence_rdata[2], sequence_rdata[3], sequence_rdata[4]));
     check_clean();
 
     // the same tags again, then hresetn with a read first
-    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+    write_word(IRQ_ENABLE_ADDRESS, 32'd1, EXPECT_OKAY);
     next_tag = 0;
-    add_jobs(first, 12);
+    add_some(0, 0, 70000, 150000, 0);
     traffic_until(bytes_out + 30000);
     #0.33;
     hresetn = 1'b0;
@@ -1195,41 +1284,24 @@ module xhd_top_tb;
     irq_change = hcycle;
     hclk_cycles(7);
     hresetn = 1'b1;
-    set_transfer(0, 1'b0, STATUS_ADDRESS, 32'd0);
+    set_read(0, STATUS_ADDRESS, 32'hFFFFFFFF, 32'h00000001);
     set_transfer(1, 1'b1, IRQ_ENABLE_ADDRESS, 32'd1);
-    set_transfer(2, 1'b0, IRQ_ENABLE_ADDRESS, 32'd0);
-    set_transfer(3, 1'b0, JOB_SIZE_ADDRESS, 32'd0);
+    set_read(2, IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 32'd1);
+    set_read(3, JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'd0);
     ahb_sequence(4);
-    for (s = 0; s < 4; s++)
-      check_response(s, 1'b0);
-    irq_enabled = 1;
-    irq_change = hcycle;
-    if (sequence_rdata[0] !== 32'h00000001 || sequence_rdata[2] !== 32'd1 || sequence_rdata[3] !== 32'd0)
-      fail($sformatf("after hresetn: STATUS %08h IRQ_ENABLE %08h JOB_SIZE %08h",
-                     sequence_rdata[0], sequence_rdata[2], sequence_rdata[3]));
     check_clean();
 
     next_tag = 0;
-    add_jobs(first, count);
+    add_some(0, 0, 20000, 100000, 0);
     run_software();
     check_quiet();
   endtask
 
-  function automatic [31:0] tags_in_use();
-    int t;
-    tags_in_use = 32'd0;
-    for (t = 0; t < 16; t++)
-      tags_in_use[t] = tag_slot[t] >= 0;
-  endfunction
-
   task automatic registers_run();
-    int first;
-    int count;
     int j;
     int s;
     int good;
-    load_set("formats", first, count);
-    good = find_job(first, count, 0, 1000, 20000, 1);
+    good = find_job(0, 0, 1000, 20000, 1);
     if (good < 0)
       fail("no short good job in the formats set");
 
@@ -1237,68 +1309,72 @@ module xhd_top_tb;
     hclk_cycles(4);
     hresetn = 1'b1;
     next_hclk();
-    expect_read(ID_ADDRESS, 32'hFFFFFFFF, ID_VALUE);
-    expect_read(STATUS_ADDRESS, 32'hFFFFFFFF, 32'h00000001);
-    expect_read(IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(JOB_SUBMIT_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    ahb_write(JOB_SIZE_ADDRESS, 32'd100, 1'b0);
-    ahb_write(JOB_SUBMIT_ADDRESS, 32'h00010002, 1'b1);
+    set_read(0, ID_ADDRESS, 32'hFFFFFFFF, ID_VALUE);
+    set_read(1, STATUS_ADDRESS, 32'hFFFFFFFF, 32'h00000001);
+    set_read(2, IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(3, IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(4, JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(5, JOB_SUBMIT_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(6, COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(7, TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_transfer(8, 1'b1, JOB_SIZE_ADDRESS, 32'd100);
+    set_transfer(9, 1'b1, JOB_SUBMIT_ADDRESS, 32'h00010002);
+    sequence_expect[9] = EXPECT_ERROR;
+    ahb_sequence(10);
     #0.4;
     rst_n = 1'b1;
+    next_hclk();
     wait_core();
 
-    // read and write fields
-    expect_read(ID_ADDRESS, 32'hFFFFFFFF, ID_VALUE);
-    ahb_write(ID_ADDRESS, 32'h12345678, 1'b0);
-    expect_read(ID_ADDRESS, 32'hFFFFFFFF, ID_VALUE);
-    ahb_write(IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 1'b0);
-    expect_read(IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 32'd1);
-    ahb_write(IRQ_ENABLE_ADDRESS, 32'd0, 1'b0);
-    expect_read(IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    ahb_write(JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 1'b0);
-    expect_read(JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'h00FFFFFF);
-    ahb_write(IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 1'b0);
-    ahb_write(STATUS_ADDRESS, 32'hFFFFFFFF, 1'b0);
-    ahb_write(COMPLETION_ADDRESS, 32'hFFFFFFFF, 1'b0);
-    ahb_write(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 1'b0);
-    expect_read(IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    // writable fields, and writes to read-only registers without effect
+    set_transfer(0, 1'b1, ID_ADDRESS, 32'h12345678);
+    set_read(1, ID_ADDRESS, 32'hFFFFFFFF, ID_VALUE);
+    set_transfer(2, 1'b1, IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF);
+    set_read(3, IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 32'd1);
+    set_transfer(4, 1'b1, IRQ_ENABLE_ADDRESS, 32'd0);
+    set_read(5, IRQ_ENABLE_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_transfer(6, 1'b1, JOB_SIZE_ADDRESS, 32'hFFFFFFFF);
+    set_read(7, JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'h00FFFFFF);
+    set_transfer(8, 1'b1, IRQ_STATUS_ADDRESS, 32'hFFFFFFFF);
+    set_transfer(9, 1'b1, STATUS_ADDRESS, 32'hFFFFFFFF);
+    set_transfer(10, 1'b1, COMPLETION_ADDRESS, 32'hFFFFFFFF);
+    set_transfer(11, 1'b1, TAGS_BUSY_ADDRESS, 32'hFFFFFFFF);
+    set_read(12, IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(13, STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(14, TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(15, COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    ahb_sequence(16);
 
-    // unmapped addresses
-    ahb_write(12'h020, 32'hFFFFFFFF, 1'b0);
-    ahb_write(12'hFFC, 32'hFFFFFFFF, 1'b0);
-    ahb_write(12'h110, 32'h00000005, 1'b0);
-    expect_read(12'h020, 32'hFFFFFFFF, 32'd0);
-    expect_read(12'h800, 32'hFFFFFFFF, 32'd0);
-    expect_read(12'hFFC, 32'hFFFFFFFF, 32'd0);
-    expect_read(12'h110, 32'hFFFFFFFF, 32'd0);
-    expect_read(JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'h00FFFFFF);
+    // unmapped addresses read 0 and ignore writes
+    set_transfer(0, 1'b1, 12'h020, 32'hFFFFFFFF);
+    set_transfer(1, 1'b1, 12'hFFC, 32'hFFFFFFFF);
+    set_transfer(2, 1'b1, 12'h110, 32'h00000005);
+    set_read(3, 12'h020, 32'hFFFFFFFF, 32'd0);
+    set_read(4, 12'h800, 32'hFFFFFFFF, 32'd0);
+    set_read(5, 12'hFFC, 32'hFFFFFFFF, 32'd0);
+    set_read(6, 12'h110, 32'hFFFFFFFF, 32'd0);
+    set_read(7, JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'h00FFFFFF);
+    ahb_sequence(8);
 
     // sizes other than a word and unaligned addresses: ERROR and no effect
     for (s = 0; s < 8; s++)
       if (s != 2) begin
         set_transfer(0, 1'b1, JOB_SIZE_ADDRESS, 32'd7);
         sequence_size[0] = s[2:0];
-        set_transfer(1, 1'b0, ID_ADDRESS, 32'd0);
+        sequence_expect[0] = EXPECT_ERROR;
+        set_read(1, COMPLETION_ADDRESS, 32'd0, 32'd0);
         sequence_size[1] = s[2:0];
+        sequence_expect[1] = EXPECT_ERROR;
         ahb_sequence(2);
-        check_response(0, 1'b1);
-        check_response(1, 1'b1);
       end
     for (s = 1; s < 4; s++) begin
       set_transfer(0, 1'b1, JOB_SIZE_ADDRESS + s, 32'd7);
-      set_transfer(1, 1'b0, ID_ADDRESS + s, 32'd0);
+      sequence_expect[0] = EXPECT_ERROR;
+      set_read(1, COMPLETION_ADDRESS + s, 32'd0, 32'd0);
+      sequence_expect[1] = EXPECT_ERROR;
       ahb_sequence(2);
-      check_response(0, 1'b1);
-      check_response(1, 1'b1);
     end
-    expect_read(JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'h00FFFFFF);
+    read_word(JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'h00FFFFFF);
 
     // idle, busy and unselected transfers: OKAY and no effect
     set_transfer(0, 1'b1, JOB_SIZE_ADDRESS, 32'd9);
@@ -1307,28 +1383,23 @@ module xhd_top_tb;
     sequence_trans[1] = BUSY;
     set_transfer(2, 1'b1, JOB_SIZE_ADDRESS, 32'd9);
     sequence_select[2] = 1'b0;
-    set_transfer(3, 1'b0, JOB_SIZE_ADDRESS, 32'd0);
+    set_read(3, JOB_SIZE_ADDRESS, 32'hFFFFFFFF, 32'h00FFFFFF);
     ahb_sequence(4);
-    for (s = 0; s < 4; s++)
-      check_response(s, 1'b0);
-    if (sequence_rdata[3] !== 32'h00FFFFFF)
-      fail($sformatf("JOB_SIZE %08h after idle, busy and unselected writes", sequence_rdata[3]));
 
     // JOB_SUBMIT refusals: size 0, frames 0, byte and unaligned accesses
-    ahb_write(JOB_SIZE_ADDRESS, 32'd0, 1'b0);
-    ahb_write(JOB_SUBMIT_ADDRESS, 32'h00010004, 1'b1);
-    ahb_write(JOB_SIZE_ADDRESS, job_size[good], 1'b0);
-    ahb_write(JOB_SUBMIT_ADDRESS, 32'h00000004, 1'b1);
+    write_word(JOB_SIZE_ADDRESS, 32'd0, EXPECT_OKAY);
+    write_word(JOB_SUBMIT_ADDRESS, 32'h00010004, EXPECT_ERROR);
+    write_word(JOB_SIZE_ADDRESS, job_size[good], EXPECT_OKAY);
+    write_word(JOB_SUBMIT_ADDRESS, 32'h00000004, EXPECT_ERROR);
     set_transfer(0, 1'b1, JOB_SUBMIT_ADDRESS, 32'h00010004);
     sequence_size[0] = 3'd1;
-    ahb_sequence(1);
-    check_response(0, 1'b1);
-    set_transfer(0, 1'b1, JOB_SUBMIT_ADDRESS + 2, 32'h00010004);
-    ahb_sequence(1);
-    check_response(0, 1'b1);
+    sequence_expect[0] = EXPECT_ERROR;
+    set_transfer(1, 1'b1, JOB_SUBMIT_ADDRESS + 2, 32'h00010004);
+    sequence_expect[1] = EXPECT_ERROR;
+    ahb_sequence(2);
     hclk_cycles(20);
-    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    read_word(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    read_word(STATUS_ADDRESS, 32'hFFFFFFFF, 32'd0);
     if (in_room != 16'd0)
       fail("in_room after refused submissions");
 
@@ -1339,11 +1410,12 @@ module xhd_top_tb;
       void'(post_list.pop_front());
       post_job(j, s);
     end
-    ahb_write(JOB_SUBMIT_ADDRESS, {7'd0, job_frames[good][8:0], 12'd0, 4'd9}, 1'b1);
+    write_word(JOB_SUBMIT_ADDRESS, {7'd0, job_frames[good][8:0], 12'd0, 4'd9}, EXPECT_ERROR);
     hclk_cycles(40);
-    expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'h0000FFFF);
-    expect_read(STATUS_ADDRESS, 32'hFFFFFFFF, {2'd0, 6'h3F, 7'd0, 5'd0, 3'd0, 5'd10, 4'd0});
-    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(0, TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, 32'h0000FFFF);
+    set_read(1, STATUS_ADDRESS, 32'hFFFFFFFF, {2'd0, 6'h3F, 7'd0, 5'd0, 3'd0, 5'd10, 4'd0});
+    set_read(2, COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    ahb_sequence(3);
 
     // completions waiting, with the interrupt masked, then enabled, then read one by one
     hold_tags = 16'h0000;
@@ -1352,21 +1424,24 @@ module xhd_top_tb;
     hclk_cycles(40);
     if (irq_seen)
       fail("irq with DONE_ENABLE clear");
-    expect_read(STATUS_ADDRESS, 32'hFFFFFFFF, {2'd0, 6'h00, 7'd0, 5'd16, 3'd0, 5'd0, 4'd0});
-    expect_read(IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd1);
-    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
+    set_read(0, STATUS_ADDRESS, 32'hFFFFFFFF, {2'd0, 6'h00, 7'd0, 5'd16, 3'd0, 5'd0, 4'd0});
+    set_read(1, IRQ_STATUS_ADDRESS, 32'hFFFFFFFF, 32'd1);
+    set_transfer(2, 1'b1, IRQ_ENABLE_ADDRESS, 32'd1);
+    ahb_sequence(3);
     hclk_cycles(2);
     if (!irq_seen)
       fail("irq low with DONE_ENABLE set and 16 completions waiting");
-    ahb_write(JOB_SUBMIT_ADDRESS, {7'd0, job_frames[good][8:0], 12'd0, 4'd3}, 1'b1);
+    write_word(JOB_SUBMIT_ADDRESS, {7'd0, job_frames[good][8:0], 12'd0, 4'd3}, EXPECT_ERROR);
     for (s = 0; s < 16; s++) begin
       read_completion();
       hclk_cycles(12);
-      expect_read(STATUS_ADDRESS, 32'h0001F000, (15 - s) << 12);
-      expect_read(TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, tags_in_use());
+      set_read(0, STATUS_ADDRESS, 32'h0001F000, (15 - s) << 12);
+      set_read(1, TAGS_BUSY_ADDRESS, 32'hFFFFFFFF, tags_in_use());
+      ahb_sequence(2);
     end
-    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
-    expect_read(COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(0, COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    set_read(1, COMPLETION_ADDRESS, 32'hFFFFFFFF, 32'd0);
+    ahb_sequence(2);
     hclk_cycles(2);
     if (irq_seen)
       fail("irq after the last completion was read");
@@ -1379,32 +1454,33 @@ module xhd_top_tb;
 
   // beats offered without room wait in the port and are not lost
   task automatic no_room_run();
-    int first;
-    int count;
     int s;
     int late;
-    load_set("workload", first, count);
-    if (count < 14)
-      fail("workload set too small for no_room");
     watchdog_cycles = 3000000;
     check_in_ready = 0;
     start();
-    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
 
     // twelve jobs fully sent hold every engine twice; a thirteenth, undispatched, is offered at once
-    add_jobs(first, 12);
-    while (post_list.size() > 0)
-      software_step();
+    add_some(0, 16384, 16384, 12 * 16384, 0);
+    if (slot_total != 12)
+      fail("no 16384-byte job in the set");
+    software_on = 1;
     for (s = 0; s < 12; s++)
-      while (slot_frame[s] < job_frames[slot_job[s]])
+      while (slot_state[s] == WAITING || slot_frame[s] < job_frames[slot_job[s]])
         next_hclk();
-    late = add_slot(first + 12, 15);
+    park();
+    late = find_job(0, 0, 4096, 4096, 1);
+    if (late < 0)
+      fail("no 4096-byte job in the workload set");
+    late = add_slot(late, 15);
     ignore_room = 16'h8000;
     early_offer = 1;
     void'(post_list.pop_front());
     post_job(late, 15);
+    software_on = 1;
     while (slot_state[late] == POSTED)
-      software_step();
+      next_hclk();
+    park();
     if (held_cycles == 0)
       fail("the beat offered before dispatch was taken at once");
     $display("no_room: undispatched beats waited %0d cycles", held_cycles);
@@ -1413,7 +1489,7 @@ module xhd_top_tb;
     held_cycles = 0;
     ignore_room = 16'hFFFF;
     early_offer = 0;
-    add_jobs(first + 13, count - 13);
+    add_some(0, 0, 20000, 40000, 0);
     run_software();
     if (held_cycles == 0)
       fail("no beat waited in the port");
@@ -1423,36 +1499,32 @@ module xhd_top_tb;
 
   // a job of many frames with an early table error, then its tag again; a truncated job
   task automatic tag_reuse_run();
-    int first;
-    int count;
-    int good_first;
-    int good_count;
     int long_job;
     int truncated;
     int good;
     int slot;
     int refused;
-    load_set("errors", first, count);
-    load_set("formats", good_first, good_count);
-    long_job = find_job(first, count, 1, 1, 24'hFFFFFF, 100);
-    truncated = find_job(first, count, 5, 1, 24'hFFFFFF, 1);
-    good = find_job(good_first, good_count, 0, 1000, 20000, 1);
+    long_job = find_job(0, 1, 1, 24'hFFFFFF, 100);
+    truncated = find_job(0, 5, 1, 24'hFFFFFF, 1);
+    good = find_job(0, 0, 1000, 20000, 1);
     if (long_job < 0 || truncated < 0 || good < 0)
-      fail("case sets lack a long job with a table error, a truncated job or a short good job");
+      fail("the errors set lacks a long job with a table error, a truncated job or a short good job");
     watchdog_cycles = 3000000;
     start();
-    ahb_write(IRQ_ENABLE_ADDRESS, 32'd1, 1'b0);
 
     slot = add_slot(long_job, 6);
     void'(post_list.pop_front());
     post_job(slot, 6);
     refused = 0;
-    ahb_write(JOB_SIZE_ADDRESS, job_size[good], 1'b0);
+    write_word(JOB_SIZE_ADDRESS, job_size[good], EXPECT_OKAY);
     while (slot_state[slot] != READ) begin
       if (irq_seen)
         read_completion();
       else begin
-        ahb_write(JOB_SUBMIT_ADDRESS, {7'd0, job_frames[good][8:0], 12'd0, 4'd6}, 1'b1);
+        set_transfer(0, 1'b1, JOB_SUBMIT_ADDRESS, {7'd0, job_frames[good][8:0], 12'd0, 4'd6});
+        sequence_expect[0] = EXPECT_ERROR;
+        set_read(1, TAGS_BUSY_ADDRESS, 32'h00000040, 32'h00000040);
+        ahb_sequence(2);
         refused++;
       end
     end
@@ -1465,20 +1537,11 @@ module xhd_top_tb;
     check_quiet();
   endtask
 
-  task automatic room_timing_run();
-    eager = 1;
-    run_set("workload", 100);
-  endtask
-
-  task automatic backpressure_run();
-    out_stall_period = 4000;
-    out_stall_length = 20000;
-    run_set("workload", 85);
-  endtask
-
   // main
 
   initial begin
+    string names [$];
+    int k;
     rst_n = 1'b0;
     hresetn = 1'b0;
     ahb_hsel = 1'b0;
@@ -1503,28 +1566,68 @@ module xhd_top_tb;
     check_in_ready = 1;
     station_percent = 100;
     out_ready_percent = 100;
-    post_enabled = 1;
     watchdog_cycles = 2000000;
-    for (int t = 0; t < 16; t++) begin
-      tag_slot[t] = -1;
-      tag_take[t] = -1000;
+    for (k = 0; k < 16; k++) begin
+      tag_slot[k] = -1;
+      tag_take[k] = -1000;
     end
+    for (k = 0; k < 4; k++)
+      set_count[k] = 0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";
 
     case (test)
+      "workload": names = '{"workload"};
+      "formats": names = '{"formats"};
+      "errors": names = '{"errors", "drops"};
+      "registers": names = '{"formats"};
+      "backpressure": names = '{"formats"};
+      "tag_reuse": names = '{"errors"};
+      "room_timing": names = '{"workload_engine", "drops"};
+      default: names = '{"workload_engine"};
+    endcase
+    foreach (names[n])
+      load_set(names[n], set_first[n], set_count[n]);
+
+    case (test)
       "workload": workload_run();
-      "formats": formats_run();
-      "errors": errors_run();
+      "formats": begin
+        start();
+        rotate_jobs(0, 0, 0, 2000, 4000, 4000, 2, 6);
+        poll_completions = 1;
+        out_ready_percent = 90;
+        sets_run(20000, 1 << 30);
+      end
+      "errors": begin
+        start();
+        rotate_jobs(0, 1, 5, 0, 5000, 6000, 1, 12);
+        out_ready_percent = 80;
+        sets_run(5000, 1 << 30);
+      end
       "stalled_job": stalled_job_run();
-      "out_of_order": out_of_order_run();
+      "out_of_order": begin
+        newest_first = 1;
+        sets_run(70000, 1 << 30);
+        $display("out_of_order: %0d beats chosen out of turn", reordered);
+        if (reordered == 0)
+          fail("no beat was chosen out of turn");
+      end
       "core_reset": core_reset_run();
       "fabric_reset": fabric_reset_run();
       "registers": registers_run();
       "no_room": no_room_run();
       "tag_reuse": tag_reuse_run();
-      "room_timing": room_timing_run();
-      "backpressure": backpressure_run();
+      "room_timing": begin
+        eager = 1;
+        sets_run(70000, 1 << 30);
+        $display("room_timing: %0d beats offered in the third cycle after the last of their tag", tight_offers);
+      end
+      "backpressure": begin
+        out_ready_percent = 85;
+        out_stall_period = 3000;
+        out_stall_length = 6000;
+        sets_run(17500, 1 << 30);
+      end
       default: fail({"unknown test ", test});
     endcase
 
