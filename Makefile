@@ -65,9 +65,14 @@ flow-check: ci-flow
 
 check: model-test cases-check bench
 
-# the testbench branch and the flow branch run side by side
+# The testbench branch and the flow branch run side by side as two serial makes, because
+# the flow's own Makefile is not safe under a parallel make.
 test:
-	$(MAKE) -j2 check-branch flow-check
+	$(MAKE) check-branch & bench=$$!; \
+	$(MAKE) flow-check; flow=$$?; \
+	wait $$bench; status=$$?; \
+	echo "testbench branch exit $$status, flow branch exit $$flow"; \
+	test $$status -eq 0 -a $$flow -eq 0
 
 check-branch: check
 	$(MAKE) mutants
