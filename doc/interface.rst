@@ -65,7 +65,8 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]``. It takes word transfers only, wi
 states except for ``JOB_SUBMIT`` writes, which take one. A transfer whose ``ahb_hsize`` is not 2
 or whose address is not a multiple of 4 gets the two-cycle ERROR response and has no effect.
 IDLE and BUSY transfers get OKAY and have no effect. ``ahb_hburst`` and ``ahb_hprot`` are
-ignored. Unmapped addresses read 0 and ignore writes.
+ignored. Unmapped addresses read 0 and ignore writes. A write to a read-only register gets OKAY
+and has no effect, so a write to ``COMPLETION`` removes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +138,8 @@ it gets an ERROR response and nothing is queued:
 
 A tag is in use from its accepted ``JOB_SUBMIT`` write until the read of ``COMPLETION`` that
 returns its record. At most 16 jobs are therefore in the subsystem, and the completion queue
-never overflows. A job can end with an error long before its frames have all arrived; its
+never overflows. Because dispatch hands jobs to the engines as soon as they can take them, the
+job queue does not fill in operation, and the refusal of a full queue is a safeguard. A job can end with an error long before its frames have all arrived; its
 record is still posted only after the job's final frame has been taken from the input stream,
 so a tag that reads free can never receive a stale frame.
 
@@ -278,7 +280,8 @@ Output stream
      - out
      - 1 on a last beat whose status is not OK, else 0.
 
-Each beat holds bytes of one job, and each job's bytes leave in order. Beats of different jobs
+An offered beat is held unchanged until it is taken. Each beat holds bytes of one job, and
+each job's bytes leave in order. Beats of different jobs
 interleave, because the engines are served round robin. The job's completion record is queued
 when its last beat is taken.
 
