@@ -26,8 +26,8 @@ cells, floorplanned as designed and placed. There is no clock tree, routing, GDS
 | engine RTL, all five units and 19 SRAMs | done, `COPY_BYTES` = 8 |
 | top RTL | done |
 | engine testbench (6 runs) | passes under `signoff run --only lock,design,bench` |
-| top testbench (12 runs) | see the results table |
-| mutants | engine passes (27 of 30, 19 of 20); top see the results table |
+| top testbench (12 runs) | passes under `signoff run --only lock,design,bench` |
+| mutants | engine passes (27 of 30, 19 of 20); top misses (22 of 30 against 26; the control draw passes), listed in `signoff/pending` |
 | engine and top placed at 1.111 ns | done, within the placed-slack target |
 | clock trees, routing, GDS, full sign-off, flat timing, project scripts | open |
 | coverage | not run; it starts at RTL freeze |
@@ -48,7 +48,7 @@ Figures name the run that made them; runs are recorded in `runs/`. Placed slacks
 | channels between partitions | at most 12 um | | 10 um by floorplan, not measured by a script yet | `flow/xhd_top/macros.tcl` |
 | SLVT share of cells | at most 32% | 16.6% | 0% | placed databases of the runs above |
 | global-route overflow | 0 before detailed routing | 1,218 (trial) | not run | engine-copy8-place |
-| mutants caught | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | see the CI log of this commit | `signoff run --only mutants` |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | 22 of 30 (miss); control draw passes | `signoff run --only mutants` at 3ab8f59 |
 | clock insertion, skew, published latency, hold buffers, IR drop, DRC, LVS, flat timing | requirements 5 and 6 | not run | not run | the clock tree and routing are the next stage |
 
 Misses and open items:
@@ -62,6 +62,13 @@ Misses and open items:
   before detailed routing.
 - The top's placed margin is 0.9 ps, on the enable fanout of the input router's beat
   registers.
+- The top's mutants miss their bar (22 of 30). Survivors sit in reset settling (the first
+  stages of the core and fabric reset synchronizers, the queues' reset Gray values), in
+  `in_count` of transfers before a frame's last, and in corner cases inside single engine
+  instances that the six-engine runs do not repeat on every engine.
+- The top's slowest-engine figure is measured on lanes of jobs rebuilt from the output
+  stream (jobs whose output cannot overlap ran on one engine), since the testbench cannot see
+  which engine ran a job. The six-engine figure counts from the first accepted job write.
 - Engine mutants that survive and why: a refill request while the decoder idles (costs only
   cycles), decoder limits without a reset (always loaded before use), an odd-start table
   placement that a later fix-up rewrites, and a lane select that only a copy width of 16 can
@@ -83,4 +90,7 @@ KLayout and Python 3 with its standard library only. Nothing else is installed.
 | `make engine-place engine-abstract engine-check engine-timing engine-picture` | the engine through placement, its views, floorplan and scan check, timing report and picture |
 | `make top-place` | the top through placement on the L, with the engine views |
 
-`build/` is not committed.
+`build/` is not committed. A run of `.ci/run` on a clean clone of commit 2ce1d45 took 22 min
+24 s on this machine (15 cores), most of it the engine's global placement beside the top's
+mutants, and failed only on the top's mutant bar, which `signoff/pending` now lists. The aim
+is 20 minutes.
