@@ -91,16 +91,16 @@ check-branch: check
 # Both levels from synthesis to GDS, the engine's views, full sign-off of each level and
 # the project's own scan and measurement scripts. Every step runs, and the target fails at
 # the end if any of them failed.
+# every stage in order, the engine's ECO included, since the top's stages after placement
+# restart from the saved database of the stage before
+SIGNOFF_BUILD = engine-final engine-eco engine-views top-place top-cts top-route top-eco top-final
+
 signoff-build:
-	$(MAKE) engine-final
-	$(MAKE) engine-views
-	$(MAKE) top-final
+	for target in $(SIGNOFF_BUILD); do $(MAKE) $$target || exit 1; done
 
 signoff:
 	status=0; \
-	$(MAKE) engine-final || status=1; \
-	$(MAKE) engine-views || status=1; \
-	$(MAKE) top-final || status=1; \
+	$(MAKE) signoff-build || status=1; \
 	signoff run signoff/xhd_engine.toml -j $(JOBS) || status=1; \
 	signoff run signoff/xhd_top.toml -j $(JOBS) || status=1; \
 	$(MAKE) scan-shift scan-xcheck || status=1; \

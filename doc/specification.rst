@@ -103,7 +103,9 @@ The AHB-Lite slave and the registers run on ``hclk``. The job queue is an asynch
 16 descriptors from ``hclk`` to ``clk``, and the completion queue carries records back. Dispatch
 hands the oldest job to an engine whose ``cmd_ready`` is 1, preferring an engine that holds no
 job. The input router holds one 256-bit beat per engine and passes it on as up to four 64-bit
-transfers, so the engines take input in parallel. The merge gives each engine a two-line buffer,
+transfers, so the engines take input in parallel. The router's choice of lane and the beat
+itself are registered before the lane loads the beat, so that the beat register's clock gate
+is enabled from a flop beside it. The merge gives each engine a two-line buffer,
 serves the engines round robin, counts each job's bytes and queues the completion record when
 the job's last beat leaves the output port.
 
@@ -262,10 +264,14 @@ Top outline
      - top edge, right end
 
 Partitions are 230 um wide with 10 um channels, so the horizontal arm ends at x = 950 and the
-vertical arm at y = 710. A 30 um strip above the horizontal arm (y = 230 to 260) and one beside
-the vertical arm (x = 230 to 260) hold the top's logic, its repeaters and its horizontal
-routes, because M7 runs only vertically over the partitions. The notch is x > 260 and y > 260,
-with its inner corner at (260, 260). ``in_*`` and the scan pins sit on the horizontal notch edge
+vertical arm at y = 710. A 45 um strip above the horizontal arm (y = 230 to 275) and a 30 um
+strip beside the vertical arm (x = 230 to 260) hold the top's logic, its repeaters and its
+horizontal routes, because M7 runs only vertically over the partitions. Every horizontal wire
+between the corner and engines 1 to 3 therefore runs in the horizontal strip, on M2, M4 and M6.
+These buses come to about 800 bits, against about 780 usable tracks of M4 and M6 in a 30 um
+strip, where global routing overflowed, so that strip was widened to 45 um (about 1,150
+tracks). Vertical wires to engines 4 and 5 can also use M7 over the vertical arm. The notch is
+x > 260 and y > 275, with its inner corner at (260, 275). ``in_*`` and the scan pins sit on the horizontal notch edge
 and ``out_*``, ``ahb_*`` and ``irq`` on the vertical one, all near the corner.
 
 Partitions route on M1 to M6, the top on M1 to M7, and M8 and M9 carry power.

@@ -1,7 +1,6 @@
 module xhd_dispatch (
   input  wire         clk,
   input  wire         reset,
-  input  wire         scan_en,
 
   input  wire         job_valid,
   input  wire [36:0]  job_descriptor,
@@ -88,22 +87,17 @@ module xhd_dispatch (
     assign_frames <= job_descriptor[32:24];
   end
 
-  // command words, one gated register per engine
+  // Command words. The issue decision reaches registers beside all six engines'
+  // pins, so they are loaded through an enable and not a clock gate, whose clock
+  // pin would lead the registers by its local tree.
   genvar i;
   generate
     for (i = 0; i < 6; i = i + 1) begin : command
-      wire        command_clock;
       reg  [36:0] word;
 
-      xhd_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (issue[i] | reset),
-        .test_enable (scan_en),
-        .gated_clk   (command_clock)
-      );
-
-      always @(posedge command_clock)
-        word <= job_descriptor;
+      always @(posedge clk)
+        if (issue[i] | reset)
+          word <= job_descriptor;
 
       assign engine_cmd_tag[4*i +: 4] = word[36:33];
       assign engine_cmd_frames[9*i +: 9] = word[32:24];

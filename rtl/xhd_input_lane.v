@@ -10,7 +10,7 @@ module xhd_input_lane (
   output reg  [3:0]   job_tag,
   output wire         beat_free,
 
-  input  wire         load,
+  input  wire         take,
   input  wire [255:0] load_data,
   input  wire [5:0]   load_count,
   input  wire         load_last,
@@ -23,9 +23,20 @@ module xhd_input_lane (
 );
 
   reg  [8:0]   job_frames;
+  reg          load;
   reg          queued_valid;
   reg  [3:0]   queued_tag;
   reg  [8:0]   queued_frames;
+
+  // The router's choice is registered here and the beat follows one cycle
+  // later from the router's head register, so the beat register's gate is
+  // enabled from a flop beside it.
+  always @(posedge clk) begin
+    if (reset)
+      load <= 1'b0;
+    else
+      load <= take;
+  end
 
   // job order, the current job and one queued behind it
   wire frame_end = load & load_last;
@@ -108,7 +119,7 @@ module xhd_input_lane (
 
   assign engine_in_data = word0;
 
-  assign beat_free = !beat_valid;
+  assign beat_free = !beat_valid & !load;
 
   always @(posedge clk) begin
     if (reset) begin

@@ -57,6 +57,20 @@ module xhd_input_router (
   wire [3:0]   slot0_tag = slot_word[259:256];
   wire [3:0]   slot1_tag = slot_word[267+259:267+256];
 
+  // head register, read by the lanes in the cycle after a move
+  wire         head_clock;
+  reg  [266:0] head_word;
+
+  xhd_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      ((slot_valid != 2'b00) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always @(posedge head_clock)
+    head_word <= head;
+
   // lanes
   wire [5:0]  lane_job_valid;
   wire [23:0] lane_job_tag;
@@ -81,10 +95,10 @@ module xhd_input_router (
         .job_valid       (lane_job_valid[i]),
         .job_tag         (lane_job_tag[4*i +: 4]),
         .beat_free       (lane_free[i]),
-        .load            (move[i]),
-        .load_data       (head[255:0]),
-        .load_count      (head[265:260]),
-        .load_last       (head[266]),
+        .take            (move[i]),
+        .load_data       (head_word[255:0]),
+        .load_count      (head_word[265:260]),
+        .load_last       (head_word[266]),
         .engine_in_valid (engine_in_valid[i]),
         .engine_in_data  (engine_in_data[64*i +: 64]),
         .engine_in_count (engine_in_count[4*i +: 4]),

@@ -182,7 +182,6 @@ module xhd_top (
   xhd_dispatch u_dispatch (
     .clk               (clk),
     .reset             (core_reset),
-    .scan_en           (scan_en),
     .job_valid         (job_valid),
     .job_descriptor    (job_head),
     .job_pop           (job_pop),

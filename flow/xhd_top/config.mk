@@ -42,16 +42,18 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_LIB_FAST)
 
 # floorplan
-# The die is the L of the engine partitions and the two 30 um strips, with the host
-# DMA station in the notch above (260.01, 260.01). Edges lie on whole rows (0.27 um) and
-# sites (0.054 um). The width leaves room for the 0.04 um that place_macro adds to put
-# the mirrored engines' pins on track.
-export TOP_OUTLINE = 0 0 950.4 0 950.4 260.01 260.01 260.01 260.01 720.09 0 720.09
+# The die is the L of the engine partitions and the two strips, with the host DMA
+# station in the notch above (260.01, 275.13). The horizontal strip is 45 um high, because
+# every horizontal wire between the corner and engines 1 to 3 runs in it (M7 runs only
+# vertically over the partitions), and at 30 um its M4 and M6 tracks overflowed. Edges lie
+# on whole rows (0.27 um) and sites (0.054 um). The width leaves room for the 0.04 um that
+# place_macro adds to put the mirrored engines' pins on track.
+export TOP_OUTLINE = 0 0 950.4 0 950.4 275.13 260.01 275.13 260.01 720.09 0 720.09
 export DIE_AREA = $(TOP_OUTLINE)
 
 # The rows of the horizontal strip stop one row short of the notch. A rail on the notch
 # edge itself would be cut by the notch's obstruction and leave that row unpowered.
-export CORE_AREA = 0 0 950.4 0 950.4 259.74 260.01 259.74 260.01 720.09 0 720.09
+export CORE_AREA = 0 0 950.4 0 950.4 274.86 260.01 274.86 260.01 720.09 0 720.09
 export FOOTPRINT_TCL = $(TOP_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1
@@ -63,10 +65,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-# At a density of 0.40 the top's cells packed into the strips near the corner, where
-# global routing overflowed by about 26,000 tracks and did not converge. They are spread
-# further along the strips, and the placer inflates cells where it sees congestion.
-export PLACE_DENSITY = 0.25
+# At a density of 0.40 in 30 um strips the top's cells packed near the corner, where
+# global routing overflowed by about 26,000 tracks. At 0.25 the input lanes spread along
+# the arms, which lengthened their load paths and their gated clock trees. The wider
+# strip takes 0.35, and the placer inflates cells where it sees congestion.
+export PLACE_DENSITY = 0.35
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_placed.tcl

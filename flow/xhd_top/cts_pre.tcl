@@ -11,10 +11,48 @@ set geometry [top_clock_geometry]
 set trunk_cell BUFx12f_ASAP7_75t_L
 set spacing 110.0
 set bin_width 60.0
+set copy_minimum 4
 set cts_nets {}
 
 foreach clock {clk hclk} {
   set clock_net [$block findNet $clock]
+
+  # gate copies
+  # A gate whose registers spread over several bins gets a copy with the same enable in
+  # each other bin that holds some of them, so that no gate's tree spans bins. Every gate's
+  # enable comes from registers of its own unit, so it has most of a cycle to reach them.
+  set copies 0
+  foreach iterm [$clock_net getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![top_is_clock_gate $gate]} {
+      continue
+    }
+    set home [top_clock_bin $geometry [top_box_centre [$gate getBBox]] $bin_width]
+    set groups {}
+    foreach register [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$register getIoType] eq "INPUT"} {
+        dict lappend groups [top_clock_bin $geometry [top_box_centre [[$register getInst] getBBox]] $bin_width] $register
+      }
+    }
+    dict for {key members} $groups {
+      if {$key eq $home || [llength $members] < $copy_minimum} {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$key]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [top_clock_net [$gate getName]_${key}_clock]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach register $members {
+        $register disconnect
+        $register connect $copy_net
+      }
+      top_place_at $copy [top_centre $members]
+      incr copies
+    }
+  }
+  utl::info FLW 58 "cts_pre: $copies clock gate copies on $clock"
   lassign [top_box_centre [[$block findBTerm $clock] getBBox]] port_x port_y
   set root_point [list [expr {min($port_x, [dict get $geometry corner_x] - 2.0)}] \
     [expr {min($port_y, [dict get $geometry corner_y] - 2.0)}]]
@@ -33,9 +71,7 @@ foreach clock {clk hclk} {
 
   # clock gates
   # Each gate drives its registers through a strong buffer beside it, because the gate
-  # itself is an x1 cell. Gates stay where placement put them, next to their enable
-  # logic, since the enable must reach the gate a tree's delay before the registers'
-  # clock edge.
+  # itself is an x1 cell.
   set gates 0
   foreach iterm $sinks {
     set gate [$iterm getInst]
