@@ -40,10 +40,11 @@ engine-route:
 engine-final:
 	$(ENGINE_ORFS) finish
 
-# Last violations on the routed database: scan_out gates and buffers and hold repair, routed
-# incrementally into a new 6_1_fill.odb, then the final report and GDS again.
+# Last violations on the routed database: scan_out gates and buffers and hold repair, then
+# every signal net routed again from its guide into a new 6_1_fill.odb, then the final
+# report and GDS again.
 engine-eco:
-	ENGINE_ECO_HOLD_MARGIN=5 ENGINE_ECO_PINS=$(ENGINE_REPO)/flow/xhd_engine/eco_pins.txt \
+	ENGINE_ECO_HOLD_MARGIN=5 \
 	  $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_REPO)/flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=engine_eco
 	$(ENGINE_ORFS) do-6_report do-gds
 

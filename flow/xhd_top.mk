@@ -3,10 +3,13 @@ TOP_BUILD = $(XHD_ROOT)/build/xhd_top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/xhd_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/xhd_top/base
 TOP_NUM_CORES ?= 4
+# Placement and the tree run on four threads, routing on eight. Each count is fixed, since
+# a stage repeats exactly only at the same count.
+TOP_ROUTE_CORES ?= 8
 
 # DFFHQx4 has no scan twin, so every flop is mapped to DFFHQN and swapped to SDFH after
 # synthesis. The platform assigns its own list, so the whole list is given here.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(XHD_ROOT) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(XHD_ROOT)/flow/xhd_top/config.mk \
@@ -39,16 +42,16 @@ top-cts:
 	cp $(TOP_REPORTS)/4_clock.txt $(TOP_REPORTS)/4_cts_timing.txt $(TOP_BUILD)/
 
 top-route:
-	$(TOP_ORFS) do-route
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-route
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_unfixed.odb
 
 # repair of the routed database on extracted parasitics, left unchanged when it passes
 top-eco:
-	$(TOP_ORFS) run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb
 
 top-final:
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/
 	cp $(TOP_REPORTS)/6_clock.txt $(TOP_REPORTS)/6_final_timing.txt $(TOP_BUILD)/
 

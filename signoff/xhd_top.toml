@@ -1,5 +1,7 @@
 include = ["signoff/xhd_top.limits.toml", "flow/xhd_top/power_sources.toml", "signoff/xhd_top.coverage.toml"]
 design = "designs/xhd_top.json"
+# the top reads six engine layouts, so every tool gets twice its time
+patience = 2
 
 [files]
 synth = "build/xhd_top/results/asap7/xhd_top/base/1_2_yosys.v"

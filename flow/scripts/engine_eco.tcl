@@ -103,39 +103,17 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# Pins that the router found without an access point in an earlier try (DRT-1231) have
-# their nets routed again too, with the nets of every cell within 3 um, whose wires can
-# cover the pin.
-set extra_pins [split [string trim [read [open $::env(ENGINE_ECO_PINS)]]] "\n"]
-foreach pin_name $extra_pins {
-  set slash [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+# Every other signal net is routed again from its guide too. With only the touched nets
+# and the neighbours of earlier failing pins rerouted, detailed routing stopped in a later
+# iteration with DRT-1231 on a pin of an untouched net, a different one in each try.
+# Clock nets keep their wires, so the tree stays as built.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
+    continue
   }
-  if {$inst eq "NULL"} {
-    utl::error FLW 984 "no instance for $pin_name"
-  }
-  set reach [ord::microns_to_dbu 3]
-  set box [$inst getBBox]
-  set near [list $inst]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach
-        && [$other_box yMax] >= [$box yMin] - $reach && [$other_box yMin] <= [$box yMax] + $reach
-        && ![[$other getMaster] isBlock]} {
-      lappend near $other
-    }
-  }
-  foreach other $near {
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        dict set touched [$net getName] $net
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+  if {[$net getWire] ne "NULL"} {
+    dict set touched [$net getName] $net
+    odb::dbWire_destroy [$net getWire]
   }
 }
 utl::info FLW 981 "[dict size $touched] nets routed again"

@@ -42,7 +42,7 @@ set die [[ord::get_db_block] getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set half [expr {$pad / 2.0}]
-set text "\[power\]\n"
+set text "# written by flow/xhd_top/bumps.tcl from the bumps of the top's grid\n\[power\]\n"
 foreach {net origin} $origins {
   lassign $origin x0 y0
   set verticals [straps $net M9]

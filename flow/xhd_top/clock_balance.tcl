@@ -81,7 +81,7 @@ proc group_arrival {group} {
   return [lindex [uplevel [list group_corners $group]] 0]
 }
 
-proc insert_pad {iterm name {master BUFx2_ASAP7_75t_R}} {
+proc insert_pad {iterm name {master BUFx2_ASAP7_75t_SL}} {
   set input [$iterm getNet]
   set output [top_clock_net $name]
   set location [[[$input getFirstOutput] getInst] getLocation]
@@ -186,7 +186,7 @@ foreach clock {clk hclk} {
           $iterm connect $output
         }
       }
-      top_clock_buffer clock_pad_${clock}_bin_pad$bin_pads BUFx4_ASAP7_75t_R \
+      top_clock_buffer clock_pad_${clock}_bin_pad$bin_pads BUFx4_ASAP7_75t_SL \
         [list [ord::dbu_to_microns [lindex [$driver getLocation] 0]] [ord::dbu_to_microns [lindex [$driver getLocation] 1]]] \
         $end $output
       lset bin_ends $i [$output getName]

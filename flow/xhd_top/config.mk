@@ -30,7 +30,9 @@ export SDC_FILE = $(XHD_ROOT)/constraints/xhd_top.sdc
 
 # synthesis
 export CORNER = WC
-export ASAP7_USE_VT = LVT RVT
+# SLVT is loaded for the clock buffers that the tree scripts place, and is in
+# DONT_USE_CELLS for synthesis and repair.
+export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

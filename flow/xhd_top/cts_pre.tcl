@@ -8,10 +8,19 @@ source $::env(XHD_ROOT)/flow/scripts/top_clock_tree.tcl
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set geometry [top_clock_geometry]
-set trunk_cell BUFx12f_ASAP7_75t_L
+# Trunk, gate and pad buffers are SLVT like the engine's tree. With LVT, the top's arrivals
+# fell from SS to FF by 53% and the engines' by 38%, which left 137 ps of skew at FF with SS
+# balanced (top-route-2). SLVT is otherwise in DONT_USE_CELLS, and the local trees stay LVT.
+set trunk_cell BUFx12f_ASAP7_75t_SL
+# a database placed before SLVT was in the library list
+if {[[ord::get_db] findMaster $trunk_cell] eq "NULL"} {
+  read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 set spacing 110.0
 set bin_width 60.0
 set copy_minimum 4
+# The skid gates are enabled from in_valid, so copies away from the pins missed setup.
+set copy_skip {*skid*}
 set cts_nets {}
 
 foreach clock {clk hclk} {
@@ -25,6 +34,9 @@ foreach clock {clk hclk} {
   foreach iterm [$clock_net getITerms] {
     set gate [$iterm getInst]
     if {[$iterm getIoType] ne "INPUT" || ![top_is_clock_gate $gate]} {
+      continue
+    }
+    if {[string match $copy_skip [$gate getName]]} {
       continue
     }
     set home [top_clock_bin $geometry [top_box_centre [$gate getBBox]] $bin_width]

@@ -5,3 +5,7 @@ foreach net [[ord::get_db_block] getNets] {
     $net setSigType CLOCK
   }
 }
+
+# Repair at global route takes the worst tenth of the failing endpoints. Over all 406 of
+# them it ran for 40 minutes without gain, mostly on wire-bound gate enables (top-route-2).
+set ::env(TNS_END_PERCENT) 10
