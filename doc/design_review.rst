@@ -162,3 +162,38 @@ Second review
      - A table error is kept with its symbol table and acted on only when decoding switches to
        that table.
      - engine ``+test=errors``, engine ``+test=two_jobs``
+
+Review of the layout changes
+----------------------------
+
+Two changes that the first top layout called for were reviewed from the requirements, the
+plan and the changes themselves: the input lane registers the router's choice and loads its
+beat a cycle later from a head register, and the horizontal strip grew from 30 to 45 um, which
+moved the notch corner to (260, 275). The lane change was also run in a random simulation of
+the router alone, with a station that keeps the ``in_room`` rule, one that ignores it and a
+single-tag stream. No fault in function was found. A single tag's input rate falls from 2.29 to
+2.13 bytes a cycle, against the roughly 0.9 that an engine needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - minor
+     - The trunk from the corner to engine 3 grows by about 15 um with the new corner (about
+       9 ps at the 0.62 ps/um of the first trunk), and the trunk budget of 260 ps to the tips
+       was already missed.
+     - None in the outline, since ``clk`` enters at the corner. The trunks use SLVT buffers,
+       and each tip's trunk delay is reported by the flow.
+     - flat clock report (``make measure``)
+   * - L2
+     - minor
+     - After an outline change the committed list of bump sources can be stale, and the flow
+       only warned, so sign-off could read sources outside the die or miss new bumps.
+     - The top's grid step now stops when the committed list differs from the grid it built.
+     - top floorplan stage

@@ -23,8 +23,9 @@ Views
      - the mean clock arrival at the engine's flops from its ``clk`` pin, one line a corner
        (``slow`` and ``fast``, in ns)
    * - Engine netlist, SPEF, GDS
-     - ``make engine-final``
-     - ``6_final.v``, ``6_final.spef`` and ``6_final.gds`` of the routed engine
+     - ``make engine-final engine-eco``
+     - ``6_final.v``, ``6_final.spef`` and ``6_final.gds`` of the routed engine after its ECO
+       stage (``scan_out`` gated by ``scan_en`` and buffered, hold repaired)
    * - Top netlist, SPEF, GDS
      - not built yet
      - the top is not routed
@@ -34,7 +35,7 @@ Views
 
 The engine's timing views contain its clock insertion, so the top's tree must reach the
 engine clock pins earlier than the top's own flops by the published latency (262 ps at SS and
-189 ps at FF in run engine-route-1).
+190 ps at FF in run engine-eco-1).
 
 Engine port budgets
 -------------------
@@ -60,3 +61,4 @@ Test
 ``scan_in[4e+3:4e]`` and ``scan_out[4e+3:4e]`` reach the four chains of ``u_engine``\\ e.
 ``scan_in[26:24]`` and ``scan_out[26:24]`` are the top's ``clk`` chains and bit 27 its
 ``hclk`` chain. Shift runs at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` at 1.
+Each engine's ``scan_out`` bits are gated by ``scan_en``, so they are 0 outside shift.

@@ -101,5 +101,34 @@ DRC counts are not available before routing.
      - 0
      - 0 (kit deck)
      - 54.1%, FAIL on electrical, slack and ir
-
+   * - top-route-2
+     - ``xhd_top``
+     - 893ede7
+     - global route; repair stopped
+     - -72 to -210 (repair not ended)
+     - -26,542 (during repair)
+     - +5.0 (after the tree)
+     - 0
+     - not routed
+     - 45 um strip, routed engine views
+   * - engine-eco-1
+     - ``xhd_engine``
+     - 6f5af5e (RTL), fc11a38 (flow)
+     - ECO, every signal net rerouted, GDS, views
+     - +13.6 (flow)
+     - 0
+     - 0 violations (flow)
+     - 0
+     - 0 router violations
+     - scan_out gated and buffered, 7 hold buffers
+   * - top-route-3
+     - ``xhd_top``
+     - 893ede7 (RTL), fc11a38 (flow)
+     - detailed route, stopped
+     - -161 (global route)
+     - -443
+     - -10.2 (global route)
+     - 0
+     - 15,346 after iteration 1
+     - SLVT clock buffers
 The records are in this folder, one a run, each named after its run.

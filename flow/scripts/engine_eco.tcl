@@ -37,6 +37,11 @@ for {set index 0} {$index < 4} {incr index} {
     continue
   }
   set net [$port getNet]
+  # The chain's net may carry the port's name, and the netlist writer would then join
+  # it to the port again.
+  if {[$net getName] eq [$port getName]} {
+    $net rename scan_out_chain$index
+  }
   set gate [odb::dbInst_create $block $and_master scan_out_gate$index]
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer$index]
   set gated_net [odb::dbNet_create $block scan_out_gated$index]

@@ -102,5 +102,5 @@ if {[file exists $committed]} {
   close $file
 }
 if {$recorded ne $text} {
-  utl::warn FLW 13 "bumps: $committed differs from the grid built here"
+  utl::error FLW 13 "bumps: $committed differs from the grid built here"
 }

@@ -91,6 +91,9 @@ export TNS_END_PERCENT = 100
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_pre.tcl
+# The last overflows, single gcells at the notch corner, cleared after 28 and 29 extra
+# iterations in two runs, so the router gets more than the stock 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/routed.tcl
 
 # finishing

@@ -9,89 +9,80 @@ with all ports on the two notch edges. The specification is in `doc/` (`specific
 
 ![routed engine](doc/pictures/xhd_engine_routed.png)
 
-The routed engine (run engine-route-1): the sixteen window banks in two rows of facing pairs
-around four channels, the symbol tables and staging memory in the band along the top edge,
-and the pin cluster at its right end. The placed top is in `doc/pictures/xhd_top_placed.png`
-(run top-place-2). The pictures are written by `make engine-picture-routed` and the top's
-placement hook.
+The routed engine after its ECO stage (run engine-eco-1): the sixteen window banks in two rows
+of facing pairs around four channels, the symbol tables and staging memory in the band along
+the top edge, and the pin cluster at its right end. The placed top, with the 45 um horizontal
+strip, is in `doc/pictures/xhd_top_placed.png` (placement of run top-route-2). The pictures are
+written by `make engine-picture-routed` and the top's placement hook.
 
 ## Status
 
-The design is not signed off. The engine is routed, has its GDS and views, and has had a full
-`signoff run` (run engine-signoff-1): 25 checks pass, and electrical, slack and ir fail, each
-listed in `signoff/pending`. The top is placed and has a clock tree, but its global route did
-not converge, so it has no detailed routing, GDS or full sign-off run. Its clock-gate enables
-miss setup by up to 805 ps after the tree (run top-route-1), which needs an RTL change.
+The design is not signed off. The engine is routed, repaired by its ECO stage, has its GDS
+and views, and has had a full `signoff run` on that layout (run engine-signoff-2) in which
+every check but ir passes. The top's RTL changes are in, its placement and clock tree are
+built on the routed engine's views, and its global route converged with no overflow, but its
+detailed routing did not finish in this run (top-route-3), so the top has no GDS, no full
+sign-off run, and flat timing and the flat clock report have not run.
 
-RTL freeze: the engine's RTL is frozen at commit 6f5af5e. The top's RTL is not frozen, because
-run top-route-1 calls for two changes: the clock-gate enables of the input lanes, dispatch and
-skid registers must come from a flop beside each gate, and a lane's load decision must not
-cross the router and return within one cycle.
+RTL freeze: the RTL is frozen at commit 893ede7 (the engine's RTL has not changed since
+6f5af5e). That commit took the input lanes' load decision into a flop beside the beat
+register's clock gate and loads dispatch's command words through an enable, as run
+top-route-1 called for. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 | item | state |
 |---|---|
 | reference model, encoder, test cases | done; 29 model self-tests pass |
-| engine RTL, `COPY_BYTES` = 8, bank channels in their own module | frozen at 6f5af5e |
-| top RTL | open: the changes above |
+| RTL, `COPY_BYTES` = 8 | frozen at 893ede7 |
 | testbenches (engine 6 runs, top 12 runs) | pass |
 | mutants | engine 26 of 30 and 19 of 20, top 26 of 30 and 18 of 20; both at the bar with no margin |
-| coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions (engine 99.7% and 99.5% without, top 99.45% and 99.07%) |
-| scan | four chains an engine stitched by location, the top's four; shift passes on the final engine and the placed top; the four-state reset check fails on the final engine (`scan_out[0]`) |
-| engine layout | routed, DRC and LVS clean under sign-off, GDS and views per corner; full sign-off fails electrical, slack and ir |
-| top layout | placed and clock tree built on development engine views; global route stopped at 2,521 overflow |
-| project measurements (`make measure`) | utilization and SLVT pass on the engine; flat timing, clock insertion and skew, published latency and the clock report cannot run without a routed top |
+| coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
+| scan | four chains an engine stitched by location, the top's four; shift and the four-state reset check pass on the final engine; the top's final netlist does not exist yet |
+| engine layout | routed, ECO (scan_out gates and buffers, 7 hold buffers, every signal net rerouted), DRC and LVS clean under sign-off, GDS and views per corner; full sign-off fails ir only |
+| top layout | placed and clock tree built on the routed engine's views; global route 0 overflow; detailed routing not finished |
+| project measurements (`make measure`) | utilization and SLVT pass on the engine; flat timing, clock insertion and skew, published latency and the clock report need the routed top |
 
 ## Targets against results
 
 Figures name the run that made them; runs are recorded in `runs/`. Slacks are at SS (0.63 V,
 100 C) for setup and FF for hold, with 5% OCV and 35 ps (setup) or 8 ps (hold) uncertainty.
+The top's figures come from the flow on global-route parasitics and are estimates.
 
 | target | limit | `xhd_engine` | `xhd_top` | source |
 |---|---|---|---|---|
-| setup slack, SS, 1.111 ns | not negative | +1.2 ps | -804.8 ps after the tree, not routed | engine-signoff-1; top-route-1 |
-| hold slack, FF | not negative | -0.42 ps (one shift path) | 0.0 ps after the tree | engine-signoff-1; top-route-1 |
-| sustained throughput per engine | 2.5 bytes a cycle (2.0 at a copy width of 8) | 2.724 | 2.585 (slowest engine) | benches at f71f40a |
-| sustained throughput, six engines | 15 bytes a cycle (12 at a copy width of 8) | | 14.928 | top bench at f71f40a |
-| cells | 24,000 engine, 14,000 top (planned) | 27,228 synthesized, 32,690 placed | 18,949 of its own at first synthesis | engine-signoff-1; specification |
-| partition utilization | at least 52% | 54.1% | | `make measure` on engine-signoff-1 |
-| channels between partitions | at most 12 um | | 10.04 um on the placed top | `make measure MEASURE_STAGE=placed` |
-| SLVT share of cells | at most 32% | 22.1% | 0% after the tree | `make measure` |
-| hold-buffer area | under 10% of cell area | 6.5% | 10.9% after the tree (miss) | `make measure` |
-| global-route overflow | 0 | 0 | 2,521, not converging | engine-route-1; top-route-1 |
-| router and DRC violations | 0 | 0 and 0 | not routed | engine-signoff-1 |
-| static IR drop | 0.4% engine, 1.6% top | 0.456% (miss) | not run | engine-signoff-1 |
-| flat clock insertion, skew | 600 ps, 100 ps at SS | engine alone: 297 ps latency, 55 ps skew of its registers | 1,111 ps and 204 ps after the tree, estimated | engine-signoff-1; top-route-1 |
+| setup slack, SS, 1.111 ns | not negative | +13.6 ps | -161 ps at global route (TNS -443 ps, 10 endpoints, worst `u_merge.out_error`) | engine-signoff-2; top-route-3 |
+| hold slack, FF | not negative | +4.0 ps | -10.2 ps at global route (12 endpoints) | engine-signoff-2; top-route-3 |
+| sustained throughput per engine | 2.5 bytes a cycle (2.0 at a copy width of 8) | 2.724 | 2.585 (slowest engine) | engine-signoff-2; top bench at 893ede7 |
+| sustained throughput, six engines | 15 bytes a cycle (12 at a copy width of 8) | | 14.93 | top bench at 893ede7 |
+| cells | 24,000 engine, 14,000 top (planned) | 27,228 synthesized | 18,867 of its own at synthesis | engine-signoff-2; top-route-2 |
+| partition utilization | at least 52% | 54.1% | | `make measure` on engine-signoff-2 |
+| channels between partitions | at most 12 um | | 10 um by construction | `flow/xhd_top/macros.tcl` |
+| SLVT share of cells | at most 32% | 22.1% | clock buffers only, not measured | `make measure` on engine-signoff-1 (the script needs both levels) |
+| hold-buffer area | under 10% of cell area | +4.0 psBUF | not measured on the routed top | `make measure` |
+| global-route overflow | 0 | 0 | 0 | engine-route-1; top-route-3 |
+| router and DRC violations | 0 | 0 and 0 | not routed | engine-eco-1; engine-signoff-2 |
+| static IR drop | 0.4% engine, 1.6% top | 0.456% VDD, 0.434% VSS (miss) | not run | engine-signoff-2 |
+| flat clock insertion, skew | 600 ps, 100 ps | engine alone: 262 ps latency at SS | 605 ps at SS; skew 67 ps at SS and 108 ps at FF, engines counted by their published latency | top-route-3 |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 SRAMs inside | | engine-route-1 |
-| mutants caught | 26 of 30 and 14 of 20 | 26, 19 | 26, 18 | engine-signoff-1; `make mutants-top` at f71f40a |
-| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | engine-signoff-1; `make coverage-top` at f71f40a |
+| mutants caught | 26 of 30 and 14 of 20 | 26, 19 | 26, 18 | engine-signoff-2; `make mutants-top` at 893ede7 |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | engine-signoff-2; `make coverage-top` at 893ede7 |
 
 Misses and open items (each sign-off item is also in `signoff/pending`):
-- Engine hold misses by 0.42 ps at FF on one scan shift path, and three `scan_out` ports have
-  no port buffer. `make engine-eco` repairs both on the routed database (7 hold buffers to a
-  5 ps margin, and each `scan_out` gated by `scan_en` and buffered, so the port stays low
-  outside shift as the RTL ties it). Its first tries stopped in detailed routing with
-  DRT-1231 (no access point on `u_copy_unit/window[12]` SE). With the wires of that pin's
-  neighbours removed as well, the third try passed pin access but was stopped in its second
-  routing iteration, at about 1,100 violations, so the signed-off database is the
-  unrepaired one.
-- Engine IR drop is 0.456% (VDD) and 0.434% (VSS) against its 0.4% share. The M6 straps need a
-  closer pitch or more width over the band.
+- Engine IR drop is 0.456% (VDD) and 0.434% (VSS) against its 0.4% share. The M6 straps need a closer pitch or
+  more width over the band, which needs the engine's floorplan and routing again.
 - The engine's flops and SRAMs span 89 ps at SS, over its 40 ps share of the 100 ps flat skew,
-  and 7 of 19 SRAMs are outside 0 to 15 ps ahead of their flops.
-- The four-state reset check fails on the final engine: chain 0 ends on a table-builder
-  counter whose synchronous clear is the start of a table build, which the stitching took for
-  a reset, so `scan_out[0]` is unknown until the first table is built. The ECO's `scan_en`
-  gate on each `scan_out` removes this once it is routed; the stitching still needs to tell
-  the reset from other synchronous clears.
-- The top is not routed. After its tree the lane clock-gate enables miss setup by up to
-  805 ps, insertion is 1,111 ps and skew 204 ps at SS, its hold buffers take 10.9% of its cell
-  area, and the horizontal strip near x = 300 to 400 um lacks horizontal tracks. These call for
-  the RTL changes above and a wider strip. The top's figures rest on development engine views
-  with an assumed latency, not on the routed engine's views.
-- Flat timing, flat clock insertion and skew, the published latency against the flat figure
-  and the clock report by partition and SRAM group cannot run without the routed top.
+  and 7 of 19 SRAMs are outside 0 to 15 ps ahead of their flops (run engine-route-1).
+- The top's detailed routing did not finish: its first iteration took 80 minutes and ended with
+  15,346 violations, and the run was stopped in the second. The top therefore has no GDS, no
+  layout picture, no full sign-off run, and flat timing, flat insertion and skew, the published
+  latency against the flat figure and the clock report by partition and SRAM group have not
+  run. The clock figures above are the flow's own estimates after the tree.
+- On the top's tree, the flat insertion of 605 ps at SS is 5 ps over 600, and skew at FF is
+  108 ps against 100 (estimates). Each engine clock pin is driven by the last of its delay pads,
+  a BUFx2, which gives a slow edge at the pin (59 ps at FF); the pads belong before the last
+  trunk buffer.
 - At a copy width of 8 the requirements set the throughput targets to 2.0 bytes a cycle per
-  engine and 12 for the six, but the locked goals keep 2.5 and 15. The top's 14.928 misses the
+  engine and 12 for the six, but the locked goals keep 2.5 and 15. The top's 14.93 misses the
   locked 15, which is listed as pending with that reason.
 - Both levels' mutant scores are at the bar of 26 of 30 with no margin. The survivors change
   only speed, a reset release by a cycle that the interface leaves open, or logic that no
@@ -112,9 +103,9 @@ installed.
 | `make check` | model self-tests, case regeneration check and both testbenches |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make engine-final engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views (one corner a session) and abstract |
-| `make engine-eco` | the ECO stage on the routed engine (stops in detailed routing, see above) |
-| `make top-place top-cts top-route top-final` | the top on the L with the engine views |
-| `make signoff` | both levels from a clean checkout to GDS, full `signoff run` of each, `scan-shift`, `scan-xcheck` and `measure`; fails at the end if any step failed |
+| `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS |
+| `make top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage after placement restarts from the saved database of the one before |
+| `make signoff` | both levels from a clean checkout to GDS (`make signoff-build`, the engine's ECO included), full `signoff run` of each, `scan-shift`, `scan-xcheck` and `measure`; fails at the end if any step failed |
 | `make scan-shift scan-xcheck` | shift patterns through every chain of the final netlists; four-state reset check in Icarus (`scan-shift-cut` and `scan-xcheck-cut` show each failing on a cut netlist) |
 | `make measure`, `make measure-selftest` | the project's own measurements on the sign-off layouts; each script run on a bad input, which must fail |
 
