@@ -131,4 +131,15 @@ DRC counts are not available before routing.
      - 0
      - 15,346 after iteration 1
      - SLVT clock buffers
+   * - top-cts-2
+     - ``xhd_top``
+     - 893ede7 (RTL), engine pads before the last trunk buffer
+     - clock tree
+     - -6.9
+     - -11.5
+     - +4.6
+     - not routed
+     - not routed
+     - flat insertion 600 ps, skew 58/95 ps (estimates)
+
 The records are in this folder, one a run, each named after its run.

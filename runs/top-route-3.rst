@@ -71,13 +71,14 @@ endpoints (most of them engine inputs, where the engines' flops are late at FF),
 Detailed route
 --------------
 
-The first iteration took 80 minutes and ended with 15,346 violations. The run was stopped in
-the second iteration, so there is no routed database, GDS or sign-off run of the top.
+The first iteration took 80 minutes and ended with 15,346 violations. The second was at 50%
+with 8,669 violations after 45 minutes when the run was stopped, so there is no routed
+database, GDS or sign-off run of the top.
 
 Next
 ----
 
-- Pads in front of the last trunk buffer of each engine, and a balance at both corners.
+- Pads in front of the last trunk buffer of each engine (tried in top-cts-2).
 - Routing time: the router's first iteration is as long as the engine's whole route.
   The congestion and violation maps at the corner, where the 256-bit ports, the skid and the
   merge output meet, must be read before the next run.

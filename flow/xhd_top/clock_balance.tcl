@@ -113,7 +113,11 @@ foreach clock {clk hclk} {
       dict set groups $name [dict create kind gate pad [$inst findITerm CLK] pads 0 \
         sinks [timing_pins [top_clock_sinks [[$inst findITerm GCLK] getNet]]]]
     } elseif {$clock eq "clk" && [[$inst getMaster] isBlock]} {
-      dict set groups $name [dict create kind engine pad [$inst findITerm clk] pads 0 \
+      # An engine's pads go in front of the last trunk buffer, so that a strong buffer
+      # drives the engine's clock pin. From the last pad, a BUFx2, the edge at the pin
+      # was 59 ps at FF.
+      set trunk_end [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+      dict set groups $name [dict create kind engine pad [$trunk_end findITerm A] pads 0 \
         sinks [timing_pins [list [$inst findITerm clk]]]]
     }
   }

@@ -39,8 +39,8 @@ test.
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
 | scan | four chains an engine stitched by location, the top's four; shift and the four-state reset check pass on the final engine; the top's final netlist does not exist yet |
 | engine layout | routed, ECO (scan_out gates and buffers, 7 hold buffers, every signal net rerouted), DRC and LVS clean under sign-off, GDS and views per corner; full sign-off fails ir only |
-| top layout | placed and clock tree built on the routed engine's views; global route 0 overflow; detailed routing not finished |
-| project measurements (`make measure`) | utilization and SLVT pass on the engine; flat timing, clock insertion and skew, published latency and the clock report need the routed top |
+| top layout | placed and clock tree built on the routed engine's views; global route 0 overflow; detailed routing not finished (top-route-3); a later tree with the engine pads moved (top-cts-2) is not routed |
+| project measurements (`make measure`) | utilization passes on the engine (engine-signoff-2); the other scripts need both levels' sign-off layouts and fail, as listed in `signoff/pending` |
 
 ## Targets against results
 
@@ -58,18 +58,18 @@ The top's figures come from the flow on global-route parasitics and are estimate
 | partition utilization | at least 52% | 54.1% | | `make measure` on engine-signoff-2 |
 | channels between partitions | at most 12 um | | 10 um by construction | `flow/xhd_top/macros.tcl` |
 | SLVT share of cells | at most 32% | 22.1% | clock buffers only, not measured | `make measure` on engine-signoff-1 (the script needs both levels) |
-| hold-buffer area | under 10% of cell area | +4.0 psBUF | not measured on the routed top | `make measure` |
+| hold-buffer area | under 10% of cell area | 6.5% | not measured, the top is not routed | `make measure` on engine-signoff-1 (the script needs both levels) |
 | global-route overflow | 0 | 0 | 0 | engine-route-1; top-route-3 |
 | router and DRC violations | 0 | 0 and 0 | not routed | engine-eco-1; engine-signoff-2 |
 | static IR drop | 0.4% engine, 1.6% top | 0.456% VDD, 0.434% VSS (miss) | not run | engine-signoff-2 |
-| flat clock insertion, skew | 600 ps, 100 ps | engine alone: 262 ps latency at SS | 605 ps at SS; skew 67 ps at SS and 108 ps at FF, engines counted by their published latency | top-route-3 |
+| flat clock insertion, skew | 600 ps, 100 ps | engine alone: 262 ps latency at SS | 600 ps at SS; skew 58 ps at SS and 95 ps at FF, engines counted by their published latency, tree not routed | top-cts-2 |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 SRAMs inside | | engine-route-1 |
 | mutants caught | 26 of 30 and 14 of 20 | 26, 19 | 26, 18 | engine-signoff-2; `make mutants-top` at 893ede7 |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | engine-signoff-2; `make coverage-top` at 893ede7 |
 
 Misses and open items (each sign-off item is also in `signoff/pending`):
-- Engine IR drop is 0.456% (VDD) and 0.434% (VSS) against its 0.4% share. The M6 straps need a closer pitch or
-  more width over the band, which needs the engine's floorplan and routing again.
+- Engine IR drop is 0.456% (VDD) and 0.434% (VSS) against its 0.4% share. The M6 straps need a
+  closer pitch or more width over the band, which needs the engine's floorplan and routing again.
 - The engine's flops and SRAMs span 89 ps at SS, over its 40 ps share of the 100 ps flat skew,
   and 7 of 19 SRAMs are outside 0 to 15 ps ahead of their flops (run engine-route-1).
 - The top's detailed routing did not finish: its first iteration took 80 minutes and ended with
@@ -77,10 +77,11 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   layout picture, no full sign-off run, and flat timing, flat insertion and skew, the published
   latency against the flat figure and the clock report by partition and SRAM group have not
   run. The clock figures above are the flow's own estimates after the tree.
-- On the top's tree, the flat insertion of 605 ps at SS is 5 ps over 600, and skew at FF is
-  108 ps against 100 (estimates). Each engine clock pin is driven by the last of its delay pads,
-  a BUFx2, which gives a slow edge at the pin (59 ps at FF); the pads belong before the last
-  trunk buffer.
+- On the routed attempt's tree (top-route-3) the flat insertion was 605 ps at SS and skew at
+  FF 108 ps, because each engine clock pin was driven by its last delay pad, a BUFx2. With the
+  pads in front of the last trunk buffer (top-cts-2, not routed) the flow estimates 600 ps and
+  95 ps. Only the flat clock report on the routed top can show whether every flop and SRAM
+  meets the limits.
 - At a copy width of 8 the requirements set the throughput targets to 2.0 bytes a cycle per
   engine and 12 for the six, but the locked goals keep 2.5 and 15. The top's 14.93 misses the
   locked 15, which is listed as pending with that reason.
@@ -110,8 +111,12 @@ installed.
 | `make measure`, `make measure-selftest` | the project's own measurements on the sign-off layouts; each script run on a bad input, which must fail |
 
 `build/` is not committed. The engine's flow takes about 2.5 hours to its GDS on eight
-threads (89 minutes of it detailed routing), and its full sign-off 28 minutes. A run of
-`.ci/run` on a clean clone of commit 3c3a377, with an empty HOME, passed in 22 min 29 s while
-an engine ECO run of eight threads shared the machine (15 cores); the aim is 20 minutes.
+threads (89 minutes of it detailed routing), its ECO stage about two hours, and its full
+sign-off 32 minutes. The top takes 28 minutes to place and 13 for its tree on four threads,
+and 66 for global routing with repair on eight; its detailed routing has not finished (its
+first iteration took 80 minutes). A run of `.ci/run` on a clean clone of commit 72f6015, with
+an empty HOME, passed in 21 min 28 s while the top's detailed routing used eight threads
+(15 cores); the aim is 20 minutes. Commits after it change the top's tree script, the records
+and this README, none of which CI runs.
 The figures in this README come from the runs named beside them, at the commits that
 `runs/runs.rst` gives.
