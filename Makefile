@@ -97,7 +97,7 @@ check-branch: check
 # the end if any of them failed.
 # every stage in order, the engine's ECO included, since the top's stages after placement
 # restart from the saved database of the stage before
-SIGNOFF_BUILD = engine-final engine-eco engine-views top-place top-cts top-route top-eco top-final
+SIGNOFF_BUILD = engine-final engine-eco engine-views top-synth top-floorplan top-place top-cts top-route top-eco top-final
 
 signoff-build:
 	for target in $(SIGNOFF_BUILD); do $(MAKE) $$target || exit 1; done
