@@ -97,7 +97,7 @@ top-route-run:
 top-eco:
 	$(TOP_STAGE) top-eco $(TOP_STAMPS)/eco -o $(TOP_BUILD)/routed.odb \
 	  -i $(TOP_CONFIG) $(TOP_SDC_FILE) $(TOP_BUILD)/routed_unfixed.odb $(TOP_ENGINE_VIEWS) \
-	     $(TOP_HOOK)/eco.tcl $(TOP_SCRIPT)/top_paths.tcl \
+	     $(TOP_HOOK)/eco.tcl $(TOP_SCRIPT)/top_paths.tcl $(TOP_SCRIPT)/port_net_names.tcl \
 	  -- $(MAKE) --no-print-directory top-eco-run
 
 top-eco-run:
@@ -109,7 +109,7 @@ top-final:
 	$(TOP_STAGE) top-final $(TOP_STAMPS)/final -o $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds \
 	  -i $(TOP_CONFIG) $(TOP_SDC_FILE) $(TOP_BUILD)/routed.odb $(TOP_ENGINE_VIEWS) $(ENGINE_VIEWS)/6_final.gds \
 	     $(addprefix $(TOP_HOOK)/,final_pre.tcl final.tcl) \
-	     $(addprefix $(TOP_SCRIPT)/,top_clock_report.tcl top_paths.tcl) \
+	     $(addprefix $(TOP_SCRIPT)/,top_clock_report.tcl top_paths.tcl port_net_names.tcl) \
 	  -- $(MAKE) --no-print-directory top-final-run
 
 top-final-run:

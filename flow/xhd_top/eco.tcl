@@ -3,6 +3,12 @@ load_design 5_route_unfixed.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 source $::env(XHD_ROOT)/flow/scripts/top_paths.tcl
 
+# Internal nets that kept a port's name (after the scan stitching at the tree) are renamed
+# before anything is written, so that the netlist keeps each port's single driver.
+source $::env(XHD_ROOT)/flow/scripts/port_net_names.tcl
+port_net_names_repair
+port_net_names_check
+
 # extracted parasitics of each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -16,9 +22,9 @@ set hold_worst [sta::worst_slack_cmd min]
 utl::info FLW 71 [format "eco: worst setup %.1f ps, worst hold %.1f ps before repair" \
   [sta::time_sta_ui $setup_worst] [sta::time_sta_ui $hold_worst]]
 
-# The routed database is kept as it is when nothing fails.
+# The routed database is kept as it is, but for the renamed nets, when nothing fails.
 if {$setup_worst >= 0 && $hold_worst >= 0} {
-  file copy -force $::env(RESULTS_DIR)/5_route_unfixed.odb $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
 

@@ -4,6 +4,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 
+# no internal net carries a port's name
+source $::env(XHD_ROOT)/flow/scripts/port_net_names.tcl
+port_net_names_check
+
 # reports
 source $::env(XHD_ROOT)/flow/scripts/top_clock_report.tcl
 source $::env(XHD_ROOT)/flow/scripts/top_paths.tcl
