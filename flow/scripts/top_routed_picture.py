@@ -30,18 +30,24 @@ def read_def(path):
         engines.append((float(x) / units, float(y) / units))
     nets = re.search(r"\nNETS \d+ ;(.*?)END NETS", text, re.S).group(1)
     segments = []
-    for net in nets.split("\n- ")[1:]:
+    for net in re.split(r"\n\s*- ", nets)[1:]:
         clock = "+ USE CLOCK" in net
-        for route in re.findall(r"(?:ROUTED|NEW) (M\d)((?:\s+\(\s*[-\d*]+\s+[-\d*]+(?:\s+\d+)?\s*\)|\s+[A-Za-z_]\w*)*)", net):
+        for route in re.findall(r"(?:ROUTED|NEW) (M\d)((?:\s+\(\s*[-\d*]+\s+[-\d*]+(?:\s+\d+)?\s*\)|\s+(?!NEW\b)[A-Za-z_]\w*)*)", net):
             layer, body = route
-            points = []
+            # a via between Mn and Mm moves the route to its other layer
             x = y = None
-            for px, py in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+\d+)?\s*\)", body):
-                x = x if px == "*" else float(px) / units
-                y = y if py == "*" else float(py) / units
-                points.append((x, y))
-            for start, end in zip(points, points[1:]):
-                segments.append((layer, clock, start, end))
+            for token in re.findall(r"\(\s*[-\d*]+\s+[-\d*]+(?:\s+\d+)?\s*\)|[A-Za-z_]\w*", body):
+                if token.startswith("("):
+                    px, py = re.findall(r"[-\d*]+", token)[:2]
+                    point = (x if px == "*" else float(px) / units, y if py == "*" else float(py) / units)
+                    if x is not None and point != (x, y):
+                        segments.append((layer, clock, (x, y), point))
+                    x, y = point
+                else:
+                    cut = re.match(r"VIA(\d)(\d)", token, re.I)
+                    if cut:
+                        lower, upper = "M" + cut.group(1), "M" + cut.group(2)
+                        layer = upper if layer == lower else lower
     return die, engines, segments
 
 

@@ -4,10 +4,14 @@ set_propagated_clock [all_clocks]
 source $::env(XHD_ROOT)/flow/scripts/top_paths.tcl
 
 # Internal nets that kept a port's name (after the scan stitching at the tree) are renamed
-# before anything is written, so that the netlist keeps each port's single driver.
+# before anything is written, so that the netlist keeps each port's single driver. The
+# database is written before extraction, since extract_parasitics drops the router's
+# patches: written after it, the top of run top-route-6 lost them all, and sign-off's
+# routing check counted 26,332 violations, 23,824 of them minimum area.
 source $::env(XHD_ROOT)/flow/scripts/port_net_names.tcl
 port_net_names_repair
 port_net_names_check
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # extracted parasitics of each corner
 define_process_corner -ext_model_index 0 X
@@ -24,9 +28,21 @@ utl::info FLW 71 [format "eco: worst setup %.1f ps, worst hold %.1f ps before re
 
 # The routed database is kept as it is, but for the renamed nets, when nothing fails.
 if {$setup_worst >= 0 && $hold_worst >= 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
+
+# Repair is off unless TOP_ECO_REPAIR is 1. On the top its detailed_route below did not
+# keep the routed wires: track assignment took every net again, and the first iteration
+# counted 408,748 violations at 10% after six minutes (run top-route-6, whose database had
+# also lost the router's patches by extraction), where the top's whole detailed routing
+# takes over two hours. The misses stand as the stage found them.
+if {![env_var_exists_and_non_empty TOP_ECO_REPAIR] || !$::env(TOP_ECO_REPAIR)} {
+  utl::warn FLW 73 [format "eco: repair off, worst setup %.1f ps and worst hold %.1f ps left" \
+    [sta::time_sta_ui $setup_worst] [sta::time_sta_ui $hold_worst]]
+  exit
+}
+# From here the router's patches are gone (see above), and the detailed route below has to
+# make them again.
 
 # repair on the extracted parasitics
 # Cells that are not touched stay locked, so that only new and resized cells move. Every
