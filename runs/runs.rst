@@ -161,5 +161,25 @@ DRC counts are not available before routing.
      - 0
      - 9,908 after iteration 1
      - shallow M5-M8 stacks, clocks on M5 to M7
+   * - top-route-6
+     - ``xhd_top``
+     - 893ede7 (RTL), 2ac9b5d (flow to routing), c987172 (ECO and final)
+     - GDS
+     - -7.3 (extracted)
+     - -20.4
+     - -1.0 (extracted)
+     - 0
+     - 0 (router)
+     - vertical port row cleared; ECO repair off
+   * - top-signoff-1
+     - ``xhd_top``
+     - c987172 (layout), b376903 (pending list)
+     - sign-off without drc, coverage and mutants
+     - -7.3
+     - -20.4
+     - -1.0
+     - 0
+     - drc not run
+     - PARTIAL: routing and lvs pass; slack, ir, electrical, clocks, constrained, crossings open
 
 The records are in this folder, one a run, each named after its run.
