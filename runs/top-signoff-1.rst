@@ -1,7 +1,7 @@
 top-signoff-1
 =============
 
-``signoff run signoff/xhd_top.toml --only`` every check but drc, coverage and mutants, on ten
+``signoff run signoff/xhd_top.toml --only`` every check but drc, coverage and mutants, on eleven
 cores (patience 2), on the final layout of run top-route-6 as its ECO and final stages left
 it at commit c987172, with the pending list of commit b376903; then the project's scan and
 measurement scripts on the same layout. The run took 30 minutes. drc was left out because at

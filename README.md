@@ -147,7 +147,7 @@ about two hours, and its full sign-off 32 minutes. The top (run top-route-6) too
 to place and 13 for its tree on four threads, then 40 for global routing with repair, 140
 for detailed routing (eleven iterations) and about 2 for the ECO stage on fourteen, and 10
 for the final stage and GDS. Its sign-off without drc (top-signoff-1) took 30 minutes
-on ten cores. A run of `.ci/run` on a clean clone of commit b376903, with an empty HOME and
+on eleven cores. A run of `.ci/run` on a clean clone of commit b376903, with an empty HOME and
 nothing else running, passed in 22 min 44 s (2ac9b5d: 21 min 22 s); the aim is 20 minutes.
 The commits after it change only the README, the run records and the top's picture.
 The figures in this README come from the runs named beside them, at the commits that
