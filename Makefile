@@ -76,6 +76,7 @@ flow-check: ci-flow
 
 stage-test:
 	bash tests/flow/stage_test.sh
+	openroad -exit -no_init -no_splash tests/flow/eco_report_test.tcl
 
 check: model-test cases-check stage-test bench
 

@@ -7,9 +7,9 @@ TOP_NUM_CORES ?= 4
 # fourteen, since detailed routing of the top takes hours and runs alone. Each count is
 # fixed, because a stage repeats exactly only at the same count.
 TOP_ROUTE_CORES ?= 14
-# The repair stage that keeps the routed wires (top-eco-repair) runs on six, beside other
-# work.
-TOP_ECO_CORES ?= 6
+# The repair stage that keeps the routed wires (top-eco-repair) runs on twelve: each of its
+# routing passes spends two of the router's iterations over the whole die.
+TOP_ECO_CORES ?= 12
 
 # DFFHQx4 has no scan twin, so every flop is mapped to DFFHQN and swapped to SDFH after
 # synthesis. The platform assigns its own list, so the whole list is given here.
@@ -22,7 +22,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(XHD_ROOT) -f $(FLOW_HOME)/Makefile 
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-repair top-picture top-clean \
-	top-synth-run top-floorplan-run top-place-run top-cts-run top-route-run top-eco-run top-eco-repair-run top-final-run
+	top-synth-run top-floorplan-run top-place-run top-cts-run top-route-run top-eco-run top-eco-repair-run top-eco-repair-route top-final-run
 
 # stages
 # Each stage restarts from the saved database of the one before and runs again only when
@@ -127,10 +127,19 @@ top-eco-repair-run:
 	RESULTS_DIR=$(TOP_RESULTS) $(or $(OPENROAD_EXE),openroad) -python -exit $(TOP_HOOK)/eco_hold.py \
 	  > $(TOP_BUILD)/logs/asap7/xhd_top/base/5_4_eco_hold.log 2>&1
 	rm -f $(TOP_RESULTS)/5_route.odb
-	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(TOP_HOOK)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
-	if [ -f $(TOP_RESULTS)/5_4_eco_pass1.odb ]; then \
-	  $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) ECO_ROUTE_PASS=2 run RUN_SCRIPT=$(TOP_HOOK)/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco_route2; fi
+	rm -f $(TOP_RESULTS)/5_4_eco_pass*.odb
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) ECO_ROUTE_PASS=1 run RUN_SCRIPT=$(TOP_HOOK)/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_route1
+	$(MAKE) --no-print-directory top-eco-repair-route TOP_ECO_FIRST_PASS=2
+
+# the routing passes after the first, each in a session of its own while the one before
+# left its database (from TOP_ECO_FIRST_PASS, to resume a stopped stage)
+top-eco-repair-route:
+	for pass in $$(seq $(TOP_ECO_FIRST_PASS) $(TOP_ECO_ROUTE_PASSES)); do \
+	  [ -f $(TOP_RESULTS)/5_4_eco_pass$$((pass - 1)).odb ] || break; \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) ECO_ROUTE_PASS=$$pass run \
+	    RUN_SCRIPT=$(TOP_HOOK)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route$$pass || exit 1; \
+	done
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/repaired.odb
 
 # the routed database that the final stage finishes

@@ -108,6 +108,16 @@ export TOP_ECO_HOLD_MARGIN ?= 4
 # iterations of nine minutes each; the nets named in what is left after four are routed
 # again in a second pass (eco_route.tcl).
 export TOP_ECO_ROUTE_ITERATIONS ?= 4
+# Passes of the ECO's routing, and the reach round each violation left after a pass inside
+# which held nets are released for the next: releasing only the nets that the router named
+# left 44 violations after the next pass's first iteration (run top-eco-repair-1). With a
+# reach of 0.5 um, passes two to four ended with 10, 3 and 19 violations, all in one spot of
+# about 6 by 20 um (run top-eco-repair-2); the last pass therefore gets a reach of 2 um and
+# more iterations.
+export TOP_ECO_ROUTE_PASSES ?= 5
+export TOP_ECO_RELEASE_MARGIN ?= 0.5
+export TOP_ECO_LAST_RELEASE_MARGIN ?= 2.0
+export TOP_ECO_LAST_ITERATIONS ?= 16
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_pre.tcl
