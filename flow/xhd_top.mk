@@ -108,15 +108,17 @@ top-eco-run:
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb
 
-# Repair of the routed database that keeps the routed wires, not yet part of the build: in
-# four sessions, the database and its SPEF (eco_extract.tcl), the edits and repair
-# (eco_repair.tcl), the nets that keep their wires held as special nets (eco_hold.py), and
-# the detailed route of the others (eco_route.tcl). It writes build/xhd_top/repaired.odb;
-# `make top-final TOP_ROUTED=build/xhd_top/repaired.odb` finishes it.
+# Repair of the routed database that keeps the routed wires, not yet part of the build: the
+# database and its SPEF (eco_extract.tcl), the edits and repair (eco_repair.tcl), the nets
+# that keep their wires held as special nets (eco_hold.py), and the detailed route of the
+# others (eco_route.tcl) in up to TOP_ECO_ROUTE_PASSES passes, each a session of its own.
+# It writes build/xhd_top/repaired.odb; `make top-final TOP_ROUTED=build/xhd_top/repaired.odb`
+# finishes it.
 top-eco-repair:
 	$(TOP_STAGE) top-eco-repair $(TOP_STAMPS)/eco_repair -o $(TOP_BUILD)/repaired.odb \
 	  -i $(TOP_CONFIG) $(TOP_SDC_FILE) $(TOP_BUILD)/routed_unfixed.odb $(TOP_ENGINE_VIEWS) \
-	     $(addprefix $(TOP_HOOK)/,eco_extract.tcl eco_repair.tcl eco_hold.py eco_route.tcl centre_straps.tcl route_pre.tcl) \
+	     $(addprefix $(TOP_HOOK)/,eco_extract.tcl eco_repair.tcl eco_hold.py eco_route.tcl eco_report.tcl eco_dont_use.tcl \
+	       centre_straps.tcl route_pre.tcl) \
 	     $(TOP_SCRIPT)/top_paths.tcl $(TOP_SCRIPT)/port_net_names.tcl \
 	  -- $(MAKE) --no-print-directory top-eco-repair-run
 

@@ -11,6 +11,12 @@
 #   4. repair_design on slew and capacitance, then repair_timing on setup and hold
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_in.odb 5_route.sdc
+# the flow's stages set the dont-use list themselves, and load_design does not: without it
+# the repair of run top-eco-repair-2 used 117 HB1xp67 cells as wire buffers and SLVT cells
+# for its swaps, and its routed layout missed setup by 169 ps behind one of them
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(XHD_ROOT)/flow/xhd_top/eco_dont_use.tcl
+set eco_dont_use_before [eco_dont_use_insts $::env(DONT_USE_CELLS)]
 set_propagated_clock [all_clocks]
 source $::env(XHD_ROOT)/flow/scripts/top_paths.tcl
 source $::env(XHD_ROOT)/flow/scripts/port_net_names.tcl
@@ -215,6 +221,8 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 77 "eco: $wired nets keep their wires"
+
+eco_dont_use_check $::env(DONT_USE_CELLS) $eco_dont_use_before
 
 # The detailed route runs in eco_route.tcl on the database that eco_hold.py makes of this
 # one, in which every net that keeps its wires is held as a special net.
