@@ -211,5 +211,25 @@ DRC counts are not available before routing.
      - 0
      - 31 after the first pass, 44 after the second pass's first iteration (router)
      - not finished; not judged by sign-off
+   * - top-eco-repair-2
+     - ``xhd_top``
+     - 48efb01 (routing passes), on the edits of top-eco-repair-1
+     - repair stage routed (five passes), final stage
+     - -168.9 (final report)
+     - -503.3
+     - -3.1
+     - n/a
+     - 0 after the fifth pass (router)
+     - repair ran without the dont-use list; not the build's layout
+   * - top-signoff-3
+     - ``xhd_top``
+     - 48efb01 (layout of top-eco-repair-2)
+     - sign-off without drc, coverage and mutants
+     - -159.8
+     - -492.9
+     - -3.1
+     - n/a
+     - drc not run
+     - FAIL: clocks and record only on stale pending rows, electrical (slew, capacitance); slack, ir (1.82%) open
 
 The records are in this folder, one a run, each named after its run.

@@ -47,10 +47,16 @@ A repair stage after routing that keeps the routed wires (`make top-eco-repair`)
 but not yet part of the build: it moves the tree's far load cells to their drivers,
 buffers scan_out[25], adds M7 straps over each engine's middle, repairs slew, setup and
 hold on the extracted parasitics, and routes only the touched nets while every other net
-is held as a special net. In its first trial (run top-eco-repair-1) the first routing
-pass ended with 31 violations and the second, which released the 14 held nets that they
-named, had 44 after its first iteration when the session ended; its results are not in the
-figures below.
+is held as a special net. Its routing now runs in up to five passes, each releasing the
+held nets named in or near what the pass before left, and its trial reached no router
+violation in the fifth (run top-eco-repair-2). Sign-off on that trial's layout (run
+top-signoff-3, without drc) passes routing, lvs and clock slew, buffers every port, and
+reads the drop at 1.82% (VDD) and 1.63% (VSS) instead of 3.39% and 3.33%; but setup
+fell to -159.8 ps and slew and capacitance got worse, because the trial's repair ran
+without the flow's dont-use list (load_design does not set it) and used 117 HB1xp67 cells
+as wire buffers and SLVT cells in its swaps. The stage now sets the list and stops on any
+new instance on a dont-use master. It has not been run again in full, so the build's ECO
+stage is unchanged and the figures below are those of the layout of run top-route-6.
 
 Flat timing, the flat clock report and the other project measurements now run on
 sign-off's own layouts and SPEF (`make measure`, the default, on run top-signoff-2): the
@@ -73,7 +79,7 @@ test.
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
 | scan | four chains an engine and the top's four, stitched by location; shift through all 28 chains and the four-state reset check pass on both final netlists (`make scan-shift scan-xcheck`, top-route-6) |
 | engine layout | routed, ECO (scan_out gates and buffers, 7 hold buffers, every signal net rerouted), DRC and LVS clean under sign-off, GDS and views per corner; full sign-off fails ir only |
-| top layout | routed with no violation, GDS (top-route-6); drc passes alone (top-drc-1); every other check but coverage and mutants fails slack, ir, electrical and clocks (top-signoff-2); the repair stage that keeps the routed wires is built and not yet finished |
+| top layout | routed with no violation, GDS (top-route-6); drc passes alone (top-drc-1); every other check but coverage and mutants fails slack, ir, electrical and clocks (top-signoff-2); the repair stage that keeps the routed wires routes clean (top-eco-repair-2) but its trial's repair used barred cells (top-signoff-3) and it is not yet in the build |
 | project measurements (`make measure`) | on sign-off's own layouts and SPEF (top-signoff-2): utilization, channels, SLVT share, hold buffers and the published latency pass; flat timing, flat insertion and skew and the clock budgets miss |
 
 ## Targets against results
@@ -108,8 +114,9 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   ECO stage keeps its repair off. The repair stage (`make top-eco-repair`), on its own
   extraction, brought setup to +12.4 ps with eight threshold-voltage swaps and hold to
   +4.0 ps with 21 buffers, and 208 slew misses (at a 15% margin) were repaired with 131
-  buffers and 55 resized cells; its routing had not finished, so none of this is in the
-  layout that sign-off judged.
+  buffers and 55 resized cells; but that repair ran without the flow's dont-use list, and
+  on its routed layout sign-off read setup -159.8 ps and hold -3.1 ps (run top-signoff-3).
+  The stage with the list set has not yet run.
 - Routing the repair: an incremental detailed route of the unchanged top (every net with
   its wires) was no quicker than a full route: 10% of its first iteration after 15 minutes
   on six threads, with 263 violations. The repair stage therefore holds every
@@ -118,17 +125,25 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   first pass stops after four iterations (2,029, 148, 62 and 31 violations) and a second
   pass routes the 14 held nets named in what is left, in a session of its own (in the same
   session the router took their restored guides as unconnected); it had 44 violations
-  after its first iteration, so releasing only the named nets is not enough. A first
+  after its first iteration, so releasing only the named nets is not enough. Each pass now
+  also releases every held net with a shape within 0.5 um of a violation (2 um before the
+  last pass, which runs 16 iterations): passes two to five ended with 10, 3, 19 and 0
+  violations (run top-eco-repair-2), about half an hour each on twelve threads, most of it
+  in the router's first two iterations, which visit the whole die. A first
   complete attempt stopped in the router's write-back of pin access points (a segmentation
   fault after 43 minutes); clearing the stored access points first let the first pass
-  finish. The stage's own
-  guards (every patch of the DEF copied, no held net without its wire, no net left
-  unrouted) have not yet been seen to fail on a bad input.
+  finish. Of the stage's own guards, the router-report reader's (an unparsed box, a
+  violation without a box; `tests/flow/eco_report_test.tcl`, in `make check`) and the
+  dont-use guard (on the trial's layout) have been seen to fail on a bad input; the others
+  (every patch of the DEF copied, no held net without its wire, no net left unrouted) have
+  not.
 - Top IR drop is 3.39% (VDD) and 3.33% (VSS) against 1.6%, worst at the middle of each
   engine, where the analysis feeds the engine's current into its M6 supply straps 4 to 7 um
   from the nearest M7 strap. An exploratory IR analysis (the flow's own, engines' power
   only, bumps every 40 um; not sign-off's) read 3.39% on this layout and 1.04% with the
-  repair stage's M7 straps beside each engine's middle line.
+  repair stage's M7 straps beside each engine's middle line; sign-off on the repair
+  trial's layout with those straps read 1.82% (VDD, still at u_engine0's middle) and
+  1.63% (VSS), still over 1.6% (run top-signoff-3).
 - Top slew: 80 pins over the 0.32 ns limit at SS (worst at a clock load cell of the tree,
   0.49 ns) and 15 clock pins over the clock's 60 ps at TT (77.6 ps). The tree builder left
   226 of its load cells more than 20 um from their leaf's driver, most on the strips' edges
@@ -169,7 +184,7 @@ installed.
 | `make engine-final engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views (one corner a session) and abstract |
 | `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS |
 | `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before |
-| `make top-eco-repair`, then `make top-final TOP_ROUTED=build/xhd_top/repaired.odb` | the repair after routing that keeps the routed wires, not yet part of the build and not yet finished on the top (run top-eco-repair-1) |
+| `make top-eco-repair`, then `make top-final TOP_ROUTED=build/xhd_top/repaired.odb` | the repair after routing that keeps the routed wires, with its routing in up to five passes (`make top-eco-repair-route TOP_ECO_FIRST_PASS=N` resumes at pass N); not yet part of the build, and not yet run in full since it took the dont-use list (runs top-eco-repair-1 and -2) |
 | `make top-picture` | the routed top's picture, `doc/pictures/xhd_top_routed.png`, from its final DEF |
 | `make signoff` | both levels from a clean checkout to GDS (`make signoff-build`, the engine's ECO included), full `signoff run` of each, `scan-shift`, `scan-xcheck` and `measure`; fails at the end if any step failed |
 | `make scan-shift scan-xcheck` | shift patterns through every chain of the final netlists; four-state reset check in Icarus (`scan-shift-cut` and `scan-xcheck-cut` show each failing on a cut netlist) |
