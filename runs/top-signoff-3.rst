@@ -78,3 +78,29 @@ What the run shows
   (eco_dont_use.tcl). That guard, run on this run's final database against the repair's
   input, stopped on 622 instances (the HB cells, the SLVT swaps, and fill cells that the
   final stage placed again under new names); on the input against itself it passed.
+
+Project measurements
+--------------------
+
+``make measure`` on this run's layouts and SPEF (the engine's of run engine-signoff-2):
+
+::
+
+    utilization PASS engine utilization 54.1% (at least 52%)
+    channels PASS 5 channels, widest 10.04 um (at most 12 um)
+    slvt_share PASS SLVT xhd_engine 22.1%, xhd_top 3.9% (at most 32%)
+    hold_buffers PASS hold buffers xhd_engine 6.5%, xhd_top 3.9% of cell area (under 10%)
+    flat_timing MISS flat setup -146.6 ps (func-SS), hold -11.3 ps (func-FF)
+    clock_insertion MISS insertion 662.0 ps (at most 600), skew 183.0 ps (at most 100)
+    engine_latency PASS published latency off by -11.3 ps at worst (FF u_engine1, at most 25)
+    clock_report MISS trunk 316.8 ps (260), engine port to sink 345.4 ps (300), engine skew 99.3 ps (40)
+
+Flat hold is 8 ps worse than sign-off's on the engine views: its worst path is dispatch's
+command word into u_engine4's job queue (u_dispatch.command[4].word[5] to
+u_job_queue/capture_size[5], -11.3 ps, 12 endpoints), where sign-off, on the views, read
+-3.1 ps on the same registers. The SLVT share counts the top's cells after the repair's
+barred swaps, which are too few to move it.
+
+``make scan-shift scan-xcheck`` on this layout's final netlist: a pattern shifted through
+all 28 chains (SCAN PASS 28 chains, scan_out[25] now behind its buffer), and the
+four-state reset check passed at both levels (XCHECK PASS, 585 output checks at the top).
