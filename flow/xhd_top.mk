@@ -132,15 +132,24 @@ top-eco-repair-run:
 	rm -f $(TOP_RESULTS)/5_4_eco_pass*.odb
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) ECO_ROUTE_PASS=1 run RUN_SCRIPT=$(TOP_HOOK)/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_route1
-	$(MAKE) --no-print-directory top-eco-repair-route TOP_ECO_FIRST_PASS=2
+	$(MAKE) --no-print-directory top-eco-repair-route
 
-# the routing passes after the first, each in a session of its own while the one before
-# left its database (from TOP_ECO_FIRST_PASS, to resume a stopped stage)
+# the routing passes after the first, each in a session of its own, until the last pass
+# (TOP_ECO_ROUTE_PASSES in the configuration) writes the routed database; TOP_ECO_FIRST_PASS
+# resumes a stopped stage from the database of the pass before it
+TOP_ECO_FIRST_PASS ?= 2
+
 top-eco-repair-route:
-	for pass in $$(seq $(TOP_ECO_FIRST_PASS) $(TOP_ECO_ROUTE_PASSES)); do \
-	  [ -f $(TOP_RESULTS)/5_4_eco_pass$$((pass - 1)).odb ] || break; \
+	rm -f $(TOP_RESULTS)/5_route.odb
+	pass=$(TOP_ECO_FIRST_PASS); \
+	while [ ! -f $(TOP_RESULTS)/5_route.odb ]; do \
+	  if [ ! -f $(TOP_RESULTS)/5_4_eco_pass$$((pass - 1)).odb ]; then \
+	    echo "top-eco-repair-route: no database of pass $$((pass - 1))"; exit 1; \
+	  fi; \
+	  rm -f $(TOP_RESULTS)/5_4_eco_pass$$pass.odb; \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) ECO_ROUTE_PASS=$$pass run \
 	    RUN_SCRIPT=$(TOP_HOOK)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route$$pass || exit 1; \
+	  pass=$$((pass + 1)); \
 	done
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/repaired.odb
 
