@@ -1139,6 +1139,9 @@ module xhd_top_tb;
              last_beat_cycle - first_post_cycle + 1);
     $display("FIGURE bytes_per_cycle %0.3f", rate);
     $display("FIGURE engine_bytes_per_cycle %0.3f", slowest);
+    if (rate < 12.0 || slowest < 2.0)
+      fail($sformatf("%0.3f bytes a cycle, slowest engine %0.3f, below the 12.0 and 2.0 of engines with an 8-byte copy",
+                     rate, slowest));
     check_quiet();
   endtask
 
