@@ -96,6 +96,9 @@ because the window wraps every 64 KB. A read issues only when its last source by
 the line buffer or its bank, so a match that depends on bytes still in the copy pipeline
 waits. Offsets below 16 repeat the staged pattern, rotated by 16 mod offset.
 
+No unit uses a memory's read data from a cycle in which it writes that memory; the
+testbench's memory models return unknown read data in such a cycle.
+
 Top
 ---
 

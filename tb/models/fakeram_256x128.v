@@ -13,7 +13,8 @@ module fakeram_256x128 (
     if (ce_in) begin
       if (we_in)
         mem[addr_in] <= wd_in;
-      rd_out <= mem[addr_in];
+      // a write cycle's read data is left unknown: no unit may use it
+      rd_out <= we_in ? {128{1'bx}} : mem[addr_in];
     end
     else begin
       rd_out <= {128{1'bx}};
