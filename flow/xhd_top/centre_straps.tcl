@@ -9,8 +9,8 @@
 # copy of a strap of the same net in the same engine: the same width, and the same via
 # arrays down to the engine's pins (V6) and up to the M8 straps (V7), moved sideways.
 #
-# centre_straps_add returns the boxes of the new straps (dbu, with the layer's spacing
-# around them), so that the stage can route again the signal wires that cross them.
+# The straps are added with the floorplan's grid (pdn_post.tcl), before any signal is
+# routed. centre_straps_add returns their boxes (dbu, with the layer's spacing around them).
 
 proc centre_straps_templates {inst net_name} {
   # the M7 stripes of the net over this engine, with their vias
