@@ -53,7 +53,7 @@ top-synth-run:
 top-floorplan:
 	$(TOP_STAGE) top-floorplan $(TOP_STAMPS)/floorplan -o $(TOP_BUILD)/floorplan.odb \
 	  -i $(TOP_CONFIG) $(TOP_SDC_FILE) $(TOP_BUILD)/synth.odb $(TOP_ENGINE_VIEWS) \
-	     $(addprefix $(TOP_HOOK)/,pins.tcl macros.tcl strips.tcl pdn.tcl pdn_post.tcl pin_clearance.tcl bumps.tcl power_sources.toml) \
+	     $(addprefix $(TOP_HOOK)/,pins.tcl macros.tcl strips.tcl pdn.tcl pdn_post.tcl centre_straps.tcl pin_clearance.tcl bumps.tcl power_sources.toml) \
 	  -- $(MAKE) --no-print-directory top-floorplan-run
 
 top-floorplan-run:
@@ -76,8 +76,8 @@ top-place-run:
 top-cts:
 	$(TOP_STAGE) top-cts $(TOP_STAMPS)/cts -o $(TOP_BUILD)/cts.odb \
 	  -i $(TOP_CONFIG) $(TOP_SDC_FILE) $(TOP_BUILD)/placed.odb $(TOP_ENGINE_VIEWS) \
-	     $(addprefix $(TOP_HOOK)/,cts_pre.tcl cts_post.tcl clock_balance.tcl) \
-	     $(addprefix $(TOP_SCRIPT)/,top_clock_tree.tcl top_clock_report.tcl top_scan_chains.tcl top_paths.tcl) \
+	     $(addprefix $(TOP_HOOK)/,cts_pre.tcl cts_post.tcl clock_balance.tcl tree_fixes.tcl) \
+	     $(addprefix $(TOP_SCRIPT)/,top_clock_tree.tcl top_clock_report.tcl top_scan_chains.tcl top_paths.tcl port_net_names.tcl) \
 	  -- $(MAKE) --no-print-directory top-cts-run
 
 top-cts-run:
@@ -118,7 +118,7 @@ top-eco-repair:
 	$(TOP_STAGE) top-eco-repair $(TOP_STAMPS)/eco_repair -o $(TOP_BUILD)/repaired.odb \
 	  -i $(TOP_CONFIG) $(TOP_SDC_FILE) $(TOP_BUILD)/routed_unfixed.odb $(TOP_ENGINE_VIEWS) \
 	     $(addprefix $(TOP_HOOK)/,eco_extract.tcl eco_repair.tcl eco_hold.py eco_route.tcl eco_report.tcl eco_dont_use.tcl \
-	       centre_straps.tcl route_pre.tcl) \
+	       tree_fixes.tcl route_pre.tcl) \
 	     $(TOP_SCRIPT)/top_paths.tcl $(TOP_SCRIPT)/port_net_names.tcl \
 	  -- $(MAKE) --no-print-directory top-eco-repair-run
 

@@ -1,9 +1,16 @@
+# load cells next to their drivers before the arrivals are measured (tree_fixes.tcl)
+source $::env(XHD_ROOT)/flow/scripts/port_net_names.tcl
+source $::env(XHD_ROOT)/flow/xhd_top/tree_fixes.tcl
+tree_fixes_load_cells cts
+
 # arrivals evened out
 source $::env(XHD_ROOT)/flow/xhd_top/clock_balance.tcl
 
-# scan chains again, one clock leaf at a time
+# scan chains again, one clock leaf at a time, and a buffer at each scan_out port that a
+# chain's last flop now drives directly
 source $::env(XHD_ROOT)/flow/scripts/top_scan_chains.tcl
 top_scan_chains 1
+tree_fixes_scan_out cts
 
 # constraints against the tree
 # Port delays count from the mean arrival at the top's registers once the tree is built.
