@@ -231,5 +231,25 @@ DRC counts are not available before routing.
      - n/a
      - drc not run
      - FAIL: clocks and record only on stale pending rows, electrical (slew, capacitance); slack, ir (1.82%) open
+   * - top-eco-repair-3
+     - ``xhd_top``
+     - 83329fd (repair stage), passes two to five with the loop of 412ff80, on the layout of top-route-6
+     - repair stage routed (five passes), final stage
+     - -34.1 (final report)
+     - -800.3
+     - -3.6
+     - n/a
+     - 0 after the fifth pass (router)
+     - repair with the dont-use list; setup worse than the unrepaired layout, so not the build's; files lost with the machine
+   * - top-ir-1
+     - ``xhd_top``
+     - 48efb01 (layout of top-eco-repair-2), M8 and M9 straps widened to 2.0 um by hand
+     - sign-off's ir alone (exploratory)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - IR 1.6627% VDD, 1.6073% VSS; files lost with the machine
 
 The records are in this folder, one a run, each named after its run.

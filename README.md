@@ -44,19 +44,25 @@ feeding each engine's current into the middle of its M6 supply straps, 4 to 7 um
 the nearest M7 strap.
 
 A repair stage after routing that keeps the routed wires (`make top-eco-repair`) is built
-but not yet part of the build: it moves the tree's far load cells to their drivers,
-buffers scan_out[25], adds M7 straps over each engine's middle, repairs slew, setup and
-hold on the extracted parasitics, and routes only the touched nets while every other net
-is held as a special net. Its routing now runs in up to five passes, each releasing the
-held nets named in or near what the pass before left, and its trial reached no router
-violation in the fifth (run top-eco-repair-2). Sign-off on that trial's layout (run
-top-signoff-3, without drc) passes routing, lvs and clock slew, buffers every port, and
-reads the drop at 1.82% (VDD) and 1.63% (VSS) instead of 3.39% and 3.33%; but setup
-fell to -159.8 ps and slew and capacitance got worse, because the trial's repair ran
-without the flow's dont-use list (load_design does not set it) and used 117 HB1xp67 cells
-as wire buffers and SLVT cells in its swaps. The stage now sets the list and stops on any
-new instance on a dont-use master. It has not been run again in full, so the build's ECO
-stage is unchanged and the figures below are those of the layout of run top-route-6.
+but not part of the build: it buffers and resizes for slew, repairs setup and hold on the
+extracted parasitics, and routes only the touched nets, in up to five passes, while every
+other net is held as a special net. Its first whole run with the flow's dont-use list
+(run top-eco-repair-3, on the layout of top-route-6) reached +12.4 ps setup and +4.0 ps
+hold on its own extraction and routed to no violation in its fifth pass, but the final
+stage read setup -34.1 ps (38 endpoints) and hold -3.6 ps: worse in setup than the
+unrepaired -7.3 ps, so the build keeps its ECO stage, which leaves the routed layout as it
+is. On the trial layout of the stage before it, sign-off had read the drop at 1.82% (VDD)
+and 1.63% (VSS) with M7 straps over each engine's middle (top-signoff-3), and 1.66% and
+1.61% with the M8 and M9 straps widened to 2.0 um (run top-ir-1, exploratory).
+
+The top's flow has changed since its last layout, and none of its later stages has run
+with the changes: the floorplan's grid now has the engines' middle straps and 2.0 um M8 and
+M9 straps (built on a trial floorplan with this build's engine views), and the tree stage
+moves far clock load cells to their drivers and buffers any scan_out port left without a
+buffer (`flow/xhd_top/tree_fixes.tcl`), the two faults behind the top's clock slew and
+port-buffer misses. The machine that held the top's layouts was replaced, so no top
+layout exists now: the top's figures below are those of the runs named, at the commits
+that `runs/runs.rst` gives, and the top's next full run starts at its floorplan.
 
 Flat timing, the flat clock report and the other project measurements now run on
 sign-off's own layouts and SPEF (`make measure`, the default, on run top-signoff-2): the
@@ -75,11 +81,11 @@ test.
 | reference model, encoder, test cases | done; 29 model self-tests pass |
 | RTL, `COPY_BYTES` = 8 | frozen at 893ede7 |
 | testbenches (engine 6 runs, top 12 runs) | pass |
-| mutants | engine 26 of 30 and 19 of 20, top 26 of 30 and 18 of 20; both at the bar with no margin |
+| mutants | engine 26 of 30 and 19 of 20, top 26 of 30 and 19 of 20 (`make mutants` at f38f076); both at the bar of 26 of 30 with no margin |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
 | scan | four chains an engine and the top's four, stitched by location; shift through all 28 chains and the four-state reset check pass on both final netlists (`make scan-shift scan-xcheck`, top-route-6) |
 | engine layout | routed, ECO (scan_out gates and buffers, 7 hold buffers, every signal net rerouted), DRC and LVS clean under sign-off, GDS and views per corner; full sign-off fails ir only |
-| top layout | routed with no violation, GDS (top-route-6); drc passes alone (top-drc-1); every other check but coverage and mutants fails slack, ir, electrical and clocks (top-signoff-2); the repair stage that keeps the routed wires routes clean (top-eco-repair-2) but its trial's repair used barred cells (top-signoff-3) and it is not yet in the build |
+| top layout | routed with no violation, GDS (top-route-6); drc passes alone (top-drc-1); every other check but coverage and mutants fails slack, ir, electrical and clocks (top-signoff-2); the repair stage routes clean with the dont-use list but misses setup by 34.1 ps (top-eco-repair-3), so it is not in the build; the grid and tree changes since have not been through a top layout |
 | project measurements (`make measure`) | on sign-off's own layouts and SPEF (top-signoff-2): utilization, channels, SLVT share, hold buffers and the published latency pass; flat timing, flat insertion and skew and the clock budgets miss |
 
 ## Targets against results
@@ -92,8 +98,8 @@ Figures name the run that made them; runs are recorded in `runs/`. Slacks are at
 | setup slack, SS, 1.111 ns | not negative | +13.6 ps | -7.3 ps, 3 endpoints (miss) | engine-signoff-2; top-signoff-2 |
 | hold slack, FF | not negative | +4.0 ps | -1.0 ps, 3 endpoints (miss) | engine-signoff-2; top-signoff-2 |
 | flat timing, both levels in one session | not negative | | setup -7.3 ps (3 endpoints), hold -1.2 ps (4 endpoints) (miss) | `make measure`, top-signoff-2 |
-| sustained throughput per engine | 2.5 bytes a cycle (2.0 at a copy width of 8) | 2.724 | 2.585 (slowest engine) | engine-signoff-2; top bench at 893ede7 |
-| sustained throughput, six engines | 15 bytes a cycle (12 at a copy width of 8) | | 14.93 | top bench at 893ede7 |
+| sustained throughput per engine | 2.5 bytes a cycle (2.0 at a copy width of 8) | 2.724 | 2.585 (slowest engine) | `make bench` at f38f076 |
+| sustained throughput, six engines | 15 bytes a cycle (12 at a copy width of 8) | | 14.93 | `make bench` at f38f076 |
 | cells | 24,000 engine, 14,000 top (planned) | 27,228 synthesized | 18,867 of its own at synthesis | engine-signoff-2; top-route-2 |
 | partition utilization | at least 52% | 54.1% | | `make measure`, top-signoff-2 |
 | channels between partitions | at most 12 um | | 10.04 um | `make measure`, top-signoff-2 |
@@ -105,18 +111,20 @@ Figures name the run that made them; runs are recorded in `runs/`. Slacks are at
 | flat clock insertion, skew | 600 ps, 100 ps | engine alone: 262 ps latency at SS | 657.9 ps at SS, skew 172.9 ps (485.1 to 657.9 ps) (miss) | `make measure`, top-signoff-2 |
 | published engine latency against flat | within 25 ps | | -11.3 ps at worst (u_engine1 at FF) | `make measure`, top-signoff-2 |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 SRAMs inside | | engine-route-1 |
-| mutants caught | 26 of 30 and 14 of 20 | 26, 19 | 26, 18 | engine-signoff-2; `make mutants-top` at 893ede7 |
+| mutants caught | 26 of 30 and 14 of 20 | 26, 19 | 26, 19 | `make mutants` at f38f076 |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | engine-signoff-2; `make coverage-top` at 893ede7 |
 
 Misses and open items (each sign-off item is also in `signoff/pending`):
 - Top slack: setup -7.3 ps at SS on 3 endpoints (dispatch's held word into its command
   registers) and hold -1.0 ps at FF on 3 scan inputs (SI) of the merge lanes. The build's
-  ECO stage keeps its repair off. The repair stage (`make top-eco-repair`), on its own
-  extraction, brought setup to +12.4 ps with eight threshold-voltage swaps and hold to
-  +4.0 ps with 21 buffers, and 208 slew misses (at a 15% margin) were repaired with 131
-  buffers and 55 resized cells; but that repair ran without the flow's dont-use list, and
-  on its routed layout sign-off read setup -159.8 ps and hold -3.1 ps (run top-signoff-3).
-  The stage with the list set has not yet run.
+  ECO stage keeps its repair off. The repair stage (`make top-eco-repair`) with the flow's
+  dont-use list, on its own extraction, brought setup to +12.4 ps with six resized cells
+  (three threshold-voltage swaps) and three pin swaps and hold to +4.0 ps with 21 buffers,
+  and repaired 208 slew misses (at a 15% margin) with 131 buffers and 55 resized cells; on
+  its routed layout the final stage read setup -34.1 ps (38 endpoints, worst dispatch's
+  held word into engine 4's command register) and hold -3.6 ps (run top-eco-repair-3). The
+  repaired nets' routed wires are longer than the repair allowed for. Sign-off on that
+  layout was stopped by the machine's replacement after power and sdc had passed.
 - Routing the repair: an incremental detailed route of the unchanged top (every net with
   its wires) was no quicker than a full route: 10% of its first iteration after 15 minutes
   on six threads, with 263 violations. The repair stage therefore holds every
@@ -136,19 +144,23 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   violation without a box; `tests/flow/eco_report_test.tcl`, in `make check`) and the
   dont-use guard (on the trial's layout) have been seen to fail on a bad input; the others
   (every patch of the DEF copied, no held net without its wire, no net left unrouted) have
-  not.
+  not, nor has the Makefile's guard on a pass that leaves no database.
 - Top IR drop is 3.39% (VDD) and 3.33% (VSS) against 1.6%, worst at the middle of each
   engine, where the analysis feeds the engine's current into its M6 supply straps 4 to 7 um
   from the nearest M7 strap. An exploratory IR analysis (the flow's own, engines' power
   only, bumps every 40 um; not sign-off's) read 3.39% on this layout and 1.04% with the
   repair stage's M7 straps beside each engine's middle line; sign-off on the repair
   trial's layout with those straps read 1.82% (VDD, still at u_engine0's middle) and
-  1.63% (VSS), still over 1.6% (run top-signoff-3).
+  1.63% (VSS), still over 1.6% (run top-signoff-3), and 1.66% and 1.61% with 2.0 um M8 and
+  M9 straps (run top-ir-1, exploratory). Both changes are now in the floorplan's grid; the
+  rest needs the M8 path from the bumps to each engine's middle and the strips' M5 to M8
+  cuts looked at on the next layout.
 - Top slew: 80 pins over the 0.32 ns limit at SS (worst at a clock load cell of the tree,
   0.49 ns) and 15 clock pins over the clock's 60 ps at TT (77.6 ps). The tree builder left
   226 of its load cells more than 20 um from their leaf's driver, most on the strips' edges
   next to the engines and four at the die's top edge, 200 um away. scan_out[25] leaves the
   top's chain without a buffer, since the scan chains are stitched again after the tree.
+  The tree stage now mends both (`tree_fixes.tcl`); no top layout has been built with it.
 - Flat clock: insertion 657.9 ps at SS against 600 and skew 172.9 ps against 100. The
   earliest sinks are the top's own registers (485.1 ps); the latest are the SRAMs of each
   engine's channel 0, which come 99.3 ps after the engine's earliest SRAM and 16 ps after
@@ -163,9 +175,19 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
 - At a copy width of 8 the requirements set the throughput targets to 2.0 bytes a cycle per
   engine and 12 for the six, but the locked goals keep 2.5 and 15. The top's 14.93 misses the
   locked 15, which is listed as pending with that reason.
-- Both levels' mutant scores are at the bar of 26 of 30 with no margin. The survivors change
-  only speed, a reset release by a cycle that the interface leaves open, or logic that no
-  output uses; one new survivor in a later draw would fail the bar.
+- Both levels' mutant scores are at the bar of 26 of 30 with no margin; one new survivor in
+  a later draw would fail the bar. The survivors, and why no test catches them:
+  engine 17, 25, 28 and 103 and top 11 are likely equivalent by a reading of the RTL, which
+  is not a proof (103 would show at a copy width of 16); top 23 is equivalent for the
+  table's decision, shown by enumerating its inputs, and nothing more; engine 14 and top 104
+  change only speed (engine 14 adds 0.25% to the workload's cycles and 8% to 16% to the
+  formats, two-jobs and errors runs), which no stated figure bounds; top 16 and 21 release
+  a reset one or two cycles early, which the interface leaves open ("a few clk cycles"), and
+  the engine's bench catches 21 at the engine's own ports. Top 95 survived until the
+  memory models gave unknown read data in a write cycle.
+- The top bench fails its workload run below 12.0 bytes a cycle for the six engines or 2.0
+  for the slowest (the requirements' figures at a copy width of 8), not below the locked
+  15 and 2.5, which the design misses (see above).
 
 ## Tools
 
@@ -184,7 +206,7 @@ installed.
 | `make engine-final engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views (one corner a session) and abstract |
 | `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS |
 | `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before |
-| `make top-eco-repair`, then `make top-final TOP_ROUTED=build/xhd_top/repaired.odb` | the repair after routing that keeps the routed wires, with its routing in up to five passes (`make top-eco-repair-route TOP_ECO_FIRST_PASS=N` resumes at pass N); not yet part of the build, and not yet run in full since it took the dont-use list (runs top-eco-repair-1 and -2) |
+| `make top-eco-repair`, then `make top-final TOP_ROUTED=build/xhd_top/repaired.odb` | the repair after routing that keeps the routed wires, with its routing in up to five passes, each a session of its own, until one writes the routed database (`make top-eco-repair-route TOP_ECO_FIRST_PASS=N` resumes at pass N); not part of the build (run top-eco-repair-3) |
 | `make top-picture` | the routed top's picture, `doc/pictures/xhd_top_routed.png`, from its final DEF |
 | `make signoff` | both levels from a clean checkout to GDS (`make signoff-build`, the engine's ECO included), full `signoff run` of each, `scan-shift`, `scan-xcheck` and `measure`; fails at the end if any step failed |
 | `make scan-shift scan-xcheck` | shift patterns through every chain of the final netlists; four-state reset check in Icarus (`scan-shift-cut` and `scan-xcheck-cut` show each failing on a cut netlist) |
