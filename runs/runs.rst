@@ -251,5 +251,15 @@ DRC counts are not available before routing.
      - n/a
      - n/a
      - IR 1.6627% VDD, 1.6073% VSS; files lost with the machine
+   * - engine-signoff-3
+     - ``xhd_engine``
+     - e738852 (build from an empty folder), 5acd021 (sign-off)
+     - full sign-off with ``--record``
+     - +13.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - OPEN: ir only (0.456%, 0.434%)
 
 The records are in this folder, one a run, each named after its run.

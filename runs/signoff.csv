@@ -8,7 +8,7 @@ xhd_engine,exceptions,6
 xhd_engine,hold_slack_ns,0.004014
 xhd_engine,max_delays_ns,11.111
 xhd_engine,period_ns,1.111
-xhd_engine,power_mw,148.055
+xhd_engine,power_mw,148.049
 xhd_engine,setup_slack_ns,0.013614
 xhd_engine,synth_cells,27228
 xhd_engine,timed_endpoints,20823

@@ -22,9 +22,10 @@ and the clock in white. The pictures are written by `make engine-picture-routed`
 
 ## Status
 
-The design is not signed off. Both levels are routed with no router violation and have a
-GDS. The engine has had a full `signoff run` (run engine-signoff-2) in which every check but
-ir passes. The top (run top-route-6) was routed clean in 140 minutes of detailed routing on
+The design is not signed off. Both levels have been routed with no router violation and
+have had a GDS. The engine, built again from an empty build folder, has had a full
+`signoff run` with `--record` (run engine-signoff-3, the same figures as engine-signoff-2)
+in which every check but ir passes. The top (run top-route-6) was routed clean in 140 minutes of detailed routing on
 fourteen threads and finished to its GDS. On that layout sign-off's drc passes on its own
 (run top-drc-1: 1,402 of the die's 7,008 windows, 2 hours 36 minutes on eight cores), and a
 run of every other check but coverage and mutants (run top-signoff-2, with the engine's new
@@ -161,6 +162,11 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   next to the engines and four at the die's top edge, 200 um away. scan_out[25] leaves the
   top's chain without a buffer, since the scan chains are stitched again after the tree.
   The tree stage now mends both (`tree_fixes.tcl`); no top layout has been built with it.
+  A trial of the top through its tree stage, with the new grid and this build's engine
+  views, stopped in the tree stage: after the load-cell move (none moved) the balancing
+  script (`clock_balance.tcl`) met a sink group with no sinks and failed on an empty list
+  of arrivals. The cause is not yet found; the top's tree stage does not run to its end at
+  this commit.
 - Flat clock: insertion 657.9 ps at SS against 600 and skew 172.9 ps against 100. The
   earliest sinks are the top's own registers (485.1 ps); the latest are the SRAMs of each
   engine's channel 0, which come 99.3 ps after the engine's earliest SRAM and 16 ps after
