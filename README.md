@@ -228,6 +228,7 @@ for detailed routing (eleven iterations) and about 2 for the ECO stage on fourte
 for the final stage and GDS. Its sign-off without drc took 26 minutes on eight cores
 (top-signoff-2), and drc alone 2 hours 36 minutes on eight (top-drc-1). A run of `.ci/run`
 on a clean clone of commit 5acd021, with an empty HOME and the engine's sign-off and a top
-trial beside it, passed in 21 min 24 s; the aim is 20 minutes. The commits after it change only this README and the run records.
+trial beside it, passed in 21 min 24 s; the aim is 20 minutes. The commits after it change only this README, the run records and the reasons in
+`signoff/pending`.
 The figures in this README come from the runs named beside them, at the commits that
 `runs/runs.rst` gives.
