@@ -117,7 +117,7 @@ top-eco-run:
 top-eco-repair:
 	$(TOP_STAGE) top-eco-repair $(TOP_STAMPS)/eco_repair -o $(TOP_BUILD)/repaired.odb \
 	  -i $(TOP_CONFIG) $(TOP_SDC_FILE) $(TOP_BUILD)/routed_unfixed.odb $(TOP_ENGINE_VIEWS) \
-	     $(addprefix $(TOP_HOOK)/,eco_extract.tcl eco_repair.tcl eco_hold.py eco_route.tcl eco_report.tcl eco_dont_use.tcl \
+	     $(addprefix $(TOP_HOOK)/,eco_extract.tcl eco_repair.tcl eco_hold.py eco_route.tcl eco_report.tcl eco_held.tcl eco_dont_use.tcl \
 	       tree_fixes.tcl route_pre.tcl) \
 	     $(TOP_SCRIPT)/top_paths.tcl $(TOP_SCRIPT)/port_net_names.tcl \
 	  -- $(MAKE) --no-print-directory top-eco-repair-run

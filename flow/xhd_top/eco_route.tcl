@@ -24,21 +24,7 @@ if {$pass == 1} {
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 source $::env(XHD_ROOT)/flow/xhd_top/eco_report.tcl
-
-proc eco_held {net} {
-  return [expr {[odb::dbBoolProperty_find $net xhd_eco_held] ne "NULL"}]
-}
-
-proc eco_open_nets {} {
-  set open 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr open
-    }
-  }
-  return $open
-}
+source $::env(XHD_ROOT)/flow/xhd_top/eco_held.tcl
 
 # the held nets' guides, as eco_hold.py kept them
 set guides {}
@@ -49,14 +35,6 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
-
-# the held net's own wire, which eco_hold.py detached
-proc eco_held_wire {net} {
-  set property [odb::dbIntProperty_find $net xhd_eco_wire]
-  set wire [odb::dbWire_getWire [ord::get_db_block] [$property getValue]]
-  odb::dbProperty_destroy $property
-  return $wire
-}
 
 proc eco_release {net} {
   global guides tech
@@ -201,35 +179,8 @@ if {$count} {
   utl::info FLW 96 "eco_route: no violation after pass $pass"
 }
 
-# The held nets become plain nets again, with their own wires.
-set lost 0
-foreach net [$block getNets] {
-  if {![eco_held $net]} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  odb::dbProperty_destroy [odb::dbBoolProperty_find $net xhd_eco_held]
-  if {[$net getWire] ne "NULL"} {
-    utl::error FLW 97 "eco_route: held net [$net getName] has a wire of the router's"
-  }
-  set wire [eco_held_wire $net]
-  if {$wire eq "NULL"} {
-    incr lost
-  } else {
-    $wire attach $net
-  }
-}
-if {$lost} {
-  utl::error FLW 85 "eco_route: $lost held nets came back without their wires"
-}
-set unrouted [eco_open_nets]
-if {$unrouted} {
-  utl::error FLW 86 "eco_route: $unrouted nets without wires after routing"
-}
-utl::info FLW 87 "eco_route: held nets restored, every net routed"
+# the held nets back to plain nets
+eco_restore
 
 filler_placement $::env(FILL_CELLS)
 global_connect

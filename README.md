@@ -141,11 +141,14 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   in the router's first two iterations, which visit the whole die. A first
   complete attempt stopped in the router's write-back of pin access points (a segmentation
   fault after 43 minutes); clearing the stored access points first let the first pass
-  finish. Of the stage's own guards, the router-report reader's (an unparsed box, a
-  violation without a box; `tests/flow/eco_report_test.tcl`, in `make check`) and the
-  dont-use guard (on the trial's layout) have been seen to fail on a bad input; the others
-  (every patch of the DEF copied, no held net without its wire, no net left unrouted) have
-  not, nor has the Makefile's guard on a pass that leaves no database.
+  finish. The dont-use guard has been seen to fail on the trial's layout. The stage's other
+  guards are seen to fail in `make check`, on small blocks and files that the tests make at
+  run time: the router-report reader's (an unparsed box, a violation without a box;
+  `tests/flow/eco_report_test.tcl`), the hold step's (an unparsed RECT, no UNITS line, other
+  DEF units, a patch on an unknown layer, a patch of no held net; `tests/flow/eco_hold_test.py`),
+  the restore after the last pass (a held net with a wire of the router's, a held net
+  without its own wire, a net left open; `tests/flow/eco_held_test.tcl`) and the Makefile's
+  guard on a pass that leaves no database (`tests/flow/eco_route_make_test.sh`).
 - Top IR drop is 3.39% (VDD) and 3.33% (VSS) against 1.6%, worst at the middle of each
   engine, where the analysis feeds the engine's current into its M6 supply straps 4 to 7 um
   from the nearest M7 strap. An exploratory IR analysis (the flow's own, engines' power
@@ -207,7 +210,7 @@ installed.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run`): model self-tests, a regeneration check of `tests/cases/`, both testbenches, mutants and coverage under `signoff run --only`, beside the engine flow through global placement with scan stitching and its floorplan and scan check, engine views of that placement, top synthesis, and `signoff run --early` at both levels |
-| `make check` | model self-tests, case regeneration check, the flow-stage test (`tests/flow/stage_test.sh`), the repair stage's router-report test (`tests/flow/eco_report_test.tcl`) and both testbenches |
+| `make check` | model self-tests, case regeneration check, the flow-stage test (`tests/flow/stage_test.sh`), the repair stage's guard tests (`tests/flow/eco_report_test.tcl`, `eco_hold_test.py`, `eco_held_test.tcl`, `eco_route_make_test.sh`) and both testbenches |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make engine-final engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views (one corner a session) and abstract |
 | `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS |
