@@ -46,6 +46,10 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 57 "clock_balance: $moved tree buffers moved to the centre of their nets"
+# A load cell stays where the tree builder put it, beside its leaf buffer's first place, so
+# a buffer moved above leaves it behind; the load cells follow their drivers here
+# (tree_fixes.tcl), before the arrivals are measured.
+tree_fixes_load_cells cts
 detailed_placement
 estimate_parasitics -placement
 
@@ -119,6 +123,13 @@ foreach clock {clk hclk} {
       set trunk_end [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
       dict set groups $name [dict create kind engine pad [$trunk_end findITerm A] pads 0 \
         sinks [timing_pins [list [$inst findITerm clk]]]]
+    }
+  }
+  # A group with no sinks behind it has no arrival to even out; it is named and left out.
+  dict for {name group} $groups {
+    if {![llength [dict get $group sinks]]} {
+      utl::warn FLW 77 "clock_balance: $clock group $name ([dict get $group kind]) has no sinks and is left out"
+      dict unset groups $name
     }
   }
   set target 0.0

@@ -1,9 +1,7 @@
-# load cells next to their drivers before the arrivals are measured (tree_fixes.tcl)
 source $::env(XHD_ROOT)/flow/scripts/port_net_names.tcl
 source $::env(XHD_ROOT)/flow/xhd_top/tree_fixes.tcl
-tree_fixes_load_cells cts
 
-# arrivals evened out
+# arrivals evened out, after the stray tree buffers and their load cells moved
 source $::env(XHD_ROOT)/flow/xhd_top/clock_balance.tcl
 
 # scan chains again, one clock leaf at a time, and a buffer at each scan_out port that a

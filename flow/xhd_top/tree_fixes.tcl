@@ -1,4 +1,5 @@
-# Two faults that the built tree leaves, mended in the tree stage (cts_post.tcl) and looked
+# Two faults that the built tree leaves, mended in the tree stage (clock_balance.tcl and
+# cts_post.tcl) and looked
 # for again by the repair after routing (eco_repair.tcl), which then finds none.
 
 # Clock load cells
