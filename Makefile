@@ -77,8 +77,8 @@ flow-check: ci-flow
 stage-test:
 	bash tests/flow/stage_test.sh
 	openroad -exit -no_init -no_splash tests/flow/eco_report_test.tcl
-	openroad -exit -no_init -no_splash tests/flow/eco_held_test.tcl
-	openroad -python -exit tests/flow/eco_hold_test.py
+	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash tests/flow/eco_held_test.tcl
+	FLOW_HOME=$(FLOW_HOME) openroad -python -exit tests/flow/eco_hold_test.py
 	bash tests/flow/eco_route_make_test.sh
 
 check: model-test cases-check stage-test bench
