@@ -261,5 +261,35 @@ DRC counts are not available before routing.
      - 0
      - 0
      - OPEN: ir only (0.456%, 0.434%)
+   * - engine-signoff-4
+     - ``xhd_engine``
+     - 4f5c01f (build from an empty folder, M5 straps at 2.7 um), f1d5c47 (sign-off)
+     - full sign-off with ``--record``
+     - +28.3
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - FAIL: ir (VDD 0.412%) and slew (14 pins, 0.355 ns)
+   * - top-route-7
+     - ``xhd_top``
+     - 4f5c01f (new grid and tree fixes; engine views from its tree stage up to routing)
+     - final, GDS
+     - -67.0 (extracted)
+     - -551.9
+     - -9.7 (extracted)
+     - 0
+     - 0 (router)
+     - 47%
+   * - top-signoff-4
+     - ``xhd_top``
+     - f1d5c47, layout of top-route-7
+     - sign-off without drc, lvs, function and logic; ``make measure``
+     - -67.0
+     - n/a
+     - -9.7
+     - n/a
+     - n/a
+     - IR 1.22%, within 1.6%; flat setup -223.9 ps
 
 The records are in this folder, one a run, each named after its run.

@@ -9,67 +9,57 @@ with all ports on the two notch edges. The specification is in `doc/` (`specific
 
 ![routed engine](doc/pictures/xhd_engine_routed.png)
 
-The routed engine after its ECO stage (run engine-eco-1): the sixteen window banks in two rows
-of facing pairs around four channels, the symbol tables and staging memory in the band along
-the top edge, and the pin cluster at its right end.
+The routed engine after its ECO stage (run engine-signoff-4): the sixteen window banks in two
+rows of facing pairs around four channels, the symbol tables and staging memory in the band
+along the top edge, and the pin cluster at its right end.
 
 ![routed top](doc/pictures/xhd_top_routed.png)
 
-The routed top (run top-route-6): the six engines (grey) on the L, the top's logic in the
+The routed top (run top-route-7): the six engines (grey) on the L, the top's logic in the
 45 um strips along the notch, signal wires coloured by layer from M2 (blue) to M7 (violet)
 and the clock in white. The pictures are written by `make engine-picture-routed` and
 `make top-picture`; the placed top is in `doc/pictures/xhd_top_placed.png` (run top-route-5).
 
 ## Status
 
-The design is not signed off. Both levels have been routed with no router violation and
-have had a GDS. The engine, built again from an empty build folder, has had a full
-`signoff run` with `--record` (run engine-signoff-3, the same figures as engine-signoff-2)
-in which every check but ir passes. The top (run top-route-6) was routed clean in 140 minutes of detailed routing on
-fourteen threads and finished to its GDS. On that layout sign-off's drc passes on its own
-(run top-drc-1: 1,402 of the die's 7,008 windows, 2 hours 36 minutes on eight cores), and a
-run of every other check but coverage and mutants (run top-signoff-2, with the engine's new
-views) passes lock, size, placement, structure, design, equiv, grid, macros, parasitics,
-corners, bench, exceptions, constrained, crossings (after its rerun with the listed scan
-entry), power, sdc, gatesim, rtl, lvs and routing. It fails slack by 7.3 ps (setup, 3
-endpoints) and 1.0 ps (hold, 3 endpoints), ir (3.4% against 1.6%), electrical (slew at 80
-pins and one unbuffered scan port) and clocks (slew at 15 clock pins at TT); levels (the
-engine's ir), goals (a locked goal that misstates the requirements) and record (no whole
-run yet) stay open. The coverage and mutants checks ran on the same RTL before (commit
-893ede7). Every miss is in `signoff/pending`.
+The design is not signed off. Both levels were built again from an empty build folder on
+this machine, routed with no router violation and finished to their GDS.
 
-The engine's timing views are now written with scan_en free and test mode held off, so
-that they carry the scan ports' arcs: the 24 unconstrained scan_out ports and 48 unlisted
-scan crossings of run top-signoff-1 are gone. The top's IR drop is traced to the analysis
-feeding each engine's current into the middle of its M6 supply straps, 4 to 7 um of M6 from
-the nearest M7 strap.
+The engine now has its M5 straps on a 2.7 um pitch. Its full `signoff run` with `--record`
+(run engine-signoff-4, at f1d5c47 on the build of 4f5c01f) ends in SIGNOFF FAIL: every check
+passes but ir, where VDD reads 0.412% against the engine's 0.4% share (0.456% at the old
+pitch) while VSS now passes, and electrical, where 14 inputs in the copy unit read 0.355 ns
+of slew against 0.32 ns. The slew miss is new with this layout and had no pending row.
+Setup is +28.3 ps and hold +5.3 ps.
 
-A repair stage after routing that keeps the routed wires (`make top-eco-repair`) is built
-but not part of the build: it buffers and resizes for slew, repairs setup and hold on the
-extracted parasitics, and routes only the touched nets, in up to five passes, while every
-other net is held as a special net. Its first whole run with the flow's dont-use list
-(run top-eco-repair-3, on the layout of top-route-6) reached +12.4 ps setup and +4.0 ps
-hold on its own extraction and routed to no violation in its fifth pass, but the final
-stage read setup -34.1 ps (38 endpoints) and hold -3.6 ps: worse in setup than the
-unrepaired -7.3 ps, so the build keeps its ECO stage, which leaves the routed layout as it
-is. On the trial layout of the stage before it, sign-off had read the drop at 1.82% (VDD)
-and 1.63% (VSS) with M7 straps over each engine's middle (top-signoff-3), and 1.66% and
-1.61% with the M8 and M9 straps widened to 2.0 um (run top-ir-1, exploratory).
+The top (run top-route-7) was built with the floorplan's new grid (the engines' middle
+straps and 2.0 um M8 and M9 straps) and the tree stage's fixes. Its stages up to routing
+read engine views written from the engine's tree stage, since the finished engine was not
+ready when they started; the ECO and final stages read the finished views. Sign-off without
+drc, lvs and the function and logic groups (run top-signoff-4) passes placement, macros,
+grid, routing, power, corners, parasitics, sdc, constrained and exceptions, and now passes
+ir (1.22% against 1.6%, from 3.39%), the clock slew at TT and the port buffers. It fails
+setup by 67.0 ps at SS (44 endpoints in the merge's output select), hold by up to 9.7 ps on
+scan inputs at all three corners, and slew at 81 pins. No whole top run with `--record`
+exists yet. drc, lvs, gatesim, equiv and rtl passed on the layout before (top-drc-1,
+top-signoff-2) and have not run on this one.
 
-The top's flow has changed since its last layout, and none of its later stages has run
-with the changes: the floorplan's grid now has the engines' middle straps and 2.0 um M8 and
-M9 straps (built on a trial floorplan with this build's engine views), and the tree stage
-moves far clock load cells to their drivers and buffers any scan_out port left without a
-buffer (`flow/xhd_top/tree_fixes.tcl`), the two faults behind the top's clock slew and
-port-buffer misses. The machine that held the top's layouts was replaced, so no top
-layout exists now: the top's figures below are those of the runs named, at the commits
-that `runs/runs.rst` gives, and the top's next full run starts at its floorplan.
+The project measurements on the flow's final databases of both levels (`make measure
+MEASURE_STAGE=flow`, with top-signoff-4) pass utilization, channels, SLVT share, hold buffers
+and the published latency, and miss flat timing (setup -223.9 ps from dispatch into
+u_engine5's job queue, which the top's own run with the engine's view passes; the cause is
+not found), flat insertion (642.1 ps) and skew (157.0 ps), and the clock budgets.
 
-Flat timing, the flat clock report and the other project measurements now run on
-sign-off's own layouts and SPEF (`make measure`, the default, on run top-signoff-2): the
-flat session had set its hierarchy divider to the SPEF's "|", which left 29,256 of the
-engine's drivers unannotated, and now keeps "/". The figures equal those on the flow's
-SPEF.
+The tree stage's trial before this run had stopped on a clock group with no sinks; the
+stage now names such a group and leaves it out, and none was found in this run. The tree's
+load cells now move after the stray tree buffers that had left them behind (200 moved).
+The repair stage's guards are each seen to fail in `make check` (see below).
+
+CI ran `.ci/run` on a clean clone of f1d5c47 with an empty HOME and passed in 1,966 s
+(beside the engine's and the top's builds); the commits after it change only records,
+pictures, the pending list and this file. The trial of 4f5c01f before it failed: the new
+guard tests read the technology LEF under FLOW_HOME, which the empty environment does not
+set, and `make stage-test` now passes it.
 
 RTL freeze: the RTL is frozen at commit 893ede7 (the engine's RTL has not changed since
 6f5af5e). That commit took the input lanes' load decision into a flop beside the beat
@@ -85,9 +75,9 @@ test.
 | mutants | engine 26 of 30 and 19 of 20, top 26 of 30 and 19 of 20 (`make mutants` at f38f076); both at the bar of 26 of 30 with no margin |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
 | scan | four chains an engine and the top's four, stitched by location; shift through all 28 chains and the four-state reset check pass on both final netlists (`make scan-shift scan-xcheck`, top-route-6) |
-| engine layout | routed, ECO (scan_out gates and buffers, 7 hold buffers, every signal net rerouted), DRC and LVS clean under sign-off, GDS and views per corner; full sign-off fails ir only |
-| top layout | routed with no violation, GDS (top-route-6); drc passes alone (top-drc-1); every other check but coverage and mutants fails slack, ir, electrical and clocks (top-signoff-2); the repair stage routes clean with the dont-use list but misses setup by 34.1 ps (top-eco-repair-3), so it is not in the build; the grid and tree changes since have not been through a top layout |
-| project measurements (`make measure`) | on sign-off's own layouts and SPEF (top-signoff-2): utilization, channels, SLVT share, hold buffers and the published latency pass; flat timing, flat insertion and skew and the clock budgets miss |
+| engine layout | M5 straps at 2.7 um; routed, ECO (scan_out gates and buffers, 3 hold buffers, every signal net rerouted), DRC and LVS clean under sign-off, GDS and views per corner; full sign-off fails ir (VDD 0.412%) and slew at 14 pins (engine-signoff-4) |
+| top layout | new grid and tree fixes, routed with no violation, GDS (top-route-7); without drc, lvs and the function and logic groups, sign-off fails slack, electrical and hold and passes ir (top-signoff-4); drc passed alone on the layout before (top-drc-1); the repair stage that keeps the routed wires is not in the build (top-eco-repair-3) |
+| project measurements (`make measure`) | on the flow's final databases of both levels (`MEASURE_STAGE=flow`, with top-signoff-4): utilization, channels, SLVT share, hold buffers and the published latency pass; flat timing, flat insertion and skew and the clock budgets miss |
 
 ## Targets against results
 
@@ -96,36 +86,39 @@ Figures name the run that made them; runs are recorded in `runs/`. Slacks are at
 
 | target | limit | `xhd_engine` | `xhd_top` | source |
 |---|---|---|---|---|
-| setup slack, SS, 1.111 ns | not negative | +13.6 ps | -7.3 ps, 3 endpoints (miss) | engine-signoff-2; top-signoff-2 |
-| hold slack, FF | not negative | +4.0 ps | -1.0 ps, 3 endpoints (miss) | engine-signoff-2; top-signoff-2 |
-| flat timing, both levels in one session | not negative | | setup -7.3 ps (3 endpoints), hold -1.2 ps (4 endpoints) (miss) | `make measure`, top-signoff-2 |
+| setup slack, SS, 1.111 ns | not negative | +28.3 ps | -67.0 ps, 44 endpoints (miss) | engine-signoff-4; top-signoff-4 |
+| hold slack, FF | not negative | +5.3 ps | -9.7 ps, 122 endpoints, scan inputs (miss; also -2.9 ps at SS and -5.0 ps at TT) | engine-signoff-4; top-signoff-4 |
+| flat timing, both levels in one session | not negative | | setup -223.9 ps (82 endpoints), hold -9.7 ps (16 endpoints) (miss) | `make measure MEASURE_STAGE=flow`, top-signoff-4 |
 | sustained throughput per engine | 2.5 bytes a cycle (2.0 at a copy width of 8) | 2.724 | 2.585 (slowest engine) | `make bench` at f38f076 |
 | sustained throughput, six engines | 15 bytes a cycle (12 at a copy width of 8) | | 14.93 | `make bench` at f38f076 |
 | cells | 24,000 engine, 14,000 top (planned) | 27,228 synthesized | 18,867 of its own at synthesis | engine-signoff-2; top-route-2 |
-| partition utilization | at least 52% | 54.1% | | `make measure`, top-signoff-2 |
-| channels between partitions | at most 12 um | | 10.04 um | `make measure`, top-signoff-2 |
-| SLVT share of cells | at most 32% | 22.1% | 3.9% | `make measure`, top-signoff-2 |
-| hold-buffer area | under 10% of cell area | 6.5% | 3.9% | `make measure`, top-signoff-2 |
-| global-route overflow | 0 | 0 | 0 | engine-route-1; top-route-6 |
-| router and DRC violations | 0 | 0 and 0 | 0 after the router's eleventh iteration; drc 0 on 1,402 of 7,008 windows | engine-eco-1; engine-signoff-2; top-route-6; top-drc-1 |
-| static IR drop | 0.4% engine, 1.6% top | 0.456% VDD, 0.434% VSS (miss) | 3.39% VDD, 3.33% VSS, worst at the engines' middles (miss) | engine-signoff-2; top-signoff-2 |
-| flat clock insertion, skew | 600 ps, 100 ps | engine alone: 262 ps latency at SS | 657.9 ps at SS, skew 172.9 ps (485.1 to 657.9 ps) (miss) | `make measure`, top-signoff-2 |
-| published engine latency against flat | within 25 ps | | -11.3 ps at worst (u_engine1 at FF) | `make measure`, top-signoff-2 |
+| partition utilization | at least 52% | 54.1% | | `make measure`, top-signoff-4 |
+| channels between partitions | at most 12 um | | 10.04 um | `make measure`, top-signoff-4 |
+| SLVT share of cells | at most 32% | 22.3% | 3.6% | `make measure`, top-signoff-4 |
+| hold-buffer area | under 10% of cell area | 5.9% | 3.7% | `make measure`, top-signoff-4 |
+| global-route overflow | 0 | 0 | 0 | engine-signoff-4; top-route-7 |
+| router and DRC violations | 0 | 0 and 0 (drc on 106 of 529 windows) | 0 after the router's fifth iteration; drc not run on this layout (0 on 1,402 of 7,008 windows of the layout before) | engine-signoff-4; top-route-7; top-drc-1 |
+| static IR drop | 0.4% engine, 1.6% top | 0.412% VDD (miss), VSS within | 1.22% (8.5 mV), both nets within | engine-signoff-4; top-signoff-4 |
+| flat clock insertion, skew | 600 ps, 100 ps | engine alone: 264 ps latency at SS | 642.1 ps at SS, skew 157.0 ps (485.1 to 642.1 ps) (miss) | `make measure`, top-signoff-4 |
+| published engine latency against flat | within 25 ps | | -4.9 ps at worst (u_engine1 at FF) | `make measure`, top-signoff-4 |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 SRAMs inside | | engine-route-1 |
 | mutants caught | 26 of 30 and 14 of 20 | 26, 19 | 26, 19 | `make mutants` at f38f076 |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | engine-signoff-2; `make coverage-top` at 893ede7 |
 
 Misses and open items (each sign-off item is also in `signoff/pending`):
-- Top slack: setup -7.3 ps at SS on 3 endpoints (dispatch's held word into its command
-  registers) and hold -1.0 ps at FF on 3 scan inputs (SI) of the merge lanes. The build's
-  ECO stage keeps its repair off. The repair stage (`make top-eco-repair`) with the flow's
+- Top slack: setup -67.0 ps at SS on 44 endpoints, from u_merge.lane[4].u_lane.first_last
+  through the merge's output select (buffers with fanouts of 64 and 33) into u_merge.out_data,
+  and hold down to -9.7 ps at FF on 122 scan inputs (SI), -2.9 ps at SS and -5.0 ps at TT
+  (run top-signoff-4). The global route had read +2.8 ps; why the extracted layout lost 70 ps
+  on this path, where the layout before lost 9 ps, has not been traced. The build's ECO
+  stage keeps its repair off. On the layout before (top-route-6, -7.3 ps and -1.0 ps) the
+  repair stage (`make top-eco-repair`) with the flow's
   dont-use list, on its own extraction, brought setup to +12.4 ps with six resized cells
   (three threshold-voltage swaps) and three pin swaps and hold to +4.0 ps with 21 buffers,
   and repaired 208 slew misses (at a 15% margin) with 131 buffers and 55 resized cells; on
   its routed layout the final stage read setup -34.1 ps (38 endpoints, worst dispatch's
   held word into engine 4's command register) and hold -3.6 ps (run top-eco-repair-3). The
-  repaired nets' routed wires are longer than the repair allowed for. Sign-off on that
-  layout was stopped by the machine's replacement after power and sdc had passed.
+  repaired nets' routed wires are longer than the repair allowed for.
 - Routing the repair: an incremental detailed route of the unchanged top (every net with
   its wires) was no quicker than a full route: 10% of its first iteration after 15 minutes
   on six threads, with 263 violations. The repair stage therefore holds every
@@ -149,38 +142,41 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   the restore after the last pass (a held net with a wire of the router's, a held net
   without its own wire, a net left open; `tests/flow/eco_held_test.tcl`) and the Makefile's
   guard on a pass that leaves no database (`tests/flow/eco_route_make_test.sh`).
-- Top IR drop is 3.39% (VDD) and 3.33% (VSS) against 1.6%, worst at the middle of each
-  engine, where the analysis feeds the engine's current into its M6 supply straps 4 to 7 um
-  from the nearest M7 strap. An exploratory IR analysis (the flow's own, engines' power
-  only, bumps every 40 um; not sign-off's) read 3.39% on this layout and 1.04% with the
-  repair stage's M7 straps beside each engine's middle line; sign-off on the repair
-  trial's layout with those straps read 1.82% (VDD, still at u_engine0's middle) and
-  1.63% (VSS), still over 1.6% (run top-signoff-3), and 1.66% and 1.61% with 2.0 um M8 and
-  M9 straps (run top-ir-1, exploratory). Both changes are now in the floorplan's grid; the
-  rest needs the M8 path from the bumps to each engine's middle and the strips' M5 to M8
-  cuts looked at on the next layout.
-- Top slew: 80 pins over the 0.32 ns limit at SS (worst at a clock load cell of the tree,
-  0.49 ns) and 15 clock pins over the clock's 60 ps at TT (77.6 ps). The tree builder left
-  226 of its load cells more than 20 um from their leaf's driver, most on the strips' edges
-  next to the engines and four at the die's top edge, 200 um away. scan_out[25] leaves the
-  top's chain without a buffer, since the scan chains are stitched again after the tree.
-  The tree stage now mends both (`tree_fixes.tcl`); no top layout has been built with it.
-  A trial of the top through its tree stage, with the new grid and this build's engine
-  views, stopped in the tree stage: after the load-cell move (none moved) the balancing
-  script (`clock_balance.tcl`) met a sink group with no sinks and failed on an empty list
-  of arrivals. The cause is not yet found; the top's tree stage does not run to its end at
-  this commit.
-- Flat clock: insertion 657.9 ps at SS against 600 and skew 172.9 ps against 100. The
-  earliest sinks are the top's own registers (485.1 ps); the latest are the SRAMs of each
-  engine's channel 0, which come 99.3 ps after the engine's earliest SRAM and 16 ps after
-  their flops. The engine's clk pin comes 246 to 313 ps after the root (trunk budget 260 ps),
-  and inside each engine the port-to-sink delay reaches 345.5 ps (budget 300 ps).
-- Engine IR drop is 0.456% (VDD) and 0.434% (VSS) against its 0.4% share. The M6 straps need a
-  closer pitch or more width over the band, which needs the engine's floorplan and routing again.
+- Top IR drop is within its 1.6% share: 1.22% (8.5 mV) on the layout with the engines'
+  middle straps and 2.0 um M8 and M9 straps (run top-signoff-4), against 3.39% before
+  (top-signoff-2).
+- Top slew: 81 pins over the 0.32 ns limit at SS, worst 0.48 ns at _21464_/Y, 24 of them
+  D pins of u_merge.lane[3]'s data registers; 7 at TT and 4 at FF (run top-signoff-4). The
+  tree stage now moves the tree's load cells after the stray tree buffers (200 moved) and
+  buffers each scan_out port that a chain's last flop drives (all four of the top's), and
+  no load cell is among the pins over, the clock slew at TT passes and every port has its
+  buffer. The trial of the tree stage before this run had stopped on a clock group with no
+  sinks, and the stage now names and leaves out such a group; none was found here, so the
+  trial's cause is not known.
+- Flat clock: insertion 642.1 ps at SS against 600 (at the clock pin of u_engine1's channel
+  0 bank 0 SRAM) and skew 157.0 ps against 100 (485.1 to 642.1 ps). The engine's clk pin
+  comes up to 293.3 ps after the root (trunk budget 260 ps), the port-to-sink delay in
+  u_engine5 reaches 353.5 ps (budget 300 ps), and u_engine0's flops and SRAMs span 108.0 ps
+  against the engine's 40 ps (`make measure MEASURE_STAGE=flow`, with top-signoff-4). The
+  top's tree was balanced to the latency of the engine's tree-stage views (275 ps), 11 ps
+  above the finished engine's 264 ps.
+- Flat setup: -223.9 ps at SS from u_dispatch.engine_cmd_valid[5] into the capture
+  registers of u_engine5's job queue, a path that the top's own run, with the engine's
+  Liberty view, passes. The layouts before agreed to within a picosecond; the cause is not
+  found. The top's stages up to routing read the engine's tree-stage views.
+- Engine IR drop: VDD 0.412% against the engine's 0.4% share, worst at the clock delay
+  buffer delaybuf_10_clk; VSS passes (run engine-signoff-4). The M5 straps went from a 5.4 um
+  to a 2.7 um pitch (0.456% and 0.434% before). Wider or closer M6 straps over the band are
+  the next step, which needs the engine's floorplan and routing again.
+- Engine slew: 14 inputs in the copy unit at 0.352 to 0.355 ns against 0.32 ns at SS (run
+  engine-signoff-4), new with the closer M5 pitch. The ECO stage repairs hold but not slew;
+  a slew repair on the extracted parasitics before its routing is the next change.
 - The engine's flops and SRAMs span 89 ps at SS, over its 40 ps share of the 100 ps flat skew,
   and 7 of 19 SRAMs are outside 0 to 15 ps ahead of their flops (run engine-route-1).
-- The top has had no single `signoff run` of every check with `--record`: drc (2 hours 36
-  minutes on eight cores) and the other checks (26 minutes) ran apart on the same layout.
+- The top has had no single `signoff run` of every check with `--record`. On the present
+  layout drc, lvs and the function and logic groups have not run (top-signoff-4); on the
+  layout before, drc (2 hours 36 minutes on eight cores) and the other checks (26 minutes)
+  ran apart (top-drc-1, top-signoff-2).
 - At a copy width of 8 the requirements set the throughput targets to 2.0 bytes a cycle per
   engine and 12 for the six, but the locked goals keep 2.5 and 15. The top's 14.93 misses the
   locked 15, which is listed as pending with that reason.
@@ -223,15 +219,18 @@ installed.
 
 `build/` is not committed. Every build stage of both levels (`flow/scripts/stage.py`) runs
 again only when the content of its input files or its command changed, never because of a
-date, and keeps a stamp of those inputs in `build/*/stamps`. The engine's flow takes about
-2.5 hours to its GDS on eight threads (89 minutes of it detailed routing), its ECO stage
-about two hours, and its full sign-off 32 minutes. The top (run top-route-6) took 24 minutes
-to place and 13 for its tree on four threads, then 40 for global routing with repair, 140
-for detailed routing (eleven iterations) and about 2 for the ECO stage on fourteen, and 10
-for the final stage and GDS. Its sign-off without drc took 26 minutes on eight cores
-(top-signoff-2), and drc alone 2 hours 36 minutes on eight (top-drc-1). A run of `.ci/run`
-on a clean clone of commit 5acd021, with an empty HOME and the engine's sign-off and a top
-trial beside it, passed in 21 min 24 s; the aim is 20 minutes. The commits after it change only this README, the run records and the reasons in
-`signoff/pending`.
+date, and keeps a stamp of those inputs in `build/*/stamps`. The engine's flow took 1 hour
+48 minutes to its routed database on eight threads (72 minutes of it detailed routing), its
+ECO stage 2 hours 6 minutes and its views 4 minutes, beside the top's build (run
+engine-signoff-4); its full sign-off took 24 minutes. The top (run top-route-7) took 23
+minutes to place and 12 for its tree on four threads, then 12 for global routing with
+repair, 118 for detailed routing (five iterations, beside the engine's ECO stage) and 2 for
+the ECO stage on fourteen, and 15 for the final stage and GDS. Its sign-off without drc, lvs
+and the function and logic groups took 16 minutes on twelve cores (top-signoff-4), and drc
+alone 2 hours 36 minutes on eight on the layout before (top-drc-1). A run of `.ci/run` on a
+clean clone of commit f1d5c47, with an empty HOME and both levels' builds beside it, passed
+in 32 min 46 s; the aim is 20 minutes, which an idle machine met before (21 min 24 s at
+5acd021). The commits after it change only this README, the run records, the pictures,
+`runs/signoff.csv` and `signoff/pending`.
 The figures in this README come from the runs named beside them, at the commits that
 `runs/runs.rst` gives.
