@@ -284,7 +284,7 @@ DRC counts are not available before routing.
    * - top-signoff-4
      - ``xhd_top``
      - f1d5c47, layout of top-route-7
-     - sign-off without drc, lvs, function and logic; ``make measure``
+     - sign-off without drc, coverage and mutants, in two partial runs; ``make measure``, scan
      - -67.0
      - n/a
      - -9.7

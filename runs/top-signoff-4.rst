@@ -8,7 +8,13 @@ at commit f1d5c47, 16 minutes beside the engine's sign-off. drc, lvs and the fun
 logic groups were left out for time, so this is not a whole run and nothing was recorded.
 Then ``make measure MEASURE_STAGE=flow`` on the flow's final databases and SPEF of both
 levels (sign-off's own extraction of a partial run is not where the measurement scripts
-look for it).
+look for it), ``make scan-shift scan-xcheck``, and a second partial run of the checks left
+out but drc, coverage and mutants (``--out build/signoff/xhd_top.rest --only
+lock,design,bench,gatesim,size,equiv,rtl,structure,crossings,lvs,levels,goals``, 23 minutes,
+with the pending list of this record): all pass, and levels and goals stay open on their
+pending rows::
+
+    SIGNOFF PARTIAL xhd_top (not signed off): 10 passed; open: levels, goals; not run: ...
 
 Result
 ------
@@ -70,6 +76,14 @@ Measurements
     engine_latency PASS published latency off by -4.9 ps at worst (FF u_engine1, at most 25)
     clock_report MISS clock report at SS and FF, budgets at SS: trunk 260.0 ps, engine 300.0 ps, engine skew 40.0 ps
 
+Scan: the shift through all 28 chains passes on both final netlists, and the engine's
+four-state reset check passes. The top's fails: ``scan_out[24]`` is unknown after reset
+(65 of 585 output checks). The tree stage's second stitch now ends that chain on
+``u_merge.lane[3].u_lane.second_data[7]``, a data register without reset, and the top drives
+its scan_out ports from the chains' last flops with a buffer but no gate, while the engine
+gates each of its own with scan_en. The layout before passed only because its chains ended
+on flops with known values.
+
 The new grid brought the drop within the top's share. The tree stage's fixes cleared the
 clock slew at TT, the slew at the tree's load cells and the unbuffered scan port.
 
@@ -88,5 +102,5 @@ Open
   engines' job queues (-223.9 ps).
 - Hold at all three corners on scan inputs, with the build's ECO repair off.
 - Slew at 81 pins, 24 of them in u_merge.lane[3]'s data registers.
-- drc, lvs and the function and logic groups on this layout, and a whole run with
-  ``--record``.
+- The top's scan_out ports gated with scan_en, for the four-state check.
+- drc on this layout, and a whole run with ``--record``.

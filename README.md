@@ -40,9 +40,16 @@ drc, lvs and the function and logic groups (run top-signoff-4) passes placement,
 grid, routing, power, corners, parasitics, sdc, constrained and exceptions, and now passes
 ir (1.22% against 1.6%, from 3.39%), the clock slew at TT and the port buffers. It fails
 setup by 67.0 ps at SS (44 endpoints in the merge's output select), hold by up to 9.7 ps on
-scan inputs at all three corners, and slew at 81 pins. No whole top run with `--record`
-exists yet. drc, lvs, gatesim, equiv and rtl passed on the layout before (top-drc-1,
-top-signoff-2) and have not run on this one.
+scan inputs at all three corners, and slew at 81 pins. A second partial run of the other
+checks but drc, coverage and mutants passes lock, design, bench, gatesim, size, equiv, rtl,
+structure, crossings and lvs, with levels and goals open on their pending rows. drc passed
+on the layout before (top-drc-1) and has not run on this one, and no whole top run with
+`--record` exists yet.
+
+The top's four-state reset check (`make scan-xcheck`) fails on this layout: scan_out[24] is
+unknown after reset, since the tree stage's second stitch ends that chain on a data register
+without reset and the top's scan_out ports are buffered but not gated with scan_en as the
+engine's are. The shift through all 28 chains passes on both final netlists.
 
 The project measurements on the flow's final databases of both levels (`make measure
 MEASURE_STAGE=flow`, with top-signoff-4) pass utilization, channels, SLVT share, hold buffers
@@ -74,9 +81,9 @@ test.
 | testbenches (engine 6 runs, top 12 runs) | pass |
 | mutants | engine 26 of 30 and 19 of 20, top 26 of 30 and 19 of 20 (`make mutants` at f38f076); both at the bar of 26 of 30 with no margin |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
-| scan | four chains an engine and the top's four, stitched by location; shift through all 28 chains and the four-state reset check pass on both final netlists (`make scan-shift scan-xcheck`, top-route-6) |
+| scan | four chains an engine and the top's four, stitched by location; shift through all 28 chains passes on both final netlists, and the four-state reset check passes on the engine's and fails on the top's (scan_out[24] unknown; `make scan-shift scan-xcheck`, top-route-7) |
 | engine layout | M5 straps at 2.7 um; routed, ECO (scan_out gates and buffers, 3 hold buffers, every signal net rerouted), DRC and LVS clean under sign-off, GDS and views per corner; full sign-off fails ir (VDD 0.412%) and slew at 14 pins (engine-signoff-4) |
-| top layout | new grid and tree fixes, routed with no violation, GDS (top-route-7); without drc, lvs and the function and logic groups, sign-off fails slack, electrical and hold and passes ir (top-signoff-4); drc passed alone on the layout before (top-drc-1); the repair stage that keeps the routed wires is not in the build (top-eco-repair-3) |
+| top layout | new grid and tree fixes, routed with no violation, GDS (top-route-7); sign-off without drc, coverage and mutants, in two partial runs, fails slack and electrical and passes ir, lvs and the function and logic groups (top-signoff-4); drc passed alone on the layout before (top-drc-1); the repair stage that keeps the routed wires is not in the build (top-eco-repair-3) |
 | project measurements (`make measure`) | on the flow's final databases of both levels (`MEASURE_STAGE=flow`, with top-signoff-4): utilization, channels, SLVT share, hold buffers and the published latency pass; flat timing, flat insertion and skew and the clock budgets miss |
 
 ## Targets against results
@@ -173,6 +180,12 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   a slew repair on the extracted parasitics before its routing is the next change.
 - The engine's flops and SRAMs span 89 ps at SS, over its 40 ps share of the 100 ps flat skew,
   and 7 of 19 SRAMs are outside 0 to 15 ps ahead of their flops (run engine-route-1).
+- Top scan: the four-state reset check of the top's final netlist reads scan_out[24]
+  unknown after reset (65 of 585 output checks, top-route-7). The tree stage's second
+  stitch ends that chain on u_merge.lane[3].u_lane.second_data[7], which has no reset, and
+  the top's scan_out ports carry a buffer but no scan_en gate; the layout before passed only
+  because its chains ended on flops with known values. Gating the ports in the tree stage,
+  as the engine's ECO stage does, is the fix; it has not been written.
 - The top has had no single `signoff run` of every check with `--record`. On the present
   layout drc, lvs and the function and logic groups have not run (top-signoff-4); on the
   layout before, drc (2 hours 36 minutes on eight cores) and the other checks (26 minutes)
