@@ -62,11 +62,12 @@ stage now names such a group and leaves it out, and none was found in this run. 
 load cells now move after the stray tree buffers that had left them behind (200 moved).
 The repair stage's guards are each seen to fail in `make check` (see below).
 
-CI ran `.ci/run` on a clean clone of f1d5c47 with an empty HOME and passed in 1,966 s
-(beside the engine's and the top's builds); the commits after it change only records,
-pictures, the pending list and this file. The trial of 4f5c01f before it failed: the new
-guard tests read the technology LEF under FLOW_HOME, which the empty environment does not
-set, and `make stage-test` now passes it.
+CI ran `.ci/run` on a clean clone of 97ecbcf with an empty HOME and passed in 1,240 s
+(20 min 40 s, beside the top's last sign-off runs); the commits after it change only
+records, the pending list's reasons and this file. Of the two trials before it, the one of
+4f5c01f failed, because the new guard tests read the technology LEF under FLOW_HOME, which
+the empty environment does not set (`make stage-test` now passes it), and the one of
+f1d5c47 passed in 1,966 s beside both levels' builds.
 
 RTL freeze: the RTL is frozen at commit 893ede7 (the engine's RTL has not changed since
 6f5af5e). That commit took the input lanes' load decision into a flop beside the beat
@@ -241,9 +242,8 @@ repair, 118 for detailed routing (five iterations, beside the engine's ECO stage
 the ECO stage on fourteen, and 15 for the final stage and GDS. Its sign-off without drc, lvs
 and the function and logic groups took 16 minutes on twelve cores (top-signoff-4), and drc
 alone 2 hours 36 minutes on eight on the layout before (top-drc-1). A run of `.ci/run` on a
-clean clone of commit f1d5c47, with an empty HOME and both levels' builds beside it, passed
-in 32 min 46 s; the aim is 20 minutes, which an idle machine met before (21 min 24 s at
-5acd021). The commits after it change only this README, the run records, the pictures,
-`runs/signoff.csv` and `signoff/pending`.
+clean clone of commit 97ecbcf, with an empty HOME and the top's sign-off beside it, passed
+in 20 min 40 s; the aim is 20 minutes. The commits after it change only this README, the run
+records and `signoff/pending`.
 The figures in this README come from the runs named beside them, at the commits that
 `runs/runs.rst` gives.
