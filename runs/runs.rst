@@ -292,4 +292,15 @@ DRC counts are not available before routing.
      - n/a
      - IR 1.22%, within 1.6%; flat setup -223.9 ps
 
+   * - top-signoff-5
+     - ``xhd_top``
+     - d7700c4, layout of top-route-7
+     - whole sign-off with ``--record``
+     - -67.0
+     - -576.6
+     - -9.7
+     - n/a
+     - 0 (drc on 1,402 of 7,008 windows)
+     - FAIL only on the stale pending row of the record; IR 1.57%
+
 The records are in this folder, one a run, each named after its run.
