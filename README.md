@@ -33,34 +33,39 @@ of slew against 0.32 ns. The slew miss is new with this layout and had no pendin
 Setup is +28.3 ps and hold +5.3 ps.
 
 The top (run top-route-7) was built with the floorplan's new grid (the engines' middle
-straps and 2.0 um M8 and M9 straps) and the tree stage's fixes. Its stages up to routing
-read engine views written from the engine's tree stage, since the finished engine was not
-ready when they started; the ECO and final stages read the finished views. Sign-off without
-drc, lvs and the function and logic groups (run top-signoff-4) passes placement, macros,
-grid, routing, power, corners, parasitics, sdc, constrained and exceptions, and now passes
-ir (1.22% against 1.6%, from 3.39%), the clock slew at TT and the port buffers. It fails
-setup by 67.0 ps at SS (44 endpoints in the merge's output select), hold by up to 9.7 ps on
-scan inputs at all three corners, and slew at 81 pins. A second partial run of the other
-checks but drc, coverage and mutants passes lock, design, bench, gatesim, size, equiv, rtl,
-structure, crossings and lvs, with levels and goals open on their pending rows. drc passed
-on the layout before (top-drc-1) and has not run on this one, and no whole top run with
-`--record` exists yet.
+straps and 2.0 um M8 and M9 straps) and the tree stage's fixes of that time. Its stages up to
+routing read engine views written from the engine's tree stage, and the ECO and final stages
+the finished views of run engine-signoff-4. Its first whole `signoff run` with `--record`
+(run top-signoff-5, at d7700c4) passes drc (on 1,402 of 7,008 windows), lvs, routing, ir
+(VDD 1.57% and VSS 1.22% against 1.6%), clocks, power and the function and logic groups. It
+fails setup by 67.0 ps at SS (44 endpoints in the merge's output select), hold by up to
+9.7 ps on scan inputs at all three corners and slew at 81 pins, all on their pending rows,
+with levels and goals open. Its verdict was FAIL only because the record check found the
+pending row that stood for the missing record stale. That row is removed, and the run has
+not been repeated since.
 
 The top's four-state reset check (`make scan-xcheck`) fails on this layout: scan_out[24] is
 unknown after reset, since the tree stage's second stitch ends that chain on a data register
-without reset and the top's scan_out ports are buffered but not gated with scan_en as the
-engine's are. The shift through all 28 chains passes on both final netlists.
+without reset and the top's scan_out ports were not gated. The shift through all 28 chains
+passes on both final netlists. The tree stage now gates the top's four scan_out ports with
+scan_en, and puts each clock gate's buffer back beside its gate (57 of them stood up to 43 um
+away; the worst hold path's capture clock ran through such a gate's 14.7 fF wire). On the placed
+database of top-route-7 the new tree stage's netlist passes the reset check and the shift
+(run top-cts-3). Global route now repairs setup to 40 ps above zero, since sign-off read the
+merge's long nets 70 ps slower than global route; on the trial's tree database it reached
++42.4 ps. None of this is on a routed top yet.
 
 The project measurements on the flow's final databases of both levels (`make measure
 MEASURE_STAGE=flow`, with top-signoff-4) pass utilization, channels, SLVT share, hold buffers
-and the published latency, and miss flat timing (setup -223.9 ps from dispatch into
-u_engine5's job queue, which the top's own run with the engine's view passes; the cause is
-not found), flat insertion (642.1 ps) and skew (157.0 ps), and the clock budgets.
-
-The tree stage's trial before this run had stopped on a clock group with no sinks; the
-stage now names such a group and leaves it out, and none was found in this run. The tree's
-load cells now move after the stray tree buffers that had left them behind (200 moved).
-The repair stage's guards are each seen to fail in `make check` (see below).
+and the published latency, and miss flat timing, flat insertion (642.1 ps) and skew
+(157.0 ps), and the clock budgets. The flat setup miss (-223.9 ps from dispatch into
+u_engine5's job queue) comes from a wire of about 300 um without a repeater between the top's
+last buffer and the engine's cmd_valid pin: it adds 380 ps and a 1.15 ns edge, and that edge
+makes the engine's hold buffer on the port 156 ps slower than the view's fixed setup value
+allows for. The top's own sign-off reads the same crossing at -40.4 ps. The engine's timing
+views now give every input pin the kit's 320 ps transition limit, which the top's repair and
+sign-off will then hold the wires to; at SS 223 engine input pins of the present top are
+over it. The repair stage's guards are each seen to fail in `make check` (see below).
 
 CI ran `.ci/run` on a clean clone of 97ecbcf with an empty HOME and passed in 1,240 s
 (20 min 40 s, beside the top's last sign-off runs); the commits after it change only
@@ -82,9 +87,9 @@ test.
 | testbenches (engine 6 runs, top 12 runs) | pass |
 | mutants | engine 26 of 30 and 19 of 20, top 26 of 30 and 19 of 20 (`make mutants` at f38f076); both at the bar of 26 of 30 with no margin |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
-| scan | four chains an engine and the top's four, stitched by location; shift through all 28 chains passes on both final netlists, and the four-state reset check passes on the engine's and fails on the top's (scan_out[24] unknown; `make scan-shift scan-xcheck`, top-route-7) |
+| scan | four chains an engine and the top's four, stitched by location; shift through all 28 chains passes on both final netlists, and the four-state reset check passes on the engine's and fails on the top's (scan_out[24] unknown; `make scan-shift scan-xcheck`, top-route-7); the tree stage now gates the top's ports, and its trial netlist passes both (top-cts-3) |
 | engine layout | M5 straps at 2.7 um; routed, ECO (scan_out gates and buffers, 3 hold buffers, every signal net rerouted), DRC and LVS clean under sign-off, GDS and views per corner; full sign-off fails ir (VDD 0.412%) and slew at 14 pins (engine-signoff-4) |
-| top layout | new grid and tree fixes, routed with no violation, GDS (top-route-7); sign-off without drc, coverage and mutants, in two partial runs, fails slack and electrical and passes ir, lvs and the function and logic groups (top-signoff-4); drc passed alone on the layout before (top-drc-1); the repair stage that keeps the routed wires is not in the build (top-eco-repair-3) |
+| top layout | new grid and tree fixes, routed with no violation, GDS (top-route-7); whole sign-off with `--record` passes drc, lvs, ir and the function and logic groups and leaves slack and electrical open on their rows (top-signoff-5); the repair stage that keeps the routed wires is not in the build (top-eco-repair-3) |
 | project measurements (`make measure`) | on the flow's final databases of both levels (`MEASURE_STAGE=flow`, with top-signoff-4): utilization, channels, SLVT share, hold buffers and the published latency pass; flat timing, flat insertion and skew and the clock budgets miss |
 
 ## Targets against results
@@ -94,8 +99,8 @@ Figures name the run that made them; runs are recorded in `runs/`. Slacks are at
 
 | target | limit | `xhd_engine` | `xhd_top` | source |
 |---|---|---|---|---|
-| setup slack, SS, 1.111 ns | not negative | +28.3 ps | -67.0 ps, 44 endpoints (miss) | engine-signoff-4; top-signoff-4 |
-| hold slack, FF | not negative | +5.3 ps | -9.7 ps, 122 endpoints, scan inputs (miss; also -2.9 ps at SS and -5.0 ps at TT) | engine-signoff-4; top-signoff-4 |
+| setup slack, SS, 1.111 ns | not negative | +28.3 ps | -67.0 ps, 44 endpoints (miss) | engine-signoff-4; top-signoff-5 |
+| hold slack, FF | not negative | +5.3 ps | -9.7 ps, 122 endpoints, scan inputs (miss; also -2.9 ps at SS and -5.0 ps at TT) | engine-signoff-4; top-signoff-5 |
 | flat timing, both levels in one session | not negative | | setup -223.9 ps (82 endpoints), hold -9.7 ps (16 endpoints) (miss) | `make measure MEASURE_STAGE=flow`, top-signoff-4 |
 | sustained throughput per engine | 2.5 bytes a cycle (2.0 at a copy width of 8) | 2.724 | 2.585 (slowest engine) | `make bench` at f38f076 |
 | sustained throughput, six engines | 15 bytes a cycle (12 at a copy width of 8) | | 14.93 | `make bench` at f38f076 |
@@ -105,8 +110,8 @@ Figures name the run that made them; runs are recorded in `runs/`. Slacks are at
 | SLVT share of cells | at most 32% | 22.3% | 3.6% | `make measure`, top-signoff-4 |
 | hold-buffer area | under 10% of cell area | 5.9% | 3.7% | `make measure`, top-signoff-4 |
 | global-route overflow | 0 | 0 | 0 | engine-signoff-4; top-route-7 |
-| router and DRC violations | 0 | 0 and 0 (drc on 106 of 529 windows) | 0 after the router's fifth iteration; drc not run on this layout (0 on 1,402 of 7,008 windows of the layout before) | engine-signoff-4; top-route-7; top-drc-1 |
-| static IR drop | 0.4% engine, 1.6% top | 0.412% VDD (miss), VSS within | 1.22% (8.5 mV), both nets within | engine-signoff-4; top-signoff-4 |
+| router and DRC violations | 0 | 0 and 0 (drc on 106 of 529 windows) | 0 after the router's fifth iteration; 0 in drc on 1,402 of 7,008 windows | engine-signoff-4; top-route-7; top-signoff-5 |
+| static IR drop | 0.4% engine, 1.6% top | 0.412% VDD (miss), VSS within | VDD 1.57% (11.0 mV), VSS 1.22%, both within | engine-signoff-4; top-signoff-5 |
 | flat clock insertion, skew | 600 ps, 100 ps | engine alone: 264 ps latency at SS | 642.1 ps at SS, skew 157.0 ps (485.1 to 642.1 ps) (miss) | `make measure`, top-signoff-4 |
 | published engine latency against flat | within 25 ps | | -4.9 ps at worst (u_engine1 at FF) | `make measure`, top-signoff-4 |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 SRAMs inside | | engine-route-1 |
@@ -117,8 +122,12 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
 - Top slack: setup -67.0 ps at SS on 44 endpoints, from u_merge.lane[4].u_lane.first_last
   through the merge's output select (buffers with fanouts of 64 and 33) into u_merge.out_data,
   and hold down to -9.7 ps at FF on 122 scan inputs (SI), -2.9 ps at SS and -5.0 ps at TT
-  (run top-signoff-4). The global route had read +2.8 ps; why the extracted layout lost 70 ps
-  on this path, where the layout before lost 9 ps, has not been traced. The build's ECO
+  (runs top-signoff-4 and top-signoff-5). The global route had read +2.8 ps; the path's
+  buffers of fanout 64 and 33 and the gate after a 21.8 fF net take 168 and 139 ps on the
+  extracted wires, so global route's estimate of these long nets is some 70 ps short. Global
+  route now repairs to 40 ps above zero (+42.4 ps in the trial top-cts-3, not yet routed).
+  The hold misses are behind clock gates whose buffers stood far from the gate, which the
+  tree stage now mends (top-cts-3). The build's ECO
   stage keeps its repair off. On the layout before (top-route-6, -7.3 ps and -1.0 ps) the
   repair stage (`make top-eco-repair`) with the flow's
   dont-use list, on its own extraction, brought setup to +12.4 ps with six resized cells
@@ -150,9 +159,11 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   the restore after the last pass (a held net with a wire of the router's, a held net
   without its own wire, a net left open; `tests/flow/eco_held_test.tcl`) and the Makefile's
   guard on a pass that leaves no database (`tests/flow/eco_route_make_test.sh`).
-- Top IR drop is within its 1.6% share: 1.22% (8.5 mV) on the layout with the engines'
-  middle straps and 2.0 um M8 and M9 straps (run top-signoff-4), against 3.39% before
-  (top-signoff-2).
+- Top IR drop is within its 1.6% share on the layout with the engines' middle straps and
+  2.0 um M8 and M9 straps, against 3.39% before (top-signoff-2). The whole run top-signoff-5
+  reads VDD at 1.57% (11.0 mV at u_engine0's pins) and VSS at 1.22%, where the partial run
+  top-signoff-4 on the same layout read VDD at 0.86%; the difference has not been traced, and
+  the margin is 0.03%.
 - Top slew: 81 pins over the 0.32 ns limit at SS, worst 0.48 ns at _21464_/Y, 24 of them
   D pins of u_merge.lane[3]'s data registers; 7 at TT and 4 at FF (run top-signoff-4). The
   tree stage now moves the tree's load cells after the stray tree buffers (200 moved) and
@@ -169,9 +180,19 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   top's tree was balanced to the latency of the engine's tree-stage views (275 ps), 11 ps
   above the finished engine's 264 ps.
 - Flat setup: -223.9 ps at SS from u_dispatch.engine_cmd_valid[5] into the capture
-  registers of u_engine5's job queue, a path that the top's own run, with the engine's
-  Liberty view, passes. The layouts before agreed to within a picosecond; the cause is not
-  found. The top's stages up to routing read the engine's tree-stage views.
+  registers of u_engine5's job queue (`make measure`, with top-signoff-4). About 300 um of
+  wire on M2 and M3 runs without a repeater from the top's last buffer to the engine pin
+  (380 ps, a 1.15 ns edge), and the edge slows the engine's hold buffer on the port by
+  156 ps, which the view's fixed setup value cannot show. The top's own sign-off reads
+  -40.4 ps there. The engine views now carry a 320 ps transition limit on every input pin;
+  223 input pins of the engines in the present top are over it at SS. A top built from
+  synthesis with such views did not converge in global routing (one gcell on the notch
+  corner still carried ten nets over three tracks after 50 extra iterations, run
+  top-cts-3), so the next top build needs that corner mended first.
+- The engine's cmd_valid is not captured in a flop beside its pin: inside the engine it
+  enables some 62 capture registers of the job queue through an AND2 and a BUFx6f, where
+  the plan has every engine port driven by or captured in a flop next to its pin. The RTL
+  has not been changed for it.
 - Engine IR drop: VDD 0.412% against the engine's 0.4% share, worst at the clock delay
   buffer delaybuf_10_clk; VSS passes (run engine-signoff-4). The M5 straps went from a 5.4 um
   to a 2.7 um pitch (0.456% and 0.434% before). Wider or closer M6 straps over the band are
@@ -184,13 +205,9 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
 - Top scan: the four-state reset check of the top's final netlist reads scan_out[24]
   unknown after reset (65 of 585 output checks, top-route-7). The tree stage's second
   stitch ends that chain on u_merge.lane[3].u_lane.second_data[7], which has no reset, and
-  the top's scan_out ports carry a buffer but no scan_en gate; the layout before passed only
-  because its chains ended on flops with known values. Gating the ports in the tree stage,
-  as the engine's ECO stage does, is the fix; it has not been written.
-- The top has had no single `signoff run` of every check with `--record`. On the present
-  layout drc, lvs and the function and logic groups have not run (top-signoff-4); on the
-  layout before, drc (2 hours 36 minutes on eight cores) and the other checks (26 minutes)
-  ran apart (top-drc-1, top-signoff-2).
+  that layout's scan_out ports carry a buffer but no scan_en gate. The tree stage now gates
+  the top's four ports; its trial netlist passes the check and the shift (top-cts-3), but no
+  routed top has the gates yet.
 - At a copy width of 8 the requirements set the throughput targets to 2.0 bytes a cycle per
   engine and 12 for the six, but the locked goals keep 2.5 and 15. The top's 14.93 misses the
   locked 15, which is listed as pending with that reason.
