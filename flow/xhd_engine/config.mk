@@ -69,6 +69,9 @@ export POST_DETAIL_PLACE_TCL = $(ENGINE_FLOW_DIR)/supplies.tcl
 # engine 4 to 6 ps worse than the engine alone.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+# Transitions on the routed wires read up to 12% above the global route's estimate (317 to
+# 355 ps on a 50 um net of the copy unit), so slew repair aims 15% below the limit.
+export SLEW_MARGIN = 15
 export TNS_END_PERCENT = 100
 
 # clock tree

@@ -368,7 +368,141 @@ estimate_parasitics -placement
 
 # setup and hold repair at both corners
 repair_timing_helper
+
+# clock cells off the rail ends
+# A row beside a macro halo can run up to 2.2 um from its end to the first M5 strap, so a
+# rail there is fed from one side only. Clock drivers switch every cycle, and two BUFx24 at
+# such an end gave the worst drop on VDD. Each clock buffer or inverter whose centre lies
+# outside the first and last strap pair of its row moves onto that pair, held FIRM while
+# the rest of the row is legalized around it.
+proc m5_straps {block net_name} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  return $straps
+}
+
+proc strap_centres {net_name ylow yhigh} {
+  set centres {}
+  foreach strap $::rail_straps($net_name) {
+    lassign $strap x strap_low strap_high
+    if {$strap_low <= $ylow && $strap_high >= $yhigh} {
+      lappend centres $x
+    }
+  }
+  return [lsort -integer $centres]
+}
+
+proc rail_end_shift {block inst} {
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] != [$box yMin] || [$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} {
+      continue
+    }
+    set power [strap_centres VDD [$box yMin] [$box yMax]]
+    set ground [strap_centres VSS [$box yMin] [$box yMax]]
+    set first {}
+    set last {}
+    foreach centres [list $power $ground] {
+      set inside {}
+      foreach x $centres {
+        if {$x >= [$row_box xMin] && $x <= [$row_box xMax]} {
+          lappend inside $x
+        }
+      }
+      if {$inside eq {}} {
+        return 0
+      }
+      lappend first [lindex $inside 0]
+      lappend last [lindex $inside end]
+    }
+    set start [expr {([lindex $first 0] + [lindex $first 1]) / 2}]
+    set end [expr {([lindex $last 0] + [lindex $last 1]) / 2}]
+    if {$centre < [tcl::mathfunc::min {*}$first]} {
+      return [expr {$start - $centre}]
+    }
+    if {$centre > [tcl::mathfunc::max {*}$last]} {
+      return [expr {$end - $centre}]
+    }
+    return 0
+  }
+  return 0
+}
+
+proc clock_driver {inst} {
+  if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc overlaps_fixed {block x y width} {
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box yMin] <= $y && [$box yMax] > $y && [$box xMin] < $x + $width && [$box xMax] > $x} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set ::rail_straps(VDD) [m5_straps $block VDD]
+set ::rail_straps(VSS) [m5_straps $block VSS]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![clock_driver $inst]} {
+    continue
+  }
+  set shift [rail_end_shift $block $inst]
+  if {$shift == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [[$inst getBBox] getDX]
+  set target [expr {$x + round(double($shift) / $site_width) * $site_width}]
+  set placed 0
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10} {
+    set candidate [expr {$target + $step * $site_width}]
+    if {![overlaps_fixed $block $candidate $y $width]} {
+      $inst setLocation $candidate $y
+      $inst setPlacementStatus FIRM
+      lappend moved $inst
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    utl::warn FLW 962 "no free place on the strap pair for [$inst getName]"
+  }
+}
 detailed_placement
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+set stranded 0
+foreach inst [$block getInsts] {
+  if {[clock_driver $inst] && [rail_end_shift $block $inst] != 0} {
+    incr stranded
+  }
+}
+utl::info FLW 963 "[llength $moved] clock cells moved off rail ends, $stranded left outside a strap pair"
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
