@@ -38,6 +38,27 @@ if {$::clock_tree_built} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name xhd_engine_$corner -cell_name xhd_engine \
   $::env(RESULTS_DIR)/xhd_engine_$corner.lib
+
+# input transition limit
+# The model's input pins carry no transition limit, so the top's repair left wires of up to
+# 300 um unbuffered into engine pins (1.15 ns at u_engine5's cmd_valid at SS), and the
+# port's first cell then ran 156 ps slower than the model's fixed setup value allows for.
+# Each input pin gets the kit's limit of 320 ps.
+set model_file $::env(RESULTS_DIR)/xhd_engine_$corner.lib
+set channel [open $model_file]
+set model [read $channel]
+close $channel
+if {![regexp {time_unit\s*:\s*"1ps"} $model]} {
+  utl::error FLW 964 "$model_file: time unit is not 1ps"
+}
+set inputs [regsub -all {(\n\s*)direction : input;} $model "\\1direction : input;\\1max_transition : 320;" model]
+if {$inputs == 0} {
+  utl::error FLW 965 "$model_file: no input pin found"
+}
+set channel [open $model_file w]
+puts -nonewline $channel $model
+close $channel
+utl::info FLW 966 "$inputs input pins limited to 320 ps"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/xhd_engine.lef
 }
