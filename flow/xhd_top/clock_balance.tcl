@@ -49,6 +49,7 @@ utl::info FLW 57 "clock_balance: $moved tree buffers moved to the centre of thei
 # A load cell stays where the tree builder put it, beside its leaf buffer's first place, so
 # a buffer moved above leaves it behind; the load cells follow their drivers here
 # (tree_fixes.tcl), before the arrivals are measured.
+tree_fixes_gate_buffers cts
 tree_fixes_load_cells cts
 detailed_placement
 estimate_parasitics -placement
