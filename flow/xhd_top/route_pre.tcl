@@ -10,6 +10,11 @@ foreach net [[ord::get_db_block] getNets] {
 # them it ran for 40 minutes without gain, mostly on wire-bound gate enables (top-route-2).
 set ::env(TNS_END_PERCENT) 10
 
+# Detailed routing and extraction read the long nets of the merge's output select about 70
+# ps slower than global route's estimate (-67.0 ps in sign-off against +2.8 ps here, run
+# top-signoff-4), so repair at global route aims 40 ps above zero.
+set ::env(SETUP_SLACK_MARGIN) 40
+
 # layer adjustments
 # Around the notch corner the guides of run top-route-3 filled half of the M2 to M4 tracks
 # on average, while M7 carried 5%, and the first detailed-routing iteration took 80
