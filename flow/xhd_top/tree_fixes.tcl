@@ -44,8 +44,8 @@ proc tree_fixes_load_cells {tag} {
 
 # clock gate buffers
 # Each x1 clock gate drives its registers through a strong buffer placed beside it before
-# the tree is built, but the legalizer after the tree builder moved 57 of these buffers
-# more than 5 um away, up to 43 um, into emptier rows. The gate then drove that wire itself,
+# the tree is built, but after the tree builder and the legalizer 57 of them stood more
+# than 5 um away, up to 43 um. The gate then drove that wire itself,
 # and the routed wire of u_input_router.skid[1] (14.7 fF, 98 ps of slew) made its registers'
 # clock 15 ps later than the tree stage's estimate and their scan inputs miss hold by 9.7 ps
 # at FF (run top-signoff-4). Each such buffer goes back to the first free place in the
