@@ -303,4 +303,15 @@ DRC counts are not available before routing.
      - 0 (drc on 1,402 of 7,008 windows)
      - FAIL only on the stale pending row of the record; IR 1.57%
 
+   * - engine-signoff-5
+     - ``xhd_engine``
+     - d8599bb (build from an empty folder: clock cells off rail ends, slew margin, view input limits), 2b035cd (sign-off)
+     - full sign-off with ``--record``
+     - +8.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - PASS; IR VDD 0.342%, VSS 0.396%
+
 The records are in this folder, one a run, each named after its run.

@@ -9,7 +9,7 @@ with all ports on the two notch edges. The specification is in `doc/` (`specific
 
 ![routed engine](doc/pictures/xhd_engine_routed.png)
 
-The routed engine after its ECO stage (run engine-signoff-4): the sixteen window banks in two
+The routed engine after its ECO stage (run engine-signoff-5): the sixteen window banks in two
 rows of facing pairs around four channels, the symbol tables and staging memory in the band
 along the top edge, and the pin cluster at its right end.
 
@@ -22,15 +22,14 @@ and the clock in white. The pictures are written by `make engine-picture-routed`
 
 ## Status
 
-The design is not signed off. Both levels were built again from an empty build folder on
-this machine, routed with no router violation and finished to their GDS.
-
-The engine now has its M5 straps on a 2.7 um pitch. Its full `signoff run` with `--record`
-(run engine-signoff-4, at f1d5c47 on the build of 4f5c01f) ends in SIGNOFF FAIL: every check
-passes but ir, where VDD reads 0.412% against the engine's 0.4% share (0.456% at the old
-pitch) while VSS now passes, and electrical, where 14 inputs in the copy unit read 0.355 ns
-of slew against 0.32 ns. The slew miss is new with this layout and had no pending row.
-Setup is +28.3 ps and hold +5.3 ps.
+The engine is signed off: its full `signoff run` with `--record` (run engine-signoff-5, at
+2b035cd on the build of d8599bb) ends in SIGNOFF PASS, with setup at +8.2 ps, hold at
++3.5 ps, IR drop at 0.342% on VDD and 0.396% on VSS against its 0.4% share, and no pin over
+the slew limit. Three changes made it pass. The clock buffers and inverters that stood
+between a row end beside a macro halo and the row's first M5 strap now move onto that strap
+pair after the tree is built, slew repair aims 15% below the limit, and the engine's timing
+views now limit the transition at every input pin to the kit's 320 ps. The top is not
+signed off, and no top layout holds this engine yet.
 
 The top (run top-route-7) was built with the floorplan's new grid (the engines' middle
 straps and 2.0 um M8 and M9 straps) and the tree stage's fixes of that time. Its stages up to
@@ -67,12 +66,10 @@ views now give every input pin the kit's 320 ps transition limit, which the top'
 sign-off will then hold the wires to; at SS 223 engine input pins of the present top are
 over it. The repair stage's guards are each seen to fail in `make check` (see below).
 
-CI ran `.ci/run` on a clean clone of 97ecbcf with an empty HOME and passed in 1,240 s
-(20 min 40 s, beside the top's last sign-off runs); the commits after it change only
-records, the pending list's reasons and this file. Of the two trials before it, the one of
-4f5c01f failed, because the new guard tests read the technology LEF under FLOW_HOME, which
-the empty environment does not set (`make stage-test` now passes it), and the one of
-f1d5c47 passed in 1,966 s beside both levels' builds.
+CI ran `.ci/run` with an empty HOME on a clean clone of the merge of this session's flow
+changes (the code of 0d2652d) and passed in 1,425 s (23 min 45 s, beside the engine's ECO
+stage); the commits after it change only records, the pending list, the engine picture and
+this file.
 
 RTL freeze: the RTL is frozen at commit 893ede7 (the engine's RTL has not changed since
 6f5af5e). That commit took the input lanes' load decision into a flop beside the beat
@@ -88,7 +85,7 @@ test.
 | mutants | engine 26 of 30 and 19 of 20, top 26 of 30 and 19 of 20 (`make mutants` at f38f076); both at the bar of 26 of 30 with no margin |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
 | scan | four chains an engine and the top's four, stitched by location; shift through all 28 chains passes on both final netlists, and the four-state reset check passes on the engine's and fails on the top's (scan_out[24] unknown; `make scan-shift scan-xcheck`, top-route-7); the tree stage now gates the top's ports, and its trial netlist passes both (top-cts-3) |
-| engine layout | M5 straps at 2.7 um; routed, ECO (scan_out gates and buffers, 3 hold buffers, every signal net rerouted), DRC and LVS clean under sign-off, GDS and views per corner; full sign-off fails ir (VDD 0.412%) and slew at 14 pins (engine-signoff-4) |
+| engine layout | M5 straps at 2.7 um, clock cells off the rail ends; routed, ECO (scan_out gates and buffers, 2 hold buffers, every signal net rerouted), GDS and views per corner with input transition limits; full sign-off passes (engine-signoff-5) |
 | top layout | new grid and tree fixes, routed with no violation, GDS (top-route-7); whole sign-off with `--record` passes drc, lvs, ir and the function and logic groups and leaves slack and electrical open on their rows (top-signoff-5); the repair stage that keeps the routed wires is not in the build (top-eco-repair-3) |
 | project measurements (`make measure`) | on the flow's final databases of both levels (`MEASURE_STAGE=flow`, with top-signoff-4): utilization, channels, SLVT share, hold buffers and the published latency pass; flat timing, flat insertion and skew and the clock budgets miss |
 
@@ -99,8 +96,8 @@ Figures name the run that made them; runs are recorded in `runs/`. Slacks are at
 
 | target | limit | `xhd_engine` | `xhd_top` | source |
 |---|---|---|---|---|
-| setup slack, SS, 1.111 ns | not negative | +28.3 ps | -67.0 ps, 44 endpoints (miss) | engine-signoff-4; top-signoff-5 |
-| hold slack, FF | not negative | +5.3 ps | -9.7 ps, 122 endpoints, scan inputs (miss; also -2.9 ps at SS and -5.0 ps at TT) | engine-signoff-4; top-signoff-5 |
+| setup slack, SS, 1.111 ns | not negative | +8.2 ps | -67.0 ps, 44 endpoints (miss) | engine-signoff-5; top-signoff-5 |
+| hold slack, FF | not negative | +3.5 ps | -9.7 ps, 122 endpoints, scan inputs (miss; also -2.9 ps at SS and -5.0 ps at TT) | engine-signoff-5; top-signoff-5 |
 | flat timing, both levels in one session | not negative | | setup -223.9 ps (82 endpoints), hold -9.7 ps (16 endpoints) (miss) | `make measure MEASURE_STAGE=flow`, top-signoff-4 |
 | sustained throughput per engine | 2.5 bytes a cycle (2.0 at a copy width of 8) | 2.724 | 2.585 (slowest engine) | `make bench` at f38f076 |
 | sustained throughput, six engines | 15 bytes a cycle (12 at a copy width of 8) | | 14.93 | `make bench` at f38f076 |
@@ -109,10 +106,10 @@ Figures name the run that made them; runs are recorded in `runs/`. Slacks are at
 | channels between partitions | at most 12 um | | 10.04 um | `make measure`, top-signoff-4 |
 | SLVT share of cells | at most 32% | 22.3% | 3.6% | `make measure`, top-signoff-4 |
 | hold-buffer area | under 10% of cell area | 5.9% | 3.7% | `make measure`, top-signoff-4 |
-| global-route overflow | 0 | 0 | 0 | engine-signoff-4; top-route-7 |
-| router and DRC violations | 0 | 0 and 0 (drc on 106 of 529 windows) | 0 after the router's fifth iteration; 0 in drc on 1,402 of 7,008 windows | engine-signoff-4; top-route-7; top-signoff-5 |
-| static IR drop | 0.4% engine, 1.6% top | 0.412% VDD (miss), VSS within | VDD 1.57% (11.0 mV), VSS 1.22%, both within | engine-signoff-4; top-signoff-5 |
-| flat clock insertion, skew | 600 ps, 100 ps | engine alone: 264 ps latency at SS | 642.1 ps at SS, skew 157.0 ps (485.1 to 642.1 ps) (miss) | `make measure`, top-signoff-4 |
+| global-route overflow | 0 | 0 | 0 | engine-signoff-5; top-route-7 |
+| router and DRC violations | 0 | 0 and 0 (drc on 106 of 529 windows) | 0 after the router's fifth iteration; 0 in drc on 1,402 of 7,008 windows | engine-signoff-5; top-route-7; top-signoff-5 |
+| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.57% (11.0 mV), VSS 1.22%, both within | engine-signoff-5; top-signoff-5 |
+| flat clock insertion, skew | 600 ps, 100 ps | engine alone: 266 ps latency at SS (engine-signoff-5) | 642.1 ps at SS, skew 157.0 ps (485.1 to 642.1 ps) (miss) | `make measure`, top-signoff-4 |
 | published engine latency against flat | within 25 ps | | -4.9 ps at worst (u_engine1 at FF) | `make measure`, top-signoff-4 |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 SRAMs inside | | engine-route-1 |
 | mutants caught | 26 of 30 and 14 of 20 | 26, 19 | 26, 19 | `make mutants` at f38f076 |
@@ -193,13 +190,12 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   enables some 62 capture registers of the job queue through an AND2 and a BUFx6f, where
   the plan has every engine port driven by or captured in a flop next to its pin. The RTL
   has not been changed for it.
-- Engine IR drop: VDD 0.412% against the engine's 0.4% share, worst at the clock delay
-  buffer delaybuf_10_clk; VSS passes (run engine-signoff-4). The M5 straps went from a 5.4 um
-  to a 2.7 um pitch (0.456% and 0.434% before). Wider or closer M6 straps over the band are
-  the next step, which needs the engine's floorplan and routing again.
-- Engine slew: 14 inputs in the copy unit at 0.352 to 0.355 ns against 0.32 ns at SS (run
-  engine-signoff-4), new with the closer M5 pitch. The ECO stage repairs hold but not slew;
-  a slew repair on the extracted parasitics before its routing is the next change.
+- Engine margins: VSS drop sits 0.004% under the engine's 0.4% share, at a BUFx24 of the
+  tree at the end of a row beside a symbol-table halo that the rail-end move left in place
+  (the cause is not traced), and setup has 8.2 ps (run engine-signoff-5).
+- The top's layout of record (top-route-7) holds the engine of engine-signoff-4, whose own
+  run failed ir and electrical, so the top's levels item stays open until a top is built
+  with the engine of engine-signoff-5.
 - The engine's flops and SRAMs span 89 ps at SS, over its 40 ps share of the 100 ps flat skew,
   and 7 of 19 SRAMs are outside 0 to 15 ps ahead of their flops (run engine-route-1).
 - Top scan: the four-state reset check of the top's final netlist reads scan_out[24]
@@ -251,16 +247,13 @@ installed.
 `build/` is not committed. Every build stage of both levels (`flow/scripts/stage.py`) runs
 again only when the content of its input files or its command changed, never because of a
 date, and keeps a stamp of those inputs in `build/*/stamps`. The engine's flow took 1 hour
-48 minutes to its routed database on eight threads (72 minutes of it detailed routing), its
-ECO stage 2 hours 6 minutes and its views 4 minutes, beside the top's build (run
-engine-signoff-4); its full sign-off took 24 minutes. The top (run top-route-7) took 23
+58 minutes to its routed database on eight threads (94 minutes of it detailed routing), its
+ECO stage 1 hour 52 minutes and its views 6 minutes, beside the top's sign-off (run
+engine-signoff-5); its full sign-off took 26 minutes. The top (run top-route-7) took 23
 minutes to place and 12 for its tree on four threads, then 12 for global routing with
 repair, 118 for detailed routing (five iterations, beside the engine's ECO stage) and 2 for
 the ECO stage on fourteen, and 15 for the final stage and GDS. Its sign-off without drc, lvs
-and the function and logic groups took 16 minutes on twelve cores (top-signoff-4), and drc
-alone 2 hours 36 minutes on eight on the layout before (top-drc-1). A run of `.ci/run` on a
-clean clone of commit 97ecbcf, with an empty HOME and the top's sign-off beside it, passed
-in 20 min 40 s; the aim is 20 minutes. The commits after it change only this README, the run
-records and `signoff/pending`.
+and the function and logic groups took 16 minutes on twelve cores (top-signoff-4), and its
+whole sign-off 2 hours 18 minutes on eight, 2 hours 12 minutes of it in drc (top-signoff-5).
 The figures in this README come from the runs named beside them, at the commits that
 `runs/runs.rst` gives.
