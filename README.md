@@ -25,10 +25,10 @@ and the clock in white. The pictures are written by `make engine-picture-routed`
 The engine is signed off: its full `signoff run` with `--record` (run engine-signoff-5, at
 2b035cd on the build of d8599bb) ends in SIGNOFF PASS, with setup at +8.2 ps, hold at
 +3.5 ps, IR drop at 0.342% on VDD and 0.396% on VSS against its 0.4% share, and no pin over
-the slew limit. Three changes made it pass. The clock buffers and inverters that stood
+the slew limit. Two changes made it pass. The clock buffers and inverters that stood
 between a row end beside a macro halo and the row's first M5 strap now move onto that strap
-pair after the tree is built, slew repair aims 15% below the limit, and the engine's timing
-views now limit the transition at every input pin to the kit's 320 ps. The top is not
+pair after the tree is built, and slew repair aims 15% below the limit. The engine's timing
+views now also limit the transition at every input pin to the kit's 320 ps. The top is not
 signed off, and no top layout holds this engine yet.
 
 The top (run top-route-7) was built with the floorplan's new grid (the engines' middle
@@ -66,8 +66,8 @@ views now give every input pin the kit's 320 ps transition limit, which the top'
 sign-off will then hold the wires to; at SS 223 engine input pins of the present top are
 over it. The repair stage's guards are each seen to fail in `make check` (see below).
 
-CI ran `.ci/run` with an empty HOME on a clean clone of the merge of this session's flow
-changes (the code of 0d2652d) and passed in 1,425 s (23 min 45 s, beside the engine's ECO
+CI ran `.ci/run` with an empty HOME on a clean clone of the merged flow changes (the code
+of 0d2652d) and passed in 1,425 s (23 min 45 s, beside the engine's ECO
 stage); the commits after it change only records, the pending list, the engine picture and
 this file.
 
