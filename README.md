@@ -66,10 +66,10 @@ views now give every input pin the kit's 320 ps transition limit, which the top'
 sign-off will then hold the wires to; at SS 223 engine input pins of the present top are
 over it. The repair stage's guards are each seen to fail in `make check` (see below).
 
-CI ran `.ci/run` with an empty HOME on a clean clone of the merged flow changes (the code
-of 0d2652d) and passed in 1,425 s (23 min 45 s, beside the engine's ECO
-stage); the commits after it change only records, the pending list, the engine picture and
-this file.
+CI ran `.ci/run` with an empty HOME on a clean clone of 8107452 and passed in 1,233 s
+(20 min 33 s, on an otherwise idle machine); the commits after it change only this file.
+A trial on the merged flow changes before the records (the code of 0d2652d) had passed in
+1,425 s beside the engine's ECO stage.
 
 RTL freeze: the RTL is frozen at commit 893ede7 (the engine's RTL has not changed since
 6f5af5e). That commit took the input lanes' load decision into a flop beside the beat
