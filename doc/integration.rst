@@ -32,8 +32,9 @@ Views
    * - Top netlist, SPEF, GDS
      - ``make top-synth`` to ``make top-final`` (``build/xhd_top/``)
      - ``6_final.odb`` and ``6_final.gds`` of the routed top after its ECO and final
-       stages; the repair stage after routing (``make top-eco-repair``) is not yet part of
-       the build
+       stages; the ECO stage swaps threshold-voltage twins on the routed database (no wire
+       changes), and the repair stage that adds cells after routing (``make
+       top-eco-repair``) is not part of the build
    * - Constraints
      - ``constraints/xhd_engine.sdc``, ``constraints/xhd_top.sdc``
      - one file a level, with the mode chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``)

@@ -100,12 +100,16 @@ top-route-run:
 top-eco:
 	$(TOP_STAGE) top-eco $(TOP_STAMPS)/eco -o $(TOP_BUILD)/routed.odb \
 	  -i $(TOP_CONFIG) $(TOP_SDC_FILE) $(TOP_BUILD)/routed_unfixed.odb $(TOP_ENGINE_VIEWS) \
-	     $(TOP_HOOK)/eco.tcl $(TOP_SCRIPT)/top_paths.tcl $(TOP_SCRIPT)/port_net_names.tcl \
+	     $(TOP_HOOK)/eco.tcl $(TOP_HOOK)/eco_swap.tcl $(TOP_HOOK)/eco_swap_lib.tcl \
+	     $(TOP_SCRIPT)/top_paths.tcl $(TOP_SCRIPT)/port_net_names.tcl \
 	  -- $(MAKE) --no-print-directory top-eco-run
 
+# eco.tcl renames the nets that kept a port's name and extracts; eco_swap.tcl then swaps
+# threshold voltages on that extraction, in a session of its own (see the script).
 top-eco-run:
 	cp $(TOP_BUILD)/routed_unfixed.odb $(TOP_RESULTS)/5_route_unfixed.odb
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb
 
 # Repair of the routed database that keeps the routed wires, not yet part of the build: the
