@@ -357,4 +357,56 @@ DRC counts are not available before routing.
      - 0 (drc on 1,402 of 7,008 windows)
      - OPEN: slack (hold), clocks, electrical, goals; IR 1.57%
 
+   * - top-eco-swap-1
+     - ``xhd_top``
+     - scripts of 7bba3ca before its last three steps, layout of top-route-9
+     - ECO stage (threshold-voltage swaps, no wire changed), final, GDS
+     - +30.0 (extracted)
+     - 0
+     - +7.7 at SS, -9.9 at FF (extracted)
+     - n/a
+     - 0 (router, unchanged)
+     - 158 cells swapped
+   * - top-signoff-8
+     - ``xhd_top``
+     - layout of top-eco-swap-1
+     - sign-off of slack, electrical, clocks and levels
+     - +30.0
+     - 0
+     - +7.7 at SS, +6.3 at TT, -1.8 at FF (2 endpoints)
+     - n/a
+     - n/a
+     - port skew passes; slew at 12 pins (SS); clock slew 61.5 ps (TT)
+   * - top-eco-swap-2
+     - ``xhd_top``
+     - 7bba3ca, layout of top-route-9
+     - ECO stage (threshold-voltage swaps, no wire changed), final, GDS
+     - +30.0 (extracted)
+     - 0
+     - +3.4 at SS, -9.9 at FF (3 input-port endpoints, extracted)
+     - n/a
+     - 0 (router, unchanged)
+     - 184 cells swapped
+   * - top-signoff-9
+     - ``xhd_top``
+     - 7bba3ca, layout of top-eco-swap-2
+     - sign-off of slack, electrical, clocks and levels
+     - +30.0
+     - 0
+     - +3.4 at SS, +6.3 at TT, +2.3 at FF
+     - n/a
+     - n/a
+     - hold and port skew pass; slew at 12 pins (SS); clock slew 61.4 ps (TT)
+
+   * - top-signoff-10
+     - ``xhd_top``
+     - 7bba3ca, layout of top-eco-swap-2
+     - whole sign-off with ``--record``
+     - +30.0
+     - 0
+     - +3.4 at SS, +6.3 at TT, +2.3 at FF
+     - n/a
+     - 0 (drc on 1,402 of 7,008 windows)
+     - OPEN: clocks (clock slew at TT), electrical (slew), goals; slack passes; IR 1.571%
+
 The records are in this folder, one a run, each named after its run.

@@ -20,11 +20,11 @@ xhd_top,core_area_um2,684374
 xhd_top,die_area_um2,684374
 xhd_top,excepted_endpoints,636
 xhd_top,exceptions,14
-xhd_top,hold_slack_ns,-0.017962
+xhd_top,hold_slack_ns,0.002324
 xhd_top,max_delays_ns,13.611
 xhd_top,period_ns,1.111
-xhd_top,power_mw,898.627
-xhd_top,setup_slack_ns,0.021554
+xhd_top,power_mw,898.635
+xhd_top,setup_slack_ns,0.030024
 xhd_top,synth_cells,18861
 xhd_top,timed_endpoints,28051
 xhd_top,wire_length_um,642578

@@ -15,7 +15,8 @@ along the top edge, and the pin cluster at its right end.
 
 ![routed top](doc/pictures/xhd_top_routed.png)
 
-The routed top (run top-route-9): the six engines (grey) on the L, the top's logic in the
+The routed top (run top-route-9; the ECO stage's threshold-voltage swaps of run
+top-eco-swap-2 moved no cell and no wire): the six engines (grey) on the L, the top's logic in the
 strips along the notch (45 um high and 31.6 um wide), signal wires coloured by layer from M2 (blue) to M7 (violet)
 and the clock in white. The pictures are written by `make engine-picture-routed` and
 `make top-picture`; the placed top is in `doc/pictures/xhd_top_placed.png` (run top-route-5).
@@ -43,38 +44,51 @@ fixes are in this layout: the top's four scan_out ports are gated with scan_en, 
 clock gate buffers were put back beside their gates. Global route repaired setup to 40 ps
 above zero and ended at +36.1 ps.
 
-Its whole `signoff run` with `--record` (run top-signoff-7, at 2c46394) ends in SIGNOFF
-OPEN: 25 groups pass, among them drc (on 1,402 of 7,008 windows), lvs, routing, ir (worst
-1.57%, 11.0 mV, against 1.6%), levels (the engine inside is the signed-off one), power
-(898.6 mW on the workload at TT), the function and logic groups, and setup (+21.6 ps at SS,
-against -67.0 ps on top-route-7). Open on their pending rows: hold (-18.0 ps at SS on 17
-endpoints, -6.5 ps at TT, -9.4 ps at FF on 55), slew (61 pins at SS), two clock items that
-passed on top-route-7 (the port-register skew on clk at SS, 68.2 ps against 55.6 ps, and the
-clock slew at TT, 62.1 ps against 60 ps) and the throughput goal (14.93 against the locked
-15). The top is therefore not signed off.
+The top's ECO stage now swaps cells for their threshold-voltage twins on the routed
+database and its extraction (`flow/xhd_top/eco_swap.tcl`, run top-eco-swap-2). In the kit's
+LEF the twins differ only in their implant layers, and the stage compares pins, size and
+the other obstructions before every swap, so no cell moves and no wire changes. On the
+routed wires the trunks and gated branches had come out up to 40 ps off the tree stage's
+estimate and long nets 20% slower than global route's: the stage slowed the tree of the
+input router's skid registers (267 registers a slot, whose mean arrival at SS had come
+53 ps before the top's mean), sped up the drivers of slow edges, slowed cells on short
+paths and, where a path had no slower twin left, moved the capture or launch clock's leaf
+buffers; 184 swaps in all, each judged on timing with guards on setup, hold and slew.
 
-The top's four-state reset check now passes on the final netlists of top-route-9 and
+Its whole `signoff run` with `--record` (run top-signoff-10, at 7bba3ca, on the layout of
+top-eco-swap-2) ends in SIGNOFF OPEN: 26 groups pass, among them slack (setup +30.0 ps at
+SS; hold +3.4 ps at SS, +6.3 ps at TT and +2.3 ps at FF, where top-signoff-7 read -18.0,
+-6.5 and -9.4 ps), drc (on 1,402 of 7,008 windows), lvs, routing, ir (VDD 1.571%, 11.0 mV,
+against 1.6%), levels (the engine inside is the signed-off one), power (898.6 mW on the
+workload at TT) and the function and logic groups. The port-register skew on clk now
+passes (44.8 ps at SS against 55.6 ps). Open on their pending rows: slew (12 pins over
+0.32 ns at SS, 3 at TT and 3 at FF, against 61, 8 and 3 before the swaps), clock slew at TT
+(61.4 ps at 5 clock pins of u_dispatch.command[4], against 60 ps) and the throughput goal
+(14.93 against the locked 15). The top is therefore not signed off.
+
+The top's four-state reset check passes on the final netlists of top-eco-swap-2 and
 engine-signoff-5 (585 output checks), as does the shift through all 28 chains (`make
 scan-shift scan-xcheck`).
 
 The project measurements on the flow's final databases of both levels (`make measure
-MEASURE_STAGE=flow`, layout top-route-9 with the engine of engine-signoff-5) pass
-utilization (54.1%), channels (10.04 um), SLVT share (22.2% and 3.5%), hold buffers (6.2%
+MEASURE_STAGE=flow`, layout top-eco-swap-2 with the engine of engine-signoff-5) pass
+utilization (54.1%), channels (10.04 um), SLVT share (22.2% and 3.6%), hold buffers (6.2%
 and 5.2% of cell area), the published latency (-5.3 ps at worst) and now flat setup
 (+8.0 ps at SS, against -223.9 ps on top-route-7): the engine views' 320 ps input transition
 limit left six buffers on the path from dispatch to u_engine5's cmd_valid, whose edge
-at the pin is now 107 ps instead of 1.15 ns. They miss flat hold (-21.4 ps at FF on 150
+at the pin is now 107 ps instead of 1.15 ns. They miss flat hold (-9.4 ps at FF on 126
 endpoints, from u_input_router.lane[2] into u_engine2's input skid registers, where the
-top's own sign-off with the engine view reads about -9 ps), flat insertion (665.7 ps at an
+top's own sign-off with the engine's timing view passes; -21.4 ps on 150 before the swap),
+flat insertion (665.7 ps at an
 SRAM clock pin of u_engine4) and skew (183.6 ps, 482.1 to 665.7 ps), and the clock budgets
 (u_engine4's clk pin 321.3 ps after the root against the trunk's 260 ps, 344.3 ps port to
 sink in u_engine4 against 300 ps, 99.0 ps within u_engine0 against 40 ps). The repair
 stage's guards are each seen to fail in `make check` (see below).
 
-CI ran `.ci/run` with an empty HOME on a clean clone of b5ebcac and passed in 1,329 s
-(22 min 9 s, at a lowered priority beside the top's placement and a trial global route); the
-commits after it change only the run records, the pending list, the top's picture, the
-specification's outline and this file.
+CI ran `.ci/run` with an empty HOME on a clean clone of 7bba3ca (the ECO stage's swaps and
+their guard test) and passed in 1,614 s (26 min 54 s, at a lowered priority beside the top's
+whole sign-off and the project measurements); the commits after it change only the run
+records, the pending list and this file.
 
 RTL freeze: the RTL is frozen at commit 893ede7 (the engine's RTL has not changed since
 6f5af5e). That commit took the input lanes' load decision into a flop beside the beat
@@ -89,10 +103,10 @@ test.
 | testbenches (engine 6 runs, top 12 runs) | pass |
 | mutants | engine 26 of 30 and 19 of 20, top 26 of 30 and 19 of 20 (`make mutants` at f38f076); both at the bar of 26 of 30 with no margin |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
-| scan | four chains an engine and the top's four, stitched by location; on the final netlists of top-route-9 and engine-signoff-5 the shift through all 28 chains and both four-state reset checks pass (`make scan-shift scan-xcheck`) |
+| scan | four chains an engine and the top's four, stitched by location; on the final netlists of top-eco-swap-2 and engine-signoff-5 the shift through all 28 chains and both four-state reset checks pass (`make scan-shift scan-xcheck`) |
 | engine layout | M5 straps at 2.7 um, clock cells off the rail ends; routed, ECO (scan_out gates and buffers, 2 hold buffers, every signal net rerouted), GDS and views per corner with input transition limits; full sign-off passes (engine-signoff-5) |
-| top layout | notch edge at 261.63 um, tree fixes, routed with no violation, GDS (top-route-9, with the engine of engine-signoff-5); whole sign-off with `--record` (top-signoff-7) passes 25 groups, setup and levels among them, and leaves hold, slew, two clock items and the goal open on their rows; the repair stage that keeps the routed wires is not in the build |
-| project measurements (`make measure`) | on the flow's final databases of both levels (`MEASURE_STAGE=flow`, top-route-9 and engine-signoff-5): utilization, channels, SLVT share, hold buffers, the published latency and flat setup pass; flat hold, flat insertion and skew and the clock budgets miss |
+| top layout | notch edge at 261.63 um, tree fixes, routed with no violation (top-route-9, with the engine of engine-signoff-5), threshold-voltage swaps in the ECO stage, GDS (top-eco-swap-2); whole sign-off with `--record` (top-signoff-10) passes 26 groups, slack (setup and hold) and levels among them, and leaves slew at 12 pins, clock slew at TT and the goal open on their rows; the repair stage that adds cells after routing is not in the build |
+| project measurements (`make measure`) | on the flow's final databases of both levels (`MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5): utilization, channels, SLVT share, hold buffers, the published latency and flat setup pass; flat hold, flat insertion and skew and the clock budgets miss |
 
 ## Targets against results
 
@@ -101,51 +115,44 @@ Figures name the run that made them; runs are recorded in `runs/`. Slacks are at
 
 | target | limit | `xhd_engine` | `xhd_top` | source |
 |---|---|---|---|---|
-| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +21.6 ps | engine-signoff-5; top-signoff-7 |
-| hold slack, FF | not negative | +3.5 ps | -9.4 ps, 55 endpoints (miss; also -18.0 ps at SS on 17 and -6.5 ps at TT on 2) | engine-signoff-5; top-signoff-7 |
-| flat timing, both levels in one session | not negative | | setup +8.0 ps; hold -21.4 ps at FF (150 endpoints) (miss) | `make measure MEASURE_STAGE=flow`, top-route-9 and engine-signoff-5 |
+| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +30.0 ps | engine-signoff-5; top-signoff-10 |
+| hold slack, FF | not negative | +3.5 ps | +2.3 ps (+3.4 ps at SS, +6.3 ps at TT) | engine-signoff-5; top-signoff-10 |
+| flat timing, both levels in one session | not negative | | setup +8.0 ps; hold -9.4 ps at FF (126 endpoints) (miss) | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
 | sustained throughput per engine | 2.5 bytes a cycle (2.0 at a copy width of 8) | 2.724 | 2.585 (slowest engine) | `make bench` at f38f076 |
 | sustained throughput, six engines | 15 bytes a cycle (12 at a copy width of 8) | | 14.93 | `make bench` at f38f076 |
 | cells | 24,000 engine, 14,000 top (planned) | 27,228 synthesized | 18,867 of its own at synthesis | engine-signoff-2; top-route-2 |
-| partition utilization | at least 52% | 54.1% | | `make measure MEASURE_STAGE=flow`, top-route-9 and engine-signoff-5 |
-| channels between partitions | at most 12 um | | 10.04 um | `make measure MEASURE_STAGE=flow`, top-route-9 and engine-signoff-5 |
-| SLVT share of cells | at most 32% | 22.2% | 3.5% | `make measure MEASURE_STAGE=flow`, top-route-9 and engine-signoff-5 |
-| hold-buffer area | under 10% of cell area | 6.2% | 5.2% | `make measure MEASURE_STAGE=flow`, top-route-9 and engine-signoff-5 |
+| partition utilization | at least 52% | 54.1% | | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
+| channels between partitions | at most 12 um | | 10.04 um | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
+| SLVT share of cells | at most 32% | 22.2% | 3.6% | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
+| hold-buffer area | under 10% of cell area | 6.2% | 5.2% | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
 | global-route overflow | 0 | 0 | 0 (after 17 extra iterations) | engine-signoff-5; top-route-9 |
-| router and DRC violations | 0 | 0 and 0 (drc on 106 of 529 windows) | 0 after the router's fifth iteration; 0 in drc on 1,402 of 7,008 windows | engine-signoff-5; top-route-9; top-signoff-7 |
-| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | 1.57% (11.0 mV) at worst, within | engine-signoff-5; top-signoff-7 |
-| flat clock insertion, skew | 600 ps, 100 ps | engine alone: 266 ps mean latency at SS, sinks 230 to 321 ps (engine-signoff-5) | 665.7 ps at SS, skew 183.6 ps (482.1 to 665.7 ps) (miss) | `make measure MEASURE_STAGE=flow`, top-route-9 and engine-signoff-5 |
-| published engine latency against flat | within 25 ps | | -5.3 ps at worst (u_engine3 at FF) | `make measure MEASURE_STAGE=flow`, top-route-9 and engine-signoff-5 |
+| router and DRC violations | 0 | 0 and 0 (drc on 106 of 529 windows) | 0 after the router's fifth iteration; 0 in drc on 1,402 of 7,008 windows | engine-signoff-5; top-route-9; top-signoff-10 |
+| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571% (11.0 mV), VSS 1.209%, within | engine-signoff-5; top-signoff-10 |
+| flat clock insertion, skew | 600 ps, 100 ps | engine alone: 266 ps mean latency at SS, sinks 230 to 321 ps (engine-signoff-5) | 665.7 ps at SS, skew 183.6 ps (482.1 to 665.7 ps) (miss) | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
+| published engine latency against flat | within 25 ps | | -5.3 ps at worst (u_engine3 at FF) | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 SRAMs inside | | engine-route-1 |
 | mutants caught | 26 of 30 and 14 of 20 | 26, 19 | 26, 19 | `make mutants` at f38f076 |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | engine-signoff-2; `make coverage-top` at 893ede7 |
 
 Misses and open items (each sign-off item is also in `signoff/pending`):
-- Top hold: -18.0 ps at SS on 17 endpoints, -6.5 ps at TT on 2 and -9.4 ps at FF on 55
-  (runs top-signoff-6 and top-signoff-7, layout top-route-9), spread over scan inputs
-  behind dispatch and the input router, the merge's output registers, AHB register inputs
-  and the input lanes' wires into u_engine2. The global route's repair had ended at
-  +5.0 ps; on the routed wires the near-zero paths came out up to 23 ps worse. Setup now
-  passes at +21.6 ps, where top-route-7 read -67.0 ps in the merge's output select: global
-  route repaired to 40 ps above zero (+36.1 ps). The build's ECO stage keeps its repair
-  off, so these misses stand as routed. On an earlier layout (top-route-6, -7.3 ps and
-  -1.0 ps) the repair stage (`make top-eco-repair`) with the flow's
-  dont-use list, on its own extraction, brought setup to +12.4 ps with six resized cells
-  (three threshold-voltage swaps) and three pin swaps and hold to +4.0 ps with 21 buffers,
-  and repaired 208 slew misses (at a 15% margin) with 131 buffers and 55 resized cells; on
-  its routed layout the final stage read setup -34.1 ps (38 endpoints, worst dispatch's
-  held word into engine 4's command register) and hold -3.6 ps (run top-eco-repair-3). The
-  repaired nets' routed wires are longer than the repair allowed for. The stage has not
-  been run on top-route-9; it takes about two and a half hours on twelve threads.
-- Top clocks after routing: the port registers on clk spread 68.2 ps at SS against the
-  55.6 ps limit (117 of 854 over, earliest u_input_router.skid[0].word[70] at 459.4 ps
-  against a mean of 527.6 ps), and 7 clock pins reach 62.1 ps at TT against 60 ps (run
-  top-signoff-6); both passed on top-route-7. The tree stage had put the top's register
-  groups at 532.4 to 575.3 ps and the engines' clk pins at 266 to 296 ps at SS; the final
-  stage's report reads the registers at 494.1 to 618.6 ps and the pins at 235.8
-  (u_engine3) to 315.3 ps (u_engine4). The routed trunks and gated branches differ from
-  the tree stage's estimate by up to 40 ps, and nothing balances the tree again after
-  routing.
+- Top hold passes at every corner since the ECO stage's swaps (run top-signoff-9 on layout
+  top-eco-swap-2: +3.4 ps at SS, +6.3 ps at TT, +2.3 ps at FF), where the routed layout of
+  top-route-9 read -18.0, -6.5 and -9.4 ps (top-signoff-7). Setup rose from +21.6 to
+  +30.0 ps. The margins are small: the FF figure is an input-port path (scan_in[11] into
+  u_engine2) through one R buffer, which no swap can slow further, and the flow's own FF
+  corner reads it at -9.9 ps. The repair stage that adds cells after routing (`make
+  top-eco-repair`) is not in the build: on an earlier layout (top-route-6) it repaired
+  setup and hold on its own extraction, but its routed wires were longer than it allowed
+  for and the final stage read setup -34.1 ps (run top-eco-repair-3); it takes about two
+  and a half hours on twelve threads and has not been run on top-route-9.
+- Top clock slew at TT: 5 clock pins of u_dispatch.command[4] reach 61.4 ps against 60 ps
+  (top-signoff-9). Their leaf buffer (BUFx12f) and the BUFx8 above it are SL already, so a
+  swap cannot sharpen the edge further; a wider or added buffer changes wires. The stage's
+  TT corner (the kit's TT Liberty on the flow's single extraction) read these pins under
+  57 ps, about 4 ps under sign-off. The port registers on clk now spread 44.8 ps at SS
+  against 55.6 ps (68.2 ps before the swap): the routed trunks and gated branches had come
+  out up to 40 ps off the tree stage's estimate, and the swap slowed the skid registers'
+  tree, which had come earliest.
 - Routing the repair: an incremental detailed route of the unchanged top (every net with
   its wires) was no quicker than a full route: 10% of its first iteration after 15 minutes
   on six threads, with 263 violations. The repair stage therefore holds every
@@ -173,23 +180,24 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   2.0 um M8 and M9 straps, against 3.39% before (top-signoff-2). The whole run top-signoff-5
   reads VDD at 1.57% (11.0 mV at u_engine0's pins) and VSS at 1.22%, where the partial run
   top-signoff-4 on the same layout read VDD at 0.86%; the difference has not been traced, and
-  the margin is 0.03%.
-- Top slew: 61 pins over the 0.32 ns limit at SS, worst 0.415 ns at place10319/A and
-  0.412 ns at place13443/A, 8 at TT and 3 at FF (run top-signoff-6, layout top-route-9;
-  81, 7 and 4 on top-route-7). Global route's repair had left 2 pins over (0.338 ns); the
-  rest appear on the routed wires.
+  the margin is 0.03% (VDD 1.571% and VSS 1.209% on top-eco-swap-2, run top-signoff-10).
+- Top slew: 12 pins over the 0.32 ns limit at SS, worst 0.365 ns at place13443/A and
+  0.355 ns at place9902/A, 3 at TT and 3 at FF (run top-signoff-9, layout top-eco-swap-2;
+  61, 8 and 3 on top-route-9). Their drivers are SL after the swap; the rest needs a wider
+  driver or a buffer, and so new wires. Global route's repair had left 2 pins over
+  (0.338 ns); the others appeared on the routed wires.
 - Flat clock: insertion 665.7 ps at SS against 600 (at the clock pin of u_engine4's channel
   0 bank 0 SRAM) and skew 183.6 ps against 100 (482.1 to 665.7 ps). u_engine4's clk pin
   comes 321.3 ps after the root (trunk budget 260 ps) and u_engine3's at 241.3 ps, the
   port-to-sink delay in u_engine4 reaches 344.3 ps (budget 300 ps), and u_engine0's flops and
   SRAMs span 99.0 ps against the engine's 40 ps, its flops alone 56.6 ps (`make measure
-  MEASURE_STAGE=flow` on the final databases of top-route-9 and engine-signoff-5; 642.1 and
-  157.0 ps on top-route-7). The engine publishes a mean latency of 266 ps at SS, but its
+  MEASURE_STAGE=flow` on the final databases of top-eco-swap-2 and engine-signoff-5, as on
+  top-route-9; 642.1 and 157.0 ps on top-route-7). The engine publishes a mean latency of 266 ps at SS, but its
   sinks reach from 230 to 321 ps after its pin, so balancing the pins to the mean cannot
   keep the flat figures inside the budgets; the top's own registers reach 618.6 ps.
-- Flat hold: -21.4 ps at FF on 150 endpoints, from u_input_router.lane[2]'s word registers
-  into u_engine2's input skid registers (`make measure`, as above), where the top's own
-  sign-off with the engine's timing view reads about -9 ps. Flat setup now passes at
+- Flat hold: -9.4 ps at FF on 126 endpoints, from u_input_router.lane[2]'s word registers
+  into u_engine2's input skid registers (`make measure`, as above; -21.4 ps on 150 before
+  the swap), where the top's own sign-off with the engine's timing view passes. Flat setup now passes at
   +8.0 ps: with the engine views' 320 ps input transition limit the repair left six buffers
   on the path from dispatch to u_engine5's cmd_valid (its edge at the pin is 107 ps,
   against 1.15 ns and a flat setup of -223.9 ps on top-route-7).
@@ -231,11 +239,11 @@ installed.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run`): model self-tests, a regeneration check of `tests/cases/`, both testbenches, mutants and coverage under `signoff run --only`, beside the engine flow through global placement with scan stitching and its floorplan and scan check, engine views of that placement, top synthesis, and `signoff run --early` at both levels |
-| `make check` | model self-tests, case regeneration check, the flow-stage test (`tests/flow/stage_test.sh`), the repair stage's guard tests (`tests/flow/eco_report_test.tcl`, `eco_hold_test.py`, `eco_held_test.tcl`, `eco_route_make_test.sh`) and both testbenches |
+| `make check` | model self-tests, case regeneration check, the flow-stage test (`tests/flow/stage_test.sh`), the repair stage's guard tests (`tests/flow/eco_report_test.tcl`, `eco_hold_test.py`, `eco_held_test.tcl`, `eco_route_make_test.sh`), the swap's footprint guard test (`tests/flow/eco_swap_test.tcl`) and both testbenches |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make engine-final engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views (one corner a session) and abstract |
 | `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS |
-| `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before |
+| `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before; `top-eco` swaps threshold-voltage twins on the routed database (`flow/xhd_top/eco_swap.tcl`, its swaps and what is left in `5_eco_swaps.txt` among the reports) |
 | `make top-eco-repair`, then `make top-final TOP_ROUTED=build/xhd_top/repaired.odb` | the repair after routing that keeps the routed wires, with its routing in up to five passes, each a session of its own, until one writes the routed database (`make top-eco-repair-route TOP_ECO_FIRST_PASS=N` resumes at pass N); not part of the build (run top-eco-repair-3) |
 | `make top-picture` | the routed top's picture, `doc/pictures/xhd_top_routed.png`, from its final DEF |
 | `make signoff` | both levels from a clean checkout to GDS (`make signoff-build`, the engine's ECO included), full `signoff run` of each, `scan-shift`, `scan-xcheck` and `measure`; fails at the end if any step failed |
@@ -249,9 +257,10 @@ date, and keeps a stamp of those inputs in `build/*/stamps`. The engine's flow t
 ECO stage 1 hour 52 minutes and its views 6 minutes, beside the top's sign-off (run
 engine-signoff-5); its full sign-off took 26 minutes. The top (run top-route-9) took 22
 minutes to place and 12 for its tree on four threads, then 27 for global routing with
-repair (17 extra iterations), 76 for detailed routing (five iterations) and 1 for the ECO
-stage on fourteen, and 10 for the final stage and GDS. Its partial sign-off of slack,
-electrical, clocks and levels took 6 minutes on fourteen cores (top-signoff-6), and its
-whole sign-off 1 hour 20 minutes on twelve, 1 hour 20 minutes of it in drc (top-signoff-7).
+repair (17 extra iterations), 76 for detailed routing (five iterations) and, with the
+swaps of run top-eco-swap-2, about 10 for the ECO stage on fourteen, and 10 for the final
+stage and GDS. Its partial sign-off of slack, electrical, clocks and levels took 8 minutes
+on fourteen cores (top-signoff-9), and its whole sign-off 1 hour 40 minutes on twelve,
+1 hour 37 minutes of it in drc, beside the measurements and a CI trial (top-signoff-10).
 The figures in this README come from the runs named beside them, at the commits that
 `runs/runs.rst` gives.
