@@ -81,6 +81,7 @@ stage-test:
 	FLOW_HOME=$(FLOW_HOME) openroad -python -exit tests/flow/eco_hold_test.py
 	bash tests/flow/eco_route_make_test.sh
 	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash tests/flow/eco_swap_test.tcl
+	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash tests/flow/eco_slew_test.tcl
 
 check: model-test cases-check stage-test bench
 

@@ -22,7 +22,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(XHD_ROOT) -f $(FLOW_HOME)/Makefile 
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-repair top-picture top-clean \
-	top-synth-run top-floorplan-run top-place-run top-cts-run top-route-run top-eco-run top-eco-repair-run top-eco-repair-route top-final-run
+	top-synth-run top-floorplan-run top-place-run top-cts-run top-route-run top-eco-run top-eco-slew-route top-eco-route-passes top-eco-repair-run top-eco-repair-route top-final-run
 
 # stages
 # Each stage restarts from the saved database of the one before and runs again only when
@@ -100,17 +100,39 @@ top-route-run:
 top-eco:
 	$(TOP_STAGE) top-eco $(TOP_STAMPS)/eco -o $(TOP_BUILD)/routed.odb \
 	  -i $(TOP_CONFIG) $(TOP_SDC_FILE) $(TOP_BUILD)/routed_unfixed.odb $(TOP_ENGINE_VIEWS) \
-	     $(TOP_HOOK)/eco.tcl $(TOP_HOOK)/eco_swap.tcl $(TOP_HOOK)/eco_swap_lib.tcl \
+	     $(addprefix $(TOP_HOOK)/,eco.tcl eco_slew.tcl eco_slew_extract.tcl eco_hold.py eco_route.tcl \
+	       eco_report.tcl eco_held.tcl eco_dont_use.tcl route_pre.tcl eco_slew_lib.tcl eco_swap.tcl eco_swap_lib.tcl) \
 	     $(TOP_SCRIPT)/top_paths.tcl $(TOP_SCRIPT)/port_net_names.tcl \
 	  -- $(MAKE) --no-print-directory top-eco-run
 
-# eco.tcl renames the nets that kept a port's name and extracts; eco_swap.tcl then swaps
-# threshold voltages on that extraction, in a session of its own (see the script).
+# eco.tcl renames the nets that kept a port's name and extracts; eco_swap.tcl swaps
+# threshold voltages on that extraction, in a session of its own; eco_slew.tcl then puts
+# repeaters on the wires whose slew the swaps left over its limits, and when it does, the
+# nets that they split are routed again (eco_hold.py and eco_route.tcl, as for the repair
+# stage), the database is extracted again (eco_slew_extract.tcl) and the swaps run a second
+# time on that extraction (see the scripts).
 top-eco-run:
 	cp $(TOP_BUILD)/routed_unfixed.odb $(TOP_RESULTS)/5_route_unfixed.odb
+	rm -f $(TOP_RESULTS)/5_4_eco_edit.odb $(TOP_RESULTS)/5_4_eco_edit.def
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew
+	if [ -f $(TOP_RESULTS)/5_4_eco_edit.odb ]; then \
+	  $(MAKE) --no-print-directory top-eco-slew-route && \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) TOP_SWAP_PASS=2 run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco_swap.tcl \
+	    RUN_LOG_NAME_STEM=5_8_eco_swap2 || exit 1; \
+	fi
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb
+
+# the nets that eco_slew.tcl split, routed with the others held, then the extraction
+top-eco-slew-route:
+	RESULTS_DIR=$(TOP_RESULTS) $(or $(OPENROAD_EXE),openroad) -python -exit $(TOP_HOOK)/eco_hold.py \
+	  > $(TOP_BUILD)/logs/asap7/xhd_top/base/5_4_eco_hold.log 2>&1
+	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_pass*.odb
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) ECO_ROUTE_PASS=1 run RUN_SCRIPT=$(TOP_HOOK)/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_route1
+	$(MAKE) --no-print-directory top-eco-route-passes
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_HOOK)/eco_slew_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_slew_extract
 
 # Repair of the routed database that keeps the routed wires, not yet part of the build: the
 # database and its SPEF (eco_extract.tcl), the edits and repair (eco_repair.tcl), the nets
@@ -143,19 +165,20 @@ top-eco-repair-run:
 # resumes a stopped stage from the database of the pass before it
 TOP_ECO_FIRST_PASS ?= 2
 
-top-eco-repair-route:
-	rm -f $(TOP_RESULTS)/5_route.odb
+top-eco-repair-route: top-eco-route-passes
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/repaired.odb
+
+top-eco-route-passes:
 	pass=$(TOP_ECO_FIRST_PASS); \
 	while [ ! -f $(TOP_RESULTS)/5_route.odb ]; do \
 	  if [ ! -f $(TOP_RESULTS)/5_4_eco_pass$$((pass - 1)).odb ]; then \
-	    echo "top-eco-repair-route: no database of pass $$((pass - 1))"; exit 1; \
+	    echo "top-eco-route-passes: no database of pass $$((pass - 1))"; exit 1; \
 	  fi; \
 	  rm -f $(TOP_RESULTS)/5_4_eco_pass$$pass.odb; \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) ECO_ROUTE_PASS=$$pass run \
 	    RUN_SCRIPT=$(TOP_HOOK)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route$$pass || exit 1; \
 	  pass=$$((pass + 1)); \
 	done
-	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/repaired.odb
 
 # the routed database that the final stage finishes
 TOP_ROUTED ?= $(TOP_BUILD)/routed.odb

@@ -16,9 +16,9 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 # extracted parasitics of each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route_unfixed.spef
+write_spef $::env(RESULTS_DIR)/5_route_eco.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_unfixed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
 }
 top_timing_summary $::env(REPORTS_DIR)/5_eco_before.txt
 set setup_worst [sta::worst_slack_cmd max]

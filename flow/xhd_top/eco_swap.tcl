@@ -20,7 +20,8 @@
 #  5. hold by the capture clock, for what step 4 left (see there);
 #  6. hold by the launch clock, for what step 5 left (see there).
 # Every swap, and each hold miss that is left, is listed in 5_eco_swaps.txt; timing before and after is in 5_eco_swap_before.txt
-# and 5_eco_swap_after.txt.
+# and 5_eco_swap_after.txt (with _2 before .txt in the second pass, after the repeaters of
+# eco_slew.tcl, which reads the SPEF of the first: the swaps keep every footprint).
 
 # The SPEF read below belongs to the database that eco.tcl wrote before its own repair.
 if {[info exists ::env(TOP_ECO_REPAIR)] && $::env(TOP_ECO_REPAIR) eq "1"} {
@@ -37,7 +38,7 @@ set_propagated_clock [all_clocks]
 source $::env(XHD_ROOT)/flow/scripts/top_paths.tcl
 source $::env(XHD_ROOT)/flow/xhd_top/eco_swap_lib.tcl
 foreach corner {slow fast typ} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_unfixed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route_eco.spef
 }
 
 proc env_or {name default} {
@@ -52,8 +53,11 @@ set slew_limit [env_or TOP_SWAP_SLEW 310]
 set hold_margin [env_or TOP_SWAP_HOLD_MARGIN 3]
 set setup_margin [env_or TOP_SWAP_SETUP_MARGIN 10]
 
-top_timing_summary $::env(REPORTS_DIR)/5_eco_swap_before.txt
-set log [open $::env(REPORTS_DIR)/5_eco_swaps.txt w]
+# The stage runs the swaps a second time after the slew repeaters of eco_slew.tcl, with
+# TOP_SWAP_PASS 2, whose reports take that number.
+set pass_tag [expr {[env_or TOP_SWAP_PASS 1] == 1 ? "" : "_[env_or TOP_SWAP_PASS 1]"}]
+top_timing_summary $::env(REPORTS_DIR)/5_eco_swap_before$pass_tag.txt
+set log [open $::env(REPORTS_DIR)/5_eco_swaps$pass_tag.txt w]
 set swaps 0
 
 proc master_of {inst} {
@@ -495,5 +499,5 @@ foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoin
 }
 close $log
 utl::info FLW 86 "swap: $swaps cells swapped"
-top_timing_summary $::env(REPORTS_DIR)/5_eco_swap_after.txt
+top_timing_summary $::env(REPORTS_DIR)/5_eco_swap_after$pass_tag.txt
 orfs_write_db $::env(RESULTS_DIR)/[env_or TOP_SWAP_OUT 5_route.odb]

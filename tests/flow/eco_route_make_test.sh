@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# the guard of top-eco-repair-route (flow/xhd_top.mk) on a results folder that holds no
-# database of the pass before
+# the guard of the ECO's routing passes (top-eco-route-passes in flow/xhd_top.mk, run here
+# by top-eco-repair-route) on a results folder that holds no database of the pass before
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$(mktemp -d)
@@ -39,7 +39,7 @@ output=$(cd "$work" && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL PATH="$work/bin:$
 status=$?
 expect "no database of pass 1 stops the target" yes "$([ "$status" -ne 0 ] && echo yes || echo no)"
 expect "no database of pass 1: message" yes \
-  "$(grep -q '^top-eco-repair-route: no database of pass 1$' <<< "$output" && echo yes || echo no)"
+  "$(grep -q '^top-eco-route-passes: no database of pass 1$' <<< "$output" && echo yes || echo no)"
 expect "flow and openroad not started" no "$([ -e "$work/started" ] && echo yes || echo no)"
 expect "results and build folders left empty" "" "$(find "$work/results" "$work/build" -mindepth 1 -print -quit)"
 
