@@ -408,5 +408,35 @@ DRC counts are not available before routing.
      - n/a
      - 0 (drc on 1,402 of 7,008 windows)
      - OPEN: clocks (clock slew at TT), electrical (slew), goals; slack passes; IR 1.571%
+   * - top-eco-slew-1
+     - ``xhd_top``
+     - working tree of 46b62fc but one rule, layout of top-route-9
+     - ECO stage with repeaters (stopped before its final stage)
+     - +29.0 (extracted)
+     - 0
+     - +3.4 at SS, -10.0 at FF (3 input-port endpoints, extracted)
+     - n/a
+     - 0 after two routing passes
+     - 23 repeaters; one pin left at 0.371 ns
+   * - top-eco-slew-2
+     - ``xhd_top``
+     - 46b62fc, layout of top-route-9
+     - ECO stage (swaps, 23 repeaters on 46 rerouted nets, second swaps), final, GDS
+     - +28.0 (extracted)
+     - 0
+     - +3.4 at SS, -10.0 at FF (3 input-port endpoints, extracted)
+     - n/a
+     - 0 after two routing passes
+     - no pin over the slew limit
+   * - top-signoff-11
+     - ``xhd_top``
+     - 46b62fc, layout of top-eco-slew-2
+     - sign-off of slack, electrical, clocks and levels
+     - +28.0
+     - 0
+     - +3.4 at SS, +6.7 at TT, +2.2 at FF
+     - n/a
+     - n/a
+     - slew (worst 0.310 ns) and clock slew (53.9 ps at TT) pass; levels needs the engine's record beside it
 
 The records are in this folder, one a run, each named after its run.

@@ -15,8 +15,8 @@ along the top edge, and the pin cluster at its right end.
 
 ![routed top](doc/pictures/xhd_top_routed.png)
 
-The routed top (run top-route-9; the ECO stage's threshold-voltage swaps of run
-top-eco-swap-2 moved no cell and no wire): the six engines (grey) on the L, the top's logic in the
+The routed top (run top-route-9 after the ECO stage of run top-eco-slew-2: threshold-voltage
+swaps, which moved no cell and no wire, and 23 repeaters on long wires): the six engines (grey) on the L, the top's logic in the
 strips along the notch (45 um high and 31.6 um wide), signal wires coloured by layer from M2 (blue) to M7 (violet)
 and the clock in white. The pictures are written by `make engine-picture-routed` and
 `make top-picture`; the placed top is in `doc/pictures/xhd_top_placed.png` (run top-route-5).
@@ -55,6 +55,18 @@ input router's skid registers (267 registers a slot, whose mean arrival at SS ha
 paths and, where a path had no slower twin left, moved the capture or launch clock's leaf
 buffers; 184 swaps in all, each judged on timing with guards on setup, hold and slew.
 
+What the swaps could not fix were long wires: 150 to 210 um across the corner of the L on
+M4 to M7 behind drivers already SL (up to BUFx16f), and a clock leaf of 59 um on M3 to
+seven flops of u_dispatch.command[4]; their resistance made the slew. The ECO stage now puts
+a repeater on each such wire after the swaps (`flow/xhd_top/eco_slew.tcl`, run
+top-eco-slew-2): a BUFx6f on 22 data nets with a load over 0.31 ns at some corner and a
+BUFx4f halfway down the clock leaf, each halfway along the L-shaped path round the core's
+corner. Only the 46 nets that they split are routed again, with every other net held as a
+special net (the repair stage's routing passes: two, 27 minutes); the database is
+extracted again and the swaps run a second time. No pin is left over the slew limit
+(worst 0.310 ns at SS), the clock pins reach 53.9 ps at TT, and setup moved from +30.0 to
++28.0 ps (partial sign-off top-signoff-11).
+
 Its whole `signoff run` with `--record` (run top-signoff-10, at 7bba3ca, on the layout of
 top-eco-swap-2) ends in SIGNOFF OPEN: 26 groups pass, among them slack (setup +30.0 ps at
 SS; hold +3.4 ps at SS, +6.3 ps at TT and +2.3 ps at FF, where top-signoff-7 read -18.0,
@@ -66,22 +78,22 @@ passes (44.8 ps at SS against 55.6 ps). Open on their pending rows: slew (12 pin
 (61.4 ps at 5 clock pins of u_dispatch.command[4], against 60 ps) and the throughput goal
 (14.93 against the locked 15). The top is therefore not signed off.
 
-The top's four-state reset check passes on the final netlists of top-eco-swap-2 and
+The top's four-state reset check passes on the final netlists of top-eco-slew-2 and
 engine-signoff-5 (585 output checks), as does the shift through all 28 chains (`make
 scan-shift scan-xcheck`).
 
 The project measurements on the flow's final databases of both levels (`make measure
-MEASURE_STAGE=flow`, layout top-eco-swap-2 with the engine of engine-signoff-5) pass
+MEASURE_STAGE=flow`, layout top-eco-slew-2 with the engine of engine-signoff-5) pass
 utilization (54.1%), channels (10.04 um), SLVT share (22.2% and 3.6%), hold buffers (6.2%
 and 5.2% of cell area), the published latency (-5.3 ps at worst) and now flat setup
 (+8.0 ps at SS, against -223.9 ps on top-route-7): the engine views' 320 ps input transition
 limit left six buffers on the path from dispatch to u_engine5's cmd_valid, whose edge
-at the pin is now 107 ps instead of 1.15 ns. They miss flat hold (-9.4 ps at FF on 126
+at the pin is now 107 ps instead of 1.15 ns. They miss flat hold (-8.8 ps at FF on 119
 endpoints, from u_input_router.lane[2] into u_engine2's input skid registers, where the
-top's own sign-off with the engine's timing view passes; -21.4 ps on 150 before the swap),
-flat insertion (665.7 ps at an
-SRAM clock pin of u_engine4) and skew (183.6 ps, 482.1 to 665.7 ps), and the clock budgets
-(u_engine4's clk pin 321.3 ps after the root against the trunk's 260 ps, 344.3 ps port to
+top's own sign-off with the engine's timing view passes; -21.4 ps on 150 before the swaps),
+flat insertion (664.3 ps at an
+SRAM clock pin of u_engine4) and skew (182.5 ps, 481.7 to 664.3 ps), and the clock budgets
+(u_engine4's clk pin 319.9 ps after the root against the trunk's 260 ps, 344.3 ps port to
 sink in u_engine4 against 300 ps, 99.0 ps within u_engine0 against 40 ps). The repair
 stage's guards are each seen to fail in `make check` (see below).
 
@@ -103,10 +115,10 @@ test.
 | testbenches (engine 6 runs, top 12 runs) | pass |
 | mutants | engine 26 of 30 and 19 of 20, top 26 of 30 and 19 of 20 (`make mutants` at f38f076); both at the bar of 26 of 30 with no margin |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
-| scan | four chains an engine and the top's four, stitched by location; on the final netlists of top-eco-swap-2 and engine-signoff-5 the shift through all 28 chains and both four-state reset checks pass (`make scan-shift scan-xcheck`) |
+| scan | four chains an engine and the top's four, stitched by location; on the final netlists of top-eco-slew-2 and engine-signoff-5 the shift through all 28 chains and both four-state reset checks pass (`make scan-shift scan-xcheck`) |
 | engine layout | M5 straps at 2.7 um, clock cells off the rail ends; routed, ECO (scan_out gates and buffers, 2 hold buffers, every signal net rerouted), GDS and views per corner with input transition limits; full sign-off passes (engine-signoff-5) |
 | top layout | notch edge at 261.63 um, tree fixes, routed with no violation (top-route-9, with the engine of engine-signoff-5), threshold-voltage swaps in the ECO stage, GDS (top-eco-swap-2); whole sign-off with `--record` (top-signoff-10) passes 26 groups, slack (setup and hold) and levels among them, and leaves slew at 12 pins, clock slew at TT and the goal open on their rows; the repair stage that adds cells after routing is not in the build |
-| project measurements (`make measure`) | on the flow's final databases of both levels (`MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5): utilization, channels, SLVT share, hold buffers, the published latency and flat setup pass; flat hold, flat insertion and skew and the clock budgets miss |
+| project measurements (`make measure`) | on the flow's final databases of both levels (`MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5): utilization, channels, SLVT share, hold buffers, the published latency and flat setup pass; flat hold, flat insertion and skew and the clock budgets miss |
 
 ## Targets against results
 
@@ -117,42 +129,38 @@ Figures name the run that made them; runs are recorded in `runs/`. Slacks are at
 |---|---|---|---|---|
 | setup slack, SS, 1.111 ns | not negative | +8.2 ps | +30.0 ps | engine-signoff-5; top-signoff-10 |
 | hold slack, FF | not negative | +3.5 ps | +2.3 ps (+3.4 ps at SS, +6.3 ps at TT) | engine-signoff-5; top-signoff-10 |
-| flat timing, both levels in one session | not negative | | setup +8.0 ps; hold -9.4 ps at FF (126 endpoints) (miss) | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
+| flat timing, both levels in one session | not negative | | setup +8.0 ps; hold -8.8 ps at FF (119 endpoints) (miss) | `make measure MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5 |
 | sustained throughput per engine | 2.5 bytes a cycle (2.0 at a copy width of 8) | 2.724 | 2.585 (slowest engine) | `make bench` at f38f076 |
 | sustained throughput, six engines | 15 bytes a cycle (12 at a copy width of 8) | | 14.93 | `make bench` at f38f076 |
 | cells | 24,000 engine, 14,000 top (planned) | 27,228 synthesized | 18,867 of its own at synthesis | engine-signoff-2; top-route-2 |
-| partition utilization | at least 52% | 54.1% | | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
-| channels between partitions | at most 12 um | | 10.04 um | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
-| SLVT share of cells | at most 32% | 22.2% | 3.6% | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
-| hold-buffer area | under 10% of cell area | 6.2% | 5.2% | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
+| partition utilization | at least 52% | 54.1% | | `make measure MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5 |
+| channels between partitions | at most 12 um | | 10.04 um | `make measure MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5 |
+| SLVT share of cells | at most 32% | 22.2% | 3.6% | `make measure MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5 |
+| hold-buffer area | under 10% of cell area | 6.2% | 5.2% | `make measure MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5 |
 | global-route overflow | 0 | 0 | 0 (after 17 extra iterations) | engine-signoff-5; top-route-9 |
 | router and DRC violations | 0 | 0 and 0 (drc on 106 of 529 windows) | 0 after the router's fifth iteration; 0 in drc on 1,402 of 7,008 windows | engine-signoff-5; top-route-9; top-signoff-10 |
 | static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571% (11.0 mV), VSS 1.209%, within | engine-signoff-5; top-signoff-10 |
-| flat clock insertion, skew | 600 ps, 100 ps | engine alone: 266 ps mean latency at SS, sinks 230 to 321 ps (engine-signoff-5) | 665.7 ps at SS, skew 183.6 ps (482.1 to 665.7 ps) (miss) | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
-| published engine latency against flat | within 25 ps | | -5.3 ps at worst (u_engine3 at FF) | `make measure MEASURE_STAGE=flow`, top-eco-swap-2 and engine-signoff-5 |
+| flat clock insertion, skew | 600 ps, 100 ps | engine alone: 266 ps mean latency at SS, sinks 230 to 321 ps (engine-signoff-5) | 664.3 ps at SS, skew 182.5 ps (481.7 to 664.3 ps) (miss) | `make measure MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5 |
+| published engine latency against flat | within 25 ps | | -5.3 ps at worst (u_engine3 at FF) | `make measure MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5 |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 SRAMs inside | | engine-route-1 |
 | mutants caught | 26 of 30 and 14 of 20 | 26, 19 | 26, 19 | `make mutants` at f38f076 |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | engine-signoff-2; `make coverage-top` at 893ede7 |
 
 Misses and open items (each sign-off item is also in `signoff/pending`):
-- Top hold passes at every corner since the ECO stage's swaps (run top-signoff-9 on layout
-  top-eco-swap-2: +3.4 ps at SS, +6.3 ps at TT, +2.3 ps at FF), where the routed layout of
+- Top hold passes at every corner since the ECO stage's swaps (run top-signoff-11 on layout
+  top-eco-slew-2: +3.4 ps at SS, +6.7 ps at TT, +2.2 ps at FF), where the routed layout of
   top-route-9 read -18.0, -6.5 and -9.4 ps (top-signoff-7). Setup rose from +21.6 to
-  +30.0 ps. The margins are small: the FF figure is an input-port path (scan_in[11] into
+  +28.0 ps. The margins are small: the FF figure is an input-port path (scan_in[11] into
   u_engine2) through one R buffer, which no swap can slow further, and the flow's own FF
   corner reads it at -9.9 ps. The repair stage that adds cells after routing (`make
   top-eco-repair`) is not in the build: on an earlier layout (top-route-6) it repaired
   setup and hold on its own extraction, but its routed wires were longer than it allowed
   for and the final stage read setup -34.1 ps (run top-eco-repair-3); it takes about two
   and a half hours on twelve threads and has not been run on top-route-9.
-- Top clock slew at TT: 5 clock pins of u_dispatch.command[4] reach 61.4 ps against 60 ps
-  (top-signoff-9). Their leaf buffer (BUFx12f) and the BUFx8 above it are SL already, so a
-  swap cannot sharpen the edge further; a wider or added buffer changes wires. The stage's
-  TT corner (the kit's TT Liberty on the flow's single extraction) read these pins under
-  57 ps, about 4 ps under sign-off. The port registers on clk now spread 44.8 ps at SS
-  against 55.6 ps (68.2 ps before the swap): the routed trunks and gated branches had come
-  out up to 40 ps off the tree stage's estimate, and the swap slowed the skid registers'
-  tree, which had come earliest.
+- The port registers on clk spread 44.6 ps at SS against 55.6 ps (68.2 ps before the
+  swaps; run top-signoff-11): the routed trunks and gated branches had come out up to 40 ps
+  off the tree stage's estimate, and the swaps slowed the skid registers' tree, which had
+  come earliest.
 - Routing the repair: an incremental detailed route of the unchanged top (every net with
   its wires) was no quicker than a full route: 10% of its first iteration after 15 minutes
   on six threads, with 263 violations. The repair stage therefore holds every
@@ -181,23 +189,25 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   reads VDD at 1.57% (11.0 mV at u_engine0's pins) and VSS at 1.22%, where the partial run
   top-signoff-4 on the same layout read VDD at 0.86%; the difference has not been traced, and
   the margin is 0.03% (VDD 1.571% and VSS 1.209% on top-eco-swap-2, run top-signoff-10).
-- Top slew: 12 pins over the 0.32 ns limit at SS, worst 0.365 ns at place13443/A and
-  0.355 ns at place9902/A, 3 at TT and 3 at FF (run top-signoff-9, layout top-eco-swap-2;
-  61, 8 and 3 on top-route-9). Their drivers are SL after the swap; the rest needs a wider
-  driver or a buffer, and so new wires. Global route's repair had left 2 pins over
-  (0.338 ns); the others appeared on the routed wires.
-- Flat clock: insertion 665.7 ps at SS against 600 (at the clock pin of u_engine4's channel
-  0 bank 0 SRAM) and skew 183.6 ps against 100 (482.1 to 665.7 ps). u_engine4's clk pin
-  comes 321.3 ps after the root (trunk budget 260 ps) and u_engine3's at 241.3 ps, the
+- Top slew and clock slew pass since the ECO stage's repeaters (run top-signoff-11 on layout
+  top-eco-slew-2): worst 0.310 ns at SS against 0.32 ns, and 53.9 ps at TT on the clock pins
+  against 60 ps. The data limit that the stage aims at (0.31 ns) leaves 10 ps for the
+  difference between its extraction and sign-off's, which on this layout was nil. A
+  repeater takes every load of its net at least half as far from the driver as the nearest
+  load over the limit: when it took only the load over the limit (run top-eco-slew-1), the
+  rerouted wire left to a neighbouring load came out at 0.371 ns.
+- Flat clock: insertion 664.3 ps at SS against 600 (at the clock pin of u_engine4's channel
+  0 bank 0 SRAM) and skew 182.5 ps against 100 (481.7 to 664.3 ps). u_engine4's clk pin
+  comes 319.9 ps after the root (trunk budget 260 ps) and u_engine3's at 241.3 ps, the
   port-to-sink delay in u_engine4 reaches 344.3 ps (budget 300 ps), and u_engine0's flops and
   SRAMs span 99.0 ps against the engine's 40 ps, its flops alone 56.6 ps (`make measure
-  MEASURE_STAGE=flow` on the final databases of top-eco-swap-2 and engine-signoff-5, as on
-  top-route-9; 642.1 and 157.0 ps on top-route-7). The engine publishes a mean latency of 266 ps at SS, but its
+  MEASURE_STAGE=flow` on the final databases of top-eco-slew-2 and engine-signoff-5;
+  665.7 and 183.6 ps on top-eco-swap-2, 642.1 and 157.0 ps on top-route-7). The engine publishes a mean latency of 266 ps at SS, but its
   sinks reach from 230 to 321 ps after its pin, so balancing the pins to the mean cannot
   keep the flat figures inside the budgets; the top's own registers reach 618.6 ps.
-- Flat hold: -9.4 ps at FF on 126 endpoints, from u_input_router.lane[2]'s word registers
-  into u_engine2's input skid registers (`make measure`, as above; -21.4 ps on 150 before
-  the swap), where the top's own sign-off with the engine's timing view passes. Flat setup now passes at
+- Flat hold: -8.8 ps at FF on 119 endpoints, from u_input_router.lane[2]'s word registers
+  into u_engine2's input skid registers (`make measure`, as above; -9.4 ps on 126 on
+  top-eco-swap-2, -21.4 ps on 150 before the swaps), where the top's own sign-off with the engine's timing view passes. Flat setup now passes at
   +8.0 ps: with the engine views' 320 ps input transition limit the repair left six buffers
   on the path from dispatch to u_engine5's cmd_valid (its edge at the pin is 107 ps,
   against 1.15 ns and a flat setup of -223.9 ps on top-route-7).
@@ -243,7 +253,7 @@ installed.
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make engine-final engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views (one corner a session) and abstract |
 | `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS |
-| `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before; `top-eco` swaps threshold-voltage twins on the routed database (`flow/xhd_top/eco_swap.tcl`, its swaps and what is left in `5_eco_swaps.txt` among the reports) |
+| `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before; `top-eco` swaps threshold-voltage twins on the routed database (`flow/xhd_top/eco_swap.tcl`, its swaps and what is left in `5_eco_swaps.txt` among the reports), then puts repeaters on the long wires still over the slew limit (`flow/xhd_top/eco_slew.tcl`, listed in `5_eco_slew.txt`), routes the nets that they split and swaps again (`5_eco_swaps_2.txt`) |
 | `make top-eco-repair`, then `make top-final TOP_ROUTED=build/xhd_top/repaired.odb` | the repair after routing that keeps the routed wires, with its routing in up to five passes, each a session of its own, until one writes the routed database (`make top-eco-repair-route TOP_ECO_FIRST_PASS=N` resumes at pass N); not part of the build (run top-eco-repair-3) |
 | `make top-picture` | the routed top's picture, `doc/pictures/xhd_top_routed.png`, from its final DEF |
 | `make signoff` | both levels from a clean checkout to GDS (`make signoff-build`, the engine's ECO included), full `signoff run` of each, `scan-shift`, `scan-xcheck` and `measure`; fails at the end if any step failed |
@@ -258,8 +268,9 @@ ECO stage 1 hour 52 minutes and its views 6 minutes, beside the top's sign-off (
 engine-signoff-5); its full sign-off took 26 minutes. The top (run top-route-9) took 22
 minutes to place and 12 for its tree on four threads, then 27 for global routing with
 repair (17 extra iterations), 76 for detailed routing (five iterations) and, with the
-swaps of run top-eco-swap-2, about 10 for the ECO stage on fourteen, and 10 for the final
-stage and GDS. Its partial sign-off of slack, electrical, clocks and levels took 8 minutes
+swaps and repeaters of run top-eco-slew-2, 39 minutes for the ECO stage on fourteen threads
+and twelve (27 of them in two routing passes), and 23 for the final stage and GDS, all
+beside the engine's flow of a clean checkout on eight threads. Its partial sign-off of slack, electrical, clocks and levels took 8 minutes
 on fourteen cores (top-signoff-9), and its whole sign-off 1 hour 40 minutes on twelve,
 1 hour 37 minutes of it in drc, beside the measurements and a CI trial (top-signoff-10).
 The figures in this README come from the runs named beside them, at the commits that
