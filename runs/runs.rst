@@ -438,5 +438,15 @@ DRC counts are not available before routing.
      - n/a
      - n/a
      - slew (worst 0.310 ns) and clock slew (53.9 ps at TT) pass; levels needs the engine's record beside it
+   * - top-signoff-12
+     - ``xhd_top``
+     - a271132, layout of top-eco-slew-2
+     - whole sign-off with ``--record``
+     - +28.0
+     - 0
+     - +3.4 at SS, +6.7 at TT, +2.2 at FF
+     - n/a
+     - 0 (drc on 1,402 of 7,008 windows)
+     - OPEN: goals only (14.93 against the locked 15); 27 groups pass; IR 1.571%
 
 The records are in this folder, one a run, each named after its run.

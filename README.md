@@ -67,16 +67,16 @@ extracted again and the swaps run a second time. No pin is left over the slew li
 (worst 0.310 ns at SS), the clock pins reach 53.9 ps at TT, and setup moved from +30.0 to
 +28.0 ps (partial sign-off top-signoff-11).
 
-Its whole `signoff run` with `--record` (run top-signoff-10, at 7bba3ca, on the layout of
-top-eco-swap-2) ends in SIGNOFF OPEN: 26 groups pass, among them slack (setup +30.0 ps at
-SS; hold +3.4 ps at SS, +6.3 ps at TT and +2.3 ps at FF, where top-signoff-7 read -18.0,
--6.5 and -9.4 ps), drc (on 1,402 of 7,008 windows), lvs, routing, ir (VDD 1.571%, 11.0 mV,
-against 1.6%), levels (the engine inside is the signed-off one), power (898.6 mW on the
-workload at TT) and the function and logic groups. The port-register skew on clk now
-passes (44.8 ps at SS against 55.6 ps). Open on their pending rows: slew (12 pins over
-0.32 ns at SS, 3 at TT and 3 at FF, against 61, 8 and 3 before the swaps), clock slew at TT
-(61.4 ps at 5 clock pins of u_dispatch.command[4], against 60 ps) and the throughput goal
-(14.93 against the locked 15). The top is therefore not signed off.
+Its whole `signoff run` with `--record` (run top-signoff-12, at a271132, on the layout of
+top-eco-slew-2) ends in SIGNOFF OPEN with one group open: 27 groups pass, among them slack
+(setup +28.0 ps at SS; hold +3.4 ps at SS, +6.7 ps at TT and +2.2 ps at FF, where
+top-signoff-7 read -18.0, -6.5 and -9.4 ps before the swaps), electrical (no pin over
+0.32 ns), clocks (clock slew 53.9 ps at TT; port-register skew on clk 44.6 ps at SS against
+55.6 ps), drc (on 1,402 of 7,008 windows), lvs, routing, ir (VDD 1.571%, 11 mV, against
+1.6%), levels (the engine inside is the signed-off one), power (898.6 mW on the workload at
+TT) and the function and logic groups. The one open item is the throughput goal (14.93
+against the locked 15, which the limits state for a copy width of 16; the requirements set
+12 at the width of 8 in the RTL), on its pending row. The top is therefore not signed off.
 
 The top's four-state reset check passes on the final netlists of top-eco-slew-2 and
 engine-signoff-5 (585 output checks), as does the shift through all 28 chains (`make
@@ -97,10 +97,10 @@ SRAM clock pin of u_engine4) and skew (182.5 ps, 481.7 to 664.3 ps), and the clo
 sink in u_engine4 against 300 ps, 99.0 ps within u_engine0 against 40 ps). The repair
 stage's guards are each seen to fail in `make check` (see below).
 
-CI ran `.ci/run` with an empty HOME on a clean clone of 7bba3ca (the ECO stage's swaps and
-their guard test) and passed in 1,614 s (26 min 54 s, at a lowered priority beside the top's
-whole sign-off and the project measurements); the commits after it change only the run
-records, the pending list and this file.
+CI ran `.ci/run` with an empty HOME on a clean clone of 46b62fc (the ECO stage's repeaters
+and their test) and passed in 1,486 s (24 min 46 s, at a lowered priority beside the top's
+final stage and the engine's flow of a clean checkout); the commits after it change only the
+run records, the pending list, the routed picture and this file.
 
 RTL freeze: the RTL is frozen at commit 893ede7 (the engine's RTL has not changed since
 6f5af5e). That commit took the input lanes' load decision into a flop beside the beat
@@ -117,7 +117,7 @@ test.
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
 | scan | four chains an engine and the top's four, stitched by location; on the final netlists of top-eco-slew-2 and engine-signoff-5 the shift through all 28 chains and both four-state reset checks pass (`make scan-shift scan-xcheck`) |
 | engine layout | M5 straps at 2.7 um, clock cells off the rail ends; routed, ECO (scan_out gates and buffers, 2 hold buffers, every signal net rerouted), GDS and views per corner with input transition limits; full sign-off passes (engine-signoff-5) |
-| top layout | notch edge at 261.63 um, tree fixes, routed with no violation (top-route-9, with the engine of engine-signoff-5), threshold-voltage swaps in the ECO stage, GDS (top-eco-swap-2); whole sign-off with `--record` (top-signoff-10) passes 26 groups, slack (setup and hold) and levels among them, and leaves slew at 12 pins, clock slew at TT and the goal open on their rows; the repair stage that adds cells after routing is not in the build |
+| top layout | notch edge at 261.63 um, tree fixes, routed with no violation (top-route-9, with the engine of engine-signoff-5), threshold-voltage swaps and 23 slew repeaters in the ECO stage, GDS (top-eco-slew-2); whole sign-off with `--record` (top-signoff-12) passes 27 groups, slack, electrical, clocks, drc, ir and levels among them, and leaves only the throughput goal open on its row (the locked figure misstates the requirements at a copy width of 8); the repair stage that adds cells by `repair_design` after routing is not in the build |
 | project measurements (`make measure`) | on the flow's final databases of both levels (`MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5): utilization, channels, SLVT share, hold buffers, the published latency and flat setup pass; flat hold, flat insertion and skew and the clock budgets miss |
 
 ## Targets against results
@@ -127,8 +127,8 @@ Figures name the run that made them; runs are recorded in `runs/`. Slacks are at
 
 | target | limit | `xhd_engine` | `xhd_top` | source |
 |---|---|---|---|---|
-| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +30.0 ps | engine-signoff-5; top-signoff-10 |
-| hold slack, FF | not negative | +3.5 ps | +2.3 ps (+3.4 ps at SS, +6.3 ps at TT) | engine-signoff-5; top-signoff-10 |
+| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine-signoff-5; top-signoff-12 |
+| hold slack, FF | not negative | +3.5 ps | +2.2 ps (+3.4 ps at SS, +6.7 ps at TT) | engine-signoff-5; top-signoff-12 |
 | flat timing, both levels in one session | not negative | | setup +8.0 ps; hold -8.8 ps at FF (119 endpoints) (miss) | `make measure MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5 |
 | sustained throughput per engine | 2.5 bytes a cycle (2.0 at a copy width of 8) | 2.724 | 2.585 (slowest engine) | `make bench` at f38f076 |
 | sustained throughput, six engines | 15 bytes a cycle (12 at a copy width of 8) | | 14.93 | `make bench` at f38f076 |
@@ -138,8 +138,8 @@ Figures name the run that made them; runs are recorded in `runs/`. Slacks are at
 | SLVT share of cells | at most 32% | 22.2% | 3.6% | `make measure MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5 |
 | hold-buffer area | under 10% of cell area | 6.2% | 5.2% | `make measure MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5 |
 | global-route overflow | 0 | 0 | 0 (after 17 extra iterations) | engine-signoff-5; top-route-9 |
-| router and DRC violations | 0 | 0 and 0 (drc on 106 of 529 windows) | 0 after the router's fifth iteration; 0 in drc on 1,402 of 7,008 windows | engine-signoff-5; top-route-9; top-signoff-10 |
-| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571% (11.0 mV), VSS 1.209%, within | engine-signoff-5; top-signoff-10 |
+| router and DRC violations | 0 | 0 and 0 (drc on 106 of 529 windows) | 0 after the router's fifth iteration and after the ECO's second routing pass; 0 in drc on 1,402 of 7,008 windows | engine-signoff-5; top-route-9, top-eco-slew-2; top-signoff-12 |
+| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571% (11 mV), VSS 1.209%, within | engine-signoff-5; top-signoff-12 |
 | flat clock insertion, skew | 600 ps, 100 ps | engine alone: 266 ps mean latency at SS, sinks 230 to 321 ps (engine-signoff-5) | 664.3 ps at SS, skew 182.5 ps (481.7 to 664.3 ps) (miss) | `make measure MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5 |
 | published engine latency against flat | within 25 ps | | -5.3 ps at worst (u_engine3 at FF) | `make measure MEASURE_STAGE=flow`, top-eco-slew-2 and engine-signoff-5 |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 SRAMs inside | | engine-route-1 |
@@ -188,7 +188,7 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   2.0 um M8 and M9 straps, against 3.39% before (top-signoff-2). The whole run top-signoff-5
   reads VDD at 1.57% (11.0 mV at u_engine0's pins) and VSS at 1.22%, where the partial run
   top-signoff-4 on the same layout read VDD at 0.86%; the difference has not been traced, and
-  the margin is 0.03% (VDD 1.571% and VSS 1.209% on top-eco-swap-2, run top-signoff-10).
+  the margin is 0.03% (VDD 1.571% and VSS 1.209% on top-eco-slew-2, run top-signoff-12).
 - Top slew and clock slew pass since the ECO stage's repeaters (run top-signoff-11 on layout
   top-eco-slew-2): worst 0.310 ns at SS against 0.32 ns, and 53.9 ps at TT on the clock pins
   against 60 ps. The data limit that the stage aims at (0.31 ns) leaves 10 ps for the
@@ -211,6 +211,14 @@ Misses and open items (each sign-off item is also in `signoff/pending`):
   +8.0 ps: with the engine views' 320 ps input transition limit the repair left six buffers
   on the path from dispatch to u_engine5's cmd_valid (its edge at the pin is 107 ps,
   against 1.15 ns and a flat setup of -223.9 ps on top-route-7).
+- `make signoff` from a clean checkout has not yet run to its end, so the README's table has
+  no line of it. A clean clone of d01df19 (the commit before the repeaters) was started
+  with an empty HOME: the engine's flow reached its routed GDS in 2 hours 15 minutes on
+  eight threads beside the other runs, and its ECO stage was still routing when this file
+  was written. The whole chain (engine flow, ECO and views, about four hours; the top to
+  GDS, about two and a half; the sign-off of both levels, about two) is longer than one
+  working session, and the stage stamps let a later session carry it on from the stages
+  already built, with the same commit.
 - The engine's cmd_valid is not captured in a flop beside its pin: inside the engine it
   enables some 62 capture registers of the job queue through an AND2 and a BUFx6f, where
   the plan has every engine port driven by or captured in a flop next to its pin. The RTL
@@ -270,8 +278,9 @@ minutes to place and 12 for its tree on four threads, then 27 for global routing
 repair (17 extra iterations), 76 for detailed routing (five iterations) and, with the
 swaps and repeaters of run top-eco-slew-2, 39 minutes for the ECO stage on fourteen threads
 and twelve (27 of them in two routing passes), and 23 for the final stage and GDS, all
-beside the engine's flow of a clean checkout on eight threads. Its partial sign-off of slack, electrical, clocks and levels took 8 minutes
-on fourteen cores (top-signoff-9), and its whole sign-off 1 hour 40 minutes on twelve,
-1 hour 37 minutes of it in drc, beside the measurements and a CI trial (top-signoff-10).
+beside the engine's flow of a clean checkout on eight threads. Its partial sign-off of slack, electrical, clocks and levels took 10 minutes
+on four cores (top-signoff-11), and its whole sign-off 1 hour 59 minutes on twelve, most of
+it in drc, beside the engine's flow of a clean checkout, the measurements and a CI trial
+(top-signoff-12; 1 hour 40 minutes in top-signoff-10).
 The figures in this README come from the runs named beside them, at the commits that
 `runs/runs.rst` gives.
