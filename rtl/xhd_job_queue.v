@@ -37,8 +37,10 @@ module xhd_job_queue (
       capture_valid <= accept;
   end
 
+  // cmd_ready is 1 only while the command register is free, so it loads without looking at
+  // cmd_valid and the port reaches two flops
   always @(posedge clk) begin
-    if (accept) begin
+    if (cmd_ready) begin
       capture_tag <= cmd_tag;
       capture_size <= cmd_size;
       capture_frames <= cmd_frames;

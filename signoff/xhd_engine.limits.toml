@@ -30,7 +30,12 @@ top_supply_layer = "M6"
 [power]
 macro_mw = { fakeram_256x128 = 5.0, fakeram7_256x32 = 2.0 }
 
-# sustained throughput at a copy width of 16
+# sustained throughput at the frozen copy width of 8 bytes (2.5 at a width of 16)
 [[goal]]
 figure = "bench_engine_bytes_per_cycle"
-min = 2.5
+min = 2.0
+
+# outline at 52% utilization: about 28,100 um2 of cells, taps and macros at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 55000

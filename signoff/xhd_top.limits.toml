@@ -74,11 +74,17 @@ ir_drop_pct = 1.6
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# sustained throughput, all six and the slowest engine
+# sustained throughput at the frozen copy width of 8 bytes, all six and the slowest engine
+# (15 and 2.5 at a width of 16)
 [[goal]]
 figure = "bench_bytes_per_cycle"
-min = 15.0
+min = 12.0
 
 [[goal]]
 figure = "bench_engine_bytes_per_cycle"
-min = 2.5
+min = 2.0
+
+# bounding box of the L: six partitions at their 52% outline, 10 um channels and the strips
+[[goal]]
+figure = "die_area_um2"
+max = 710000
