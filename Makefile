@@ -82,6 +82,7 @@ stage-test:
 	bash tests/flow/eco_route_make_test.sh
 	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash tests/flow/eco_swap_test.tcl
 	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash tests/flow/eco_slew_test.tcl
+	bash tests/flow/clock_shares_test.sh
 
 check: model-test cases-check stage-test bench
 

@@ -121,19 +121,65 @@ engine pin's arrival plus its published latency equals the arrival at the top's 
 clock pins hang on each engine's register tree and arrive 0 to 15 ps before their neighbouring
 flops, which limits the hold buffers at SRAM inputs.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
+Both levels build their trunks in their own scripts and leave only the local trees to the
+tree builder. Every branch of a level starts from one trunk, and pads (small buffers at the
+root of each branch) then even out the branches at SS. A stock tree over the whole engine put
+the clock gates on a tree of their own and reached the bank channels around the banks, so its
+flops spread over 69 ps and its SRAMs over 93 ps (run engine-clock-1).
+
+In the engine a root buffer under the pin cluster drives one buffer at the middle of the band,
+just above the bank field. From there an H along the band's lower edge reaches the mouths of
+the four bank channels with equal wire. Each mouth drives a tap for the flops of its quarter of
+the band, a tap for the flops of its bank channel and a spine to the SRAM feeds of its quarter,
+one buffer beside each SRAM clock pin. The tree builder makes the local tree of each tap. Clock
+gates sit at the roots of their branches: every gate is moved to the centre of its flops, a
+gate with more than 48 flops is copied for every further 48 (unless its enable comes from a
+data port), and the gates hang directly, at most eight a tap, on taps fed from the middle of
+the band, two stages ahead of the mouths, because a gate and its tree take about three stages
+more than a tap's tree. The pads then bring every tap, gate and SRAM feed to the latest branch,
+and every SRAM to 7.5 ps ahead of it (``flow/xhd_engine/pre_cts.tcl`` and ``post_cts.tcl``).
+
+At the top the root stands at the notch's inner corner. One chain of buffers runs along each
+strip direction (up the vertical strip, right along the horizontal strip, left to the elbow
+engine) to its farthest engine, and each engine branches off the chain stage nearest its tap
+through a buffer of the same size beside its clock pin, so that all six pins see the same cell
+and wire. The top's own registers are binned along the strips, each bin with a chain of its
+own, and its clock gates are copied into every bin that holds some of their registers.
+The pads then bring every engine pin plus its published latency, every bin and every gate to
+the latest of them (``flow/xhd_top/cts_pre.tcl`` and ``clock_balance.tcl``).
+
+The budgets follow from the floorplan. A buffered clock line on M5 costs about 0.45 ps/um at SS
+in ASAP7, so the 505 um along the strips from the corner to the pins at the tips take about
+230 ps, and the root and the branch buffer bring the tips to about 280 ps. Inside an engine the
+farthest sinks lie about 300 um of wire from the pin, behind a clock gate and two tree levels.
+The plan's 260 ps for the trunk is therefore below what the geometry allows, and the split is
+280 ps for the trunk and 300 ps from an engine's pin to any of its sinks, which leaves 20 ps of
+the 600 ps for the difference between flat timing and each level alone (the engine's pin sees a
+slower edge in the flat design than in its own views). The 100 ps of skew is split as 40 ps
+inside an engine (SRAM pins included, 15 ps of it the SRAM window), 15 ps between the six engine
+pins, 25 ps between the top's registers and the engines' window, and 20 ps for the flat
+difference.
+
 .. list-table::
    :header-rows: 1
 
-   * - Budget at SS
+   * - Budget at SS, late arrivals with 5% OCV
      - Value
    * - Top trunk, root to the engine pins at the tips
-     - 260 ps at most
+     - 280 ps at most
    * - Engine clock port to any sink
      - 300 ps at most
    * - Insertion, root to any flop or SRAM clock pin
      - 600 ps at most
    * - Skew over the whole domain, flat
-     - 100 ps at most, of which 40 ps inside an engine
+     - 100 ps at most
+   * - Spread inside an engine, SRAM pins included
+     - 40 ps at most
+   * - Spread of the six engine pin arrivals
+     - 15 ps at most
    * - Published latency against the flat figure
      - 25 ps at most
 

@@ -17,7 +17,7 @@ ENGINE_OPENROAD = openroad -exit -no_init -no_splash
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-eco \
         engine-final-run engine-eco-run engine-views-run \
         engine-spef engine-latency engine-views engine-ci engine-timing engine-abstract \
-        engine-check engine-check-ci engine-check-turned engine-picture engine-picture-routed engine-clean
+        engine-check engine-check-ci engine-check-turned engine-picture engine-picture-routed engine-clean engine-clock-shares
 
 # stages, each database saved by the flow
 engine-synth:
@@ -155,3 +155,7 @@ engine-picture-routed:
 
 engine-clean:
 	rm -rf $(ENGINE_WORK)
+
+# the spread of the engine's flops and SRAMs per corner against its share of the skew
+engine-clock-shares:
+	$(or $(PYTHON),python3) $(ENGINE_REPO)/flow/scripts/clock_shares.py engine $(ENGINE_RESULTS)/xhd_engine_clock_range.txt

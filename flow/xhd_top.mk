@@ -21,7 +21,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(XHD_ROOT) -f $(FLOW_HOME)/Makefile 
 	NUM_CORES=$(TOP_NUM_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-repair top-picture top-clean \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-eco-repair top-picture top-clean top-clock-shares \
 	top-synth-run top-floorplan-run top-place-run top-cts-run top-route-run top-eco-run top-eco-slew-route top-eco-route-passes top-eco-repair-run top-eco-repair-route top-final-run
 
 # stages
@@ -207,3 +207,7 @@ top-picture:
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# the spread of the engine pin arrivals and the trunk at the tree stage against their shares
+top-clock-shares:
+	$(or $(PYTHON),python3) $(XHD_ROOT)/flow/scripts/clock_shares.py top $(TOP_REPORTS)/4_clock.txt

@@ -13,6 +13,7 @@ MEASURE_TCLSH = timeout $(MEASURE_TIMEOUT) tclsh
 # signoff: the sign-off runs' own layout and extraction (the default)
 # flow: the flow's final databases and their SPEF, one for every corner
 # placed: the placed databases, with parasitics estimated from placement
+# cts: the databases of the tree stage, with parasitics estimated from placement
 MEASURE_STAGE ?= signoff
 MEASURE_ENGINE_FLOW = $(MEASURE_ROOT)/build/xhd_engine/results/asap7/xhd_engine/base
 MEASURE_TOP_FLOW = $(MEASURE_ROOT)/build/xhd_top/results/asap7/xhd_top/base
@@ -36,8 +37,14 @@ MEASURE_TOP_DB ?= $(MEASURE_TOP_FLOW)/3_place.odb
 MEASURE_ENGINE_NETLIST ?= $(MEASURE_OUT)/placed/xhd_engine.v
 MEASURE_TOP_NETLIST ?= $(MEASURE_OUT)/placed/xhd_top.v
 measure_spef = $(MEASURE_OUT)/placed/$(1).spef
+else ifeq ($(MEASURE_STAGE),cts)
+MEASURE_ENGINE_DB ?= $(MEASURE_ENGINE_FLOW)/4_cts.odb
+MEASURE_TOP_DB ?= $(MEASURE_TOP_FLOW)/4_cts.odb
+MEASURE_ENGINE_NETLIST ?= $(MEASURE_OUT)/cts/xhd_engine.v
+MEASURE_TOP_NETLIST ?= $(MEASURE_OUT)/cts/xhd_top.v
+measure_spef = $(MEASURE_OUT)/cts/$(1).spef
 else
-$(error MEASURE_STAGE is signoff, flow or placed, not $(MEASURE_STAGE))
+$(error MEASURE_STAGE is signoff, flow, cts or placed, not $(MEASURE_STAGE))
 endif
 
 # The placed databases come before the tree and its hold repair.
@@ -92,15 +99,15 @@ endef
 
 # placed inputs: netlists and estimated parasitics
 measure-inputs:
-ifeq ($(MEASURE_STAGE),placed)
-	@mkdir -p $(MEASURE_OUT)/placed
-	@echo "netlists and placement parasitics in $(MEASURE_OUT)/placed"
+ifneq ($(filter placed cts,$(MEASURE_STAGE)),)
+	@mkdir -p $(MEASURE_OUT)/$(MEASURE_STAGE)
+	@echo "netlists and placement parasitics in $(MEASURE_OUT)/$(MEASURE_STAGE)"
 	@MEASURE_DB=$(MEASURE_ENGINE_DB) MEASURE_NETLIST=$(MEASURE_ENGINE_NETLIST) \
 	  MEASURE_SPEF=$(call measure_spef,xhd_engine,SS) MEASURE_LIBS="$(strip $(call measure_libs,SS))" \
-	  FLOW_HOME=$(FLOW_HOME) $(MEASURE_OPENROAD) $(MEASURE_DIR)/prepare.tcl > $(MEASURE_OUT)/placed/xhd_engine.log 2>&1
+	  FLOW_HOME=$(FLOW_HOME) $(MEASURE_OPENROAD) $(MEASURE_DIR)/prepare.tcl > $(MEASURE_OUT)/$(MEASURE_STAGE)/xhd_engine.log 2>&1
 	@MEASURE_DB=$(MEASURE_TOP_DB) MEASURE_NETLIST=$(MEASURE_TOP_NETLIST) \
 	  MEASURE_SPEF=$(call measure_spef,xhd_top,SS) MEASURE_LIBS="$(strip $(call measure_libs,SS))" \
-	  FLOW_HOME=$(FLOW_HOME) $(MEASURE_OPENROAD) $(MEASURE_DIR)/prepare.tcl > $(MEASURE_OUT)/placed/xhd_top.log 2>&1
+	  FLOW_HOME=$(FLOW_HOME) $(MEASURE_OPENROAD) $(MEASURE_DIR)/prepare.tcl > $(MEASURE_OUT)/$(MEASURE_STAGE)/xhd_top.log 2>&1
 else
 	@echo "inputs of stage $(MEASURE_STAGE) are taken as they are"
 endif

@@ -252,8 +252,17 @@ report "scan flops" [expr {$scan_flops > 0 && ![llength $plain]}] \
   [format "%d scan flops, %d excluded (%s), %d plain %s" $scan_flops $excluded \
     [join [dict values $scan_exclusions] {; }] [llength $plain] [lrange $plain 0 4]]
 
+# port registers
+# The clock and the two scan controls fan out to every flop by design, and so does rst_n
+# in test mode, where it passes around its synchronizer.
+source [file join [file dirname [info script]] port_registers.tcl]
+lassign [port_registers $block {clk scan_en test_mode rst_n}] port_count port_misses
+report "port registers" [expr {$port_count > 0 && ![llength $port_misses]}] \
+  [format "%d ports, %d over %d register pins, %d cells or %d buffers %s" $port_count \
+    [llength $port_misses] $port_register_limit $port_depth_limit $port_buffer_limit [lrange $port_misses 0 4]]
+
 if {$misses} {
-  puts "$misses of 6 checks missed"
+  puts "$misses of 7 checks missed"
   exit 1
 }
-puts "all 6 checks passed"
+puts "all 7 checks passed"

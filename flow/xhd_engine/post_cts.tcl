@@ -1,358 +1,153 @@
-global engine_macro_clocks plans options leads
+global engine_clock
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
+# groups and their sinks
+# A tap's group is the flops its local tree reaches, a gate's the flops behind it, and a
+# feed's its SRAM. Pads go in front of the group's root pin.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master] || [[$inst getMaster] isBlock]} {
+        lappend sinks $iterm
+      }
+    }
   }
-  return [list $x $y]
+  return $sinks
 }
 
 proc late_arrival {iterm} {
-  set pin [sta::find_pin [$iterm getName]]
-  set arrival [get_property $pin arrival_max_rise]
+  set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
   if {$arrival eq ""} {
     utl::error FLW 944 "no clock arrival at [$iterm getName]"
   }
   return $arrival
 }
 
-proc leaf_arrival {sinks} {
+proc group_arrival {group} {
   set total 0.0
-  foreach iterm $sinks {
+  foreach iterm [dict get $group sinks] {
     set total [expr {$total + [late_arrival $iterm]}]
   }
-  return [expr {$total / [llength $sinks]}]
+  return [expr {$total / [llength [dict get $group sinks]]}]
 }
 
-proc delay_leaf {leaf size pass} {
+set groups {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match clock_tap_band* $name] || [string match clock_tap_channel* $name]} {
+    dict set groups $name [dict create kind tap root [$inst findITerm A] \
+      sinks [tree_sinks [[$inst findITerm Y] getNet]]]
+  } elseif {[string match ICG* $master]} {
+    dict set groups $name [dict create kind gate root [$inst findITerm CLK] \
+      sinks [tree_sinks [[$inst findITerm GCLK] getNet]]]
+  } elseif {$name in [dict get $engine_clock feeds]} {
+    dict set groups $name [dict create kind feed root [$inst findITerm A] \
+      sinks [tree_sinks [[$inst findITerm Y] getNet]]]
+  }
+}
+dict for {name group} $groups {
+  if {![llength [dict get $group sinks]]} {
+    utl::warn FLW 943 "clock group $name ([dict get $group kind]) reaches no sink and is left out"
+    dict unset groups $name
+  }
+}
+
+# pads
+# Every flop group is brought up to the latest one, and every SRAM to 7.5 ps ahead of it,
+# the middle of the 0 to 15 ps window that limits hold buffers at the SRAM inputs. A pad
+# is a small buffer beside the root pin, one a group per round, each round timed afresh.
+set sram_lead 7.5
+set pad_cell BUFx2_ASAP7_75t_SL
+set pad_delay 12.0
+set target 0.0
+set first {}
+dict for {name group} $groups {
+  set arrival [group_arrival $group]
+  dict set first $name $arrival
+  utl::info FLW 949 [format "%-60s %-4s %5d sinks at %6.1f ps" $name [dict get $group kind] \
+    [llength [dict get $group sinks]] $arrival]
+  if {[dict get $group kind] ne "feed"} {
+    set target [expr {max($target, $arrival)}]
+  }
+}
+
+proc insert_pad {iterm name pad_cell} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_[regsub {^.*_} [[$leaf getMaster] getName] {}]]
-  set base [regsub -all {[^A-Za-z0-9_]} [$leaf getName] _]
-  # The net must not share the buffer's name, or a SPEF reader takes its nodes for pins.
-  set buffer [odb::dbInst_create $block $master ${base}_delay$pass]
-  set net [odb::dbNet_create $block ${base}_delay${pass}_net]
-  $net setSigType CLOCK
-  set input [$leaf findITerm A]
-  set parent [$input getNet]
-  $input disconnect
-  $input connect $net
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  lassign [$leaf getLocation] x y
+  set input [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  lassign [[$iterm getInst] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
 
-proc undelay_leaf {leaf} {
-  set input [$leaf findITerm A]
-  set net [$input getNet]
-  set buffer [[$net getFirstOutput] getInst]
-  set parent [[$buffer findITerm A] getNet]
-  $input disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-  $input connect $parent
-}
-
-# leaf delay
-# The tree builder leaves some 50 ps at SS between the leaves that reach down into the bank
-# channels and those in the top band. Each leaf buffer whose flops are more than 8 ps ahead
-# of the 90th percentile of all flops gets a delay buffer in front of it, in the size that
-# comes nearest, tried in rounds as for the SRAM feeds below. A second pass adds another
-# where one buffer was not enough.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    dict lappend leaves [$driver getInst] $iterm
-  }
-}
-set arrivals {}
-dict for {leaf sinks} $leaves {
-  foreach iterm $sinks {
-    lappend arrivals [late_arrival $iterm]
-  }
-}
-set arrivals [lsort -real $arrivals]
-set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
-set spread_before [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
-set delayed 0
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set early {}
-  dict for {leaf sinks} $leaves {
-    set arrival [leaf_arrival $sinks]
-    if {$arrival < $target - 8} {
-      dict set early $leaf [list none [expr {$target - $arrival}]]
+set pads 0
+for {set round 1} {$round <= 30} {incr round} {
+  set added 0
+  dict for {name group} $groups {
+    set goal [expr {[dict get $group kind] eq "feed" ? $target - $sram_lead : $target}]
+    if {$goal - [group_arrival $group] > $pad_delay / 2} {
+      incr pads
+      incr added
+      insert_pad [dict get $group root] clock_pad$pads $pad_cell
     }
   }
-  foreach size {BUFx2 BUFx4f BUFx6f BUFx12f} {
-    dict for {leaf best} $early {
-      delay_leaf $leaf $size $pass
-    }
-    estimate_parasitics -placement
-    dict for {leaf best} $early {
-      set miss [expr {abs($target - [leaf_arrival [dict get $leaves $leaf]])}]
-      if {$miss < [lindex $best 1]} {
-        dict set early $leaf [list $size $miss]
-      }
-    }
-    foreach leaf [dict keys $early] {
-      undelay_leaf $leaf
-    }
-  }
-  dict for {leaf best} $early {
-    if {[lindex $best 0] ne "none"} {
-      delay_leaf $leaf [lindex $best 0] $pass
-      incr delayed
-    }
-  }
-  estimate_parasitics -placement
-}
-set arrivals {}
-dict for {leaf sinks} $leaves {
-  foreach iterm $sinks {
-    lappend arrivals [late_arrival $iterm]
-  }
-}
-set arrivals [lsort -real $arrivals]
-utl::info FLW 948 [format "%d delay buffers on %d leaf buffers toward %.1f ps, flop spread %.1f ps before and %.1f ps after" \
-  $delayed [dict size $leaves] $target $spread_before [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
-
-# ungated tree
-# Nets reached from the SRAMs' own clock net through clock buffers alone. Only these may
-# clock an SRAM, because the nets behind a clock gate are gated.
-set tree_nets {}
-set queue [lsort -unique [dict values $engine_macro_clocks]]
-while {[llength $queue]} {
-  set queue [lassign $queue name]
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [dict exists $tree_nets $name]} {
-    continue
-  }
-  dict set tree_nets $name $net
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend queue [[$output getNet] getName]
-      }
-    }
-  }
-}
-
-# register clock pins, and the leaf nets of the ungated tree with their drivers
-set flop_pins {}
-set leaf_drivers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(SDF|DFF)} $master]} {
-    continue
-  }
-  set iterm [$inst findITerm CLK]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  lappend flop_pins [list $iterm {*}[location $iterm]]
-  set net [$iterm getNet]
-  if {[dict exists $tree_nets [$net getName]]} {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && ![dict exists $leaf_drivers [$net getName]]} {
-      dict set leaf_drivers [$net getName] [list $driver {*}[location $driver]]
-    }
-  }
-}
-utl::info FLW 945 "[dict size $tree_nets] ungated clock nets, [dict size $leaf_drivers] of them clocking flops, [llength $flop_pins] flops"
-
-proc distance {x0 y0 x1 y1} {
-  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
-}
-
-# neighbours and the nearest leaf net of each SRAM clock pin
-set radius [expr {25 * $dbu}]
-set plans {}
-foreach name [dict keys $engine_macro_clocks] {
-  set iterm [[$block findInst $name] findITerm clk]
-  lassign [location $iterm] x y
-  set near {}
-  set ranked {}
-  foreach entry $flop_pins {
-    lassign $entry flop fx fy
-    set d [distance $x $y $fx $fy]
-    lappend ranked [list $d $flop]
-    if {$d <= $radius} {
-      lappend near $flop
-    }
-  }
-  if {[llength $near] < 4} {
-    set near [lmap entry [lrange [lsort -integer -index 0 $ranked] 0 7] {lindex $entry 1}]
-  }
-  set best ""
-  dict for {net entry} $leaf_drivers {
-    lassign $entry driver dx dy
-    set d [distance $x $y $dx $dy]
-    if {$best eq "" || $d < [lindex $best 0]} {
-      set best [list $d $net $driver]
-    }
-  }
-  lassign $best d leaf driver
-  set plan [dict create iterm $iterm x $x y $y near $near leaf $leaf \
-    vt [regsub {^.*_} [[[$driver getInst] getMaster] getName] {}]]
-  set net [[[$driver getInst] findITerm A] getNet]
-  foreach level {1 2 3} {
-    dict set plan $level [$net getName]
-    set upper [$net getFirstOutput]
-    if {$upper ne "NULL" && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
-      set net [[[$upper getInst] findITerm A] getNet]
-    }
-  }
-  dict set plans $name $plan
-}
-
-# SRAM clock feeds
-# Each SRAM is tried on its nearest leaf net, and behind a buffer of its own in four sizes
-# fed from one, two or three levels above that leaf. The levels are about 30 ps apart at
-# SS, and the buffer sizes and the wire to the SRAM fill the steps between them.
-set options {direct}
-foreach level {1 2 3} {
-  foreach size {BUFx4f BUFx6f BUFx12f BUFx24} {
-    lappend options [list $level $size]
-  }
-}
-
-proc attach {name plan option} {
-  set block [ord::get_db_block]
-  set iterm [dict get $plan iterm]
-  if {$option eq "direct"} {
-    $iterm connect [$block findNet [dict get $plan leaf]]
-    return
-  }
-  lassign $option source size
-  set master [[ord::get_db] findMaster ${size}_ASAP7_75t_[dict get $plan vt]]
-  set base [regsub -all {[^A-Za-z0-9_]} [regsub {/u_ram$} $name {}] _]
-  set buffer [odb::dbInst_create $block $master ${base}_clock_buffer]
-  set net [odb::dbNet_create $block ${base}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$block findNet [dict get $plan $source]]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  # The buffer stands at the source net's sink nearest the SRAM, so that the source net
-  # gains only a pin and the long wire is the buffer's own.
-  set source_net [$block findNet [dict get $plan $source]]
-  set feed ""
-  foreach sink [$source_net getITerms] {
-    if {[$sink isOutputSignal] || [$sink getInst] eq $buffer} {
-      continue
-    }
-    lassign [location $sink] sx sy
-    set d [distance [dict get $plan x] [dict get $plan y] $sx $sy]
-    if {$feed eq "" || $d < [lindex $feed 0]} {
-      set feed [list $d $sx $sy]
-    }
-  }
-  lassign $feed d sx sy
-  $buffer setLocation $sx $sy
-  $buffer setPlacementStatus PLACED
-}
-
-proc detach {name plan} {
-  set iterm [dict get $plan iterm]
-  set net [$iterm getNet]
-  $iterm disconnect
-  if {[string match *_clock_buffer [[[$net getFirstOutput] getInst] getName]]} {
-    set buffer [[$net getFirstOutput] getInst]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-  }
-}
-
-proc lead {plan} {
-  set flops [lmap flop [dict get $plan near] {late_arrival $flop}]
-  set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
-  return [expr {$mean - [late_arrival [dict get $plan iterm]]}]
-}
-
-# Every SRAM takes each option in turn, with one estimate a round, and the option whose
-# lead is nearest 7.5 ps is kept. Feeds that share a net slow each other, so the leads
-# then move. Each SRAM outside 0 to 15 ps moves by the differences between its options
-# measured in the rounds, at most four times.
-set leads {}
-foreach option $options {
-  dict for {name plan} $plans {
-    attach $name $plan $option
-  }
-  estimate_parasitics -placement
-  dict for {name plan} $plans {
-    dict set leads $name $option [lead $plan]
-  }
-  dict for {name plan} $plans {
-    detach $name $plan
-  }
-}
-dict for {name values} $leads {
-  utl::info FLW 949 "$name [join [dict values [dict map {option value} $values {
-    format "%s %.1f" [join $option :] $value
-  }]] {, }]"
-}
-
-proc nearest {name shift} {
-  global options leads
-  set chosen ""
-  foreach option $options {
-    set miss [expr {abs([dict get $leads $name $option] + $shift - 7.5)}]
-    if {$chosen eq "" || $miss < [lindex $chosen 1]} {
-      set chosen [list $option $miss]
-    }
-  }
-  return [lindex $chosen 0]
-}
-
-dict for {name plan} $plans {
-  dict set plans $name chosen [nearest $name 0]
-  attach $name $plan [dict get $plans $name chosen]
-}
-estimate_parasitics -placement
-for {set pass 1} {$pass <= 4} {incr pass} {
-  set moved 0
-  dict for {name plan} $plans {
-    set current [lead $plan]
-    if {$current >= 0 && $current <= 15} {
-      continue
-    }
-    set shift [expr {$current - [dict get $leads $name [dict get $plan chosen]]}]
-    set option [nearest $name $shift]
-    if {$option ne [dict get $plan chosen]} {
-      detach $name $plan
-      attach $name $plan $option
-      dict set plans $name chosen $option
-      incr moved
-    }
-  }
-  if {!$moved} {
+  if {!$added} {
     break
   }
   estimate_parasitics -placement
 }
-global_connect
+
+# the result at SS, flops and SRAMs
+set flop_times {}
+set sram_times {}
+set leads {}
+dict for {name group} $groups {
+  set arrival [group_arrival $group]
+  if {[dict get $group kind] eq "feed"} {
+    lappend sram_times $arrival
+    lappend leads [expr {$target - $arrival}]
+    utl::info FLW 946 [format "%-60s first %6.1f now %6.1f ps, lead %5.1f ps" $name \
+      [dict get $first $name] $arrival [expr {$target - $arrival}]]
+  }
+  foreach iterm [dict get $group sinks] {
+    if {[dict get $group kind] eq "feed"} {
+      continue
+    }
+    lappend flop_times [late_arrival $iterm]
+  }
+}
+set all_times [concat $flop_times $sram_times]
+utl::info FLW 948 [format "%d pads on %d groups toward %.1f ps; flops %.1f to %.1f ps, SRAMs %.1f to %.1f ps, spread %.1f ps at SS" \
+  $pads [dict size $groups] $target \
+  [tcl::mathfunc::min {*}$flop_times] [tcl::mathfunc::max {*}$flop_times] \
+  [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] \
+  [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]]
 set outside 0
-dict for {name plan} $plans {
-  set value [lead $plan]
-  utl::info FLW 946 [format "%-64s %-10s lead %5.1f ps over %d flops" $name [join [dict get $plan chosen] :] \
-    $value [llength [dict get $plan near]]]
-  if {$value < 0 || $value > 15} {
+foreach lead $leads {
+  if {$lead < 0 || $lead > 15} {
     incr outside
   }
 }

@@ -17,6 +17,8 @@ if {[[ord::get_db] findMaster $trunk_cell] eq "NULL"} {
   read_lef -library $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 }
 set spacing 110.0
+set arm_cell BUFx12f_ASAP7_75t_SL
+set trunk_spacing 110.0
 set bin_width 60.0
 set copy_minimum 4
 # The skid gates are enabled from in_valid, so copies away from the pins missed setup.
@@ -99,9 +101,13 @@ foreach clock {clk hclk} {
   }
 
   # engine trunks
-  # Each engine is reached at a tap beside its clock pin, through the channel above it on
-  # the vertical arm and from the strip above it on the horizontal arm.
+  # One chain of strong buffers runs from the root along each strip direction to its
+  # farthest engine, and every engine on that direction branches off the stage nearest its
+  # tap through a buffer beside its clock pin, so all six pins see the same cell and wire.
+  # Separate chains from the root loaded it with seven far branches and brought the tips
+  # to about 300 ps.
   set engines 0
+  set directions {}
   foreach iterm $sinks {
     set inst [$iterm getInst]
     if {![[$inst getMaster] isBlock]} {
@@ -115,9 +121,43 @@ foreach clock {clk hclk} {
       set tap [list $pin_x [expr {[dict get $geometry arm_top] + 1.0}]]
     }
     set path [top_strip_path $geometry $root_point $tap]
-    set end [top_clock_chain clock_trunk_engine$index ${clock}_engine$index $path $root_net $trunk_cell $spacing]
-    $iterm connect $end
+    if {[lindex $tap 1] >= [dict get $geometry corner_y]} {
+      set direction up
+    } elseif {[lindex $tap 0] < [lindex $root_point 0]} {
+      set direction left
+    } else {
+      set direction right
+    }
+    dict lappend directions $direction [list $iterm $index $tap [top_path_length $path]]
     incr engines
+  }
+  dict for {direction members} $directions {
+    set farthest [lindex [lsort -real -index 3 $members] end]
+    set path [top_strip_path $geometry $root_point [lindex $farthest 2]]
+    set length [lindex $farthest 3]
+    set count [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+    set stages {}
+    set net $root_net
+    set number 0
+    foreach point [top_points_along $path $count] {
+      incr number
+      set output [top_clock_net ${clock}_trunk_${direction}_$number]
+      top_clock_buffer clock_trunk_${direction}_$number $arm_cell $point $net $output
+      lappend stages [list [expr {$length * $number / $count}] $output]
+      set net $output
+    }
+    foreach member $members {
+      lassign $member iterm index tap distance
+      set best [lindex $stages 0]
+      foreach stage $stages {
+        if {abs([lindex $stage 0] - $distance) < abs([lindex $best 0] - $distance)} {
+          set best $stage
+        }
+      }
+      set end [top_clock_net ${clock}_engine$index]
+      top_clock_buffer clock_trunk_engine$index $trunk_cell $tap [lindex $best 1] $end
+      $iterm connect $end
+    }
   }
   if {$clock eq "clk" && $engines != 6} {
     utl::error FLW 51 "cts_pre: found $engines engines on clk, expected 6"

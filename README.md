@@ -102,16 +102,17 @@ and their test) and passed in 1,486 s (24 min 46 s, at a lowered priority beside
 final stage and the engine's flow of a clean checkout); the commits after it change only the
 run records, the pending list, the routed picture and this file.
 
-RTL freeze: the RTL is frozen at commit 893ede7 (the engine's RTL has not changed since
-6f5af5e). That commit took the input lanes' load decision into a flop beside the beat
-register's clock gate and loads dispatch's command words through an enable, as run
-top-route-1 called for. Later RTL changes need a reason from a report, a review or a failing
-test.
+RTL freeze: the RTL was frozen at commit 893ede7 and changed once since, at commit 12f71fc,
+for a review finding: the engine's `cmd_valid` enabled some 62 capture registers of the job
+queue through an AND2 and a buffer, where every engine port must be captured in a flop beside
+its pin. The command register now loads whenever `cmd_ready` is 1, so `cmd_valid` reaches two
+flops; both benches give the same figures as before (14.93 and 2.585 bytes a cycle). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 | item | state |
 |---|---|
 | reference model, encoder, test cases | done; 29 model self-tests pass |
-| RTL, `COPY_BYTES` = 8 | frozen at 893ede7 |
+| RTL, `COPY_BYTES` = 8 | frozen at 893ede7, changed at 12f71fc for the `cmd_valid` port register |
 | testbenches (engine 6 runs, top 12 runs) | pass |
 | mutants | engine 26 of 30 and 19 of 20, top 26 of 30 and 19 of 20 (`make mutants` at f38f076); both at the bar of 26 of 30 with no margin |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
