@@ -27,17 +27,63 @@ Clocks and resets
      - Fabric reset, active low. The AHB system releases it on an ``hclk`` edge, and it is used
        directly as the synchronous reset of the ``hclk`` domain.
 
-The core domain is held in reset while either ``rst_n`` or ``hresetn`` is asserted, and for a
-few ``clk`` cycles after both are released. A core reset drops every job: both queues are
+The core domain is held in reset while either ``rst_n`` or ``hresetn`` is asserted, and after
+both are released until the edge given below. A core reset drops every job: both queues are
 emptied on both sides, the engines, dispatch, router and merge return to idle, and every tag
 becomes free. The fabric registers ``IRQ_ENABLE`` and ``JOB_SIZE`` keep their values through a
-reset of ``rst_n`` alone and return to 0 with ``hresetn``.
+reset of ``rst_n`` alone and return to 0 with ``hresetn``. The first AHB transfer after
+``hresetn`` rises is served normally, whatever the core domain is doing.
 
-While the core domain is in reset, ``in_ready``, ``in_room`` and ``out_valid`` are 0,
-``STATUS.CORE_RESET`` reads 1, and every ``JOB_SUBMIT`` write gets an ERROR response.
-``CORE_RESET`` falls a few ``hclk`` cycles after the core domain leaves reset, and a
-``JOB_SUBMIT`` write is accepted from then on. The first AHB transfer after ``hresetn`` rises is
-served normally, whatever the core domain is doing.
+Both sides of both queues must reset together, so the reset is passed between the clock domains
+in both directions. The ``hclk`` side sees the core domain's reset and holds its own side of the
+queues in reset. This hold is what ``STATUS.CORE_RESET`` shows, and while it is set every
+``JOB_SUBMIT`` write gets an ERROR response. The core domain leaves reset only after it has seen
+the hold for a while, and the hold ends shortly after that. The table gives the edge of each
+step. Edges are rising edges, and a count of edges at which a condition holds starts again
+whenever the condition lapses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge
+   * - The core domain enters reset. ``in_ready``, ``in_room`` and ``out_valid`` are 0 from this
+       edge on.
+     - The first ``clk`` edge after ``rst_n`` or ``hresetn`` falls, also for a pulse that no edge
+       sees low.
+   * - The hold is set.
+     - The first ``hclk`` edge at which ``hresetn`` is low, or the third ``hclk`` edge after the
+       core domain enters reset, whichever comes first.
+   * - The core domain leaves reset.
+     - The 16th ``clk`` edge at which both the reset synchronizer is released and the hold is
+       seen. The synchronizer is released from the third ``clk`` edge at which ``rst_n`` and
+       ``hresetn`` are both high (the first in test mode), and the hold is seen from the third
+       ``clk`` edge after it is set.
+   * - ``in_ready`` rises, so a beat offered in the next cycle is taken.
+     - The first ``clk`` edge after the core domain leaves reset.
+   * - The hold ends.
+     - The third ``hclk`` edge after the core domain leaves reset.
+
+A reset that lets the hold be seen before the synchronizer is released ends at the 18th ``clk``
+edge at which ``rst_n`` and ``hresetn`` are both high. At the functional clocks that is always
+the case when ``hresetn`` is low at two or more ``hclk`` edges, or when ``rst_n`` alone is low
+for at least four ``hclk`` cycles and three ``clk`` cycles (13.3 ns). A shorter pulse of
+``rst_n`` ends at the 16th ``clk`` edge at which the hold is seen, which comes later.
+
+An AHB read returns the hold as it stood before the edge that samples its address phase, while
+a ``JOB_SUBMIT`` write is decided on the hold as it stands after that edge. So a ``JOB_SUBMIT``
+whose address phase is sampled at the edge that ends the hold is the first one accepted, and one
+sampled at the edge before gets ERROR. ``STATUS.CORE_RESET`` reads 0 from the transfer sampled at
+the next edge on. In the same way a ``JOB_SUBMIT`` sampled at the edge that sets the hold gets
+ERROR, and ``CORE_RESET`` reads 1 from the transfer sampled at the next edge on. A
+``JOB_SUBMIT`` accepted before the hold is set is dropped with the other jobs.
+
+A change made at an edge of one clock is first seen at the next edge of the other clock, and an
+edge at the same instant as the change sees the value before it. In silicon that edge may miss a change
+that arrives within its setup time, and the crossing then takes one more edge. The steps that
+cross a domain (the hold is set after a core reset, the hold is seen, the hold ends, and the
+release of ``rst_n`` and ``hresetn`` into the synchronizer) may therefore each come one edge of
+the receiving clock later than the table gives.
 
 Every clock gate is open while its domain's reset is asserted, so gated registers reset too.
 

@@ -112,6 +112,62 @@ is enabled from a flop beside it. The merge gives each engine a two-line buffer,
 serves the engines round robin, counts each job's bytes and queues the completion record when
 the job's last beat leaves the output port.
 
+Performance
+-----------
+
+The figures below hold for one job on an idle engine, with its input offered in every cycle
+and ``out_ready`` held high, at ``COPY_BYTES`` = 8. They are measured at the engine's ports on
+the jobs of ``tests/cases/rates``, which ``model/gen_cases.py`` writes, by the engine
+testbench's run ``+test=formats`` ahead of its other jobs, and the run fails when a figure
+passes its limit. Cycles are counted between the ``clk`` edges that take the two transfers, and
+a rate is the bytes after the first beat of its stretch over the cycles to the stretch's last
+beat. The top testbench's run ``+test=formats`` sends the match at offset 304 through each of
+the six engines in turn, alone on the output port, and holds it to the same limit at the top's
+ports, where 8 bytes a cycle is one 32-byte beat every four cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Case
+     - Measured
+     - Limit
+   * - Literals
+     - 4,096 random literals, 257 codes of 7 to 10 bits
+     - 1.000 bytes a cycle
+     - at least 0.95
+   * - Long match at an offset of 64 or more whose remainder modulo 256 is 0 to 16 or 48 to 255
+     - 4,000 bytes at offsets 304, 264 and 200, and 65,216 bytes at offset 320
+     - 8.000 bytes a cycle
+     - at least 7.6
+   * - Long match at an offset whose remainder modulo 256 is 17 to 47
+     - 4,000 bytes at offset 288
+     - 5.333 bytes a cycle
+     - at least 5.3
+   * - First output beat after the command is taken
+     - the 4,096 literals, one frame of 4,342 bytes
+     - 695 cycles
+     - at most 730
+   * - Last beat of a chunk to the first beat of the next
+     - a chunk of 320 literals and one match, then one of 2,048 literals
+     - 16 cycles
+     - at most 20
+   * - Last beat of a job to the first beat of the next, taken while the first decodes
+     - the job with the match at offset 304, then the 4,096 literals
+     - 20 cycles
+     - at most 24
+
+The decoder takes one code a cycle, so literals leave at one byte a cycle. A long match reads
+``COPY_BYTES`` bytes a cycle, and every second cycle a finished line is written to its bank.
+When the source lies 17 to 47 bytes past a multiple of 256 back, the read needs the bank that
+the write holds, and the write goes first while the read waits. Below an offset of 64 a read can
+wait for bytes still in the copy pipeline, so those rates are not stated. The writer has the
+staging ring ahead of the table builder, so the table of a first frame longer than the ring is
+built only once the ring is full, and the first beat waits for both. The next chunk's table is
+built while the chunk before decodes, and a job's first table while the job before decodes, so
+neither costs more than the restart of the decoder, which the literals of the next beat hide
+at a chunk boundary.
+
 Clocks and resets
 -----------------
 

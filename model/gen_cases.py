@@ -703,6 +703,34 @@ def build_drops():
     return cases
 
 
+# rates
+
+RATE_OFFSETS = [304, 264, 200, 288]
+
+
+def build_rates():
+    """Directed jobs for the engine's stated rates: literals alone, long matches at offsets whose
+    remainder modulo 256 is 48, 8, 200 and 32, and a table built behind a chunk of one match."""
+    cases = CaseSet("rates")
+    rng = random.Random(505)
+
+    data = random_bytes(rng, 4096)
+    cases.add("4096 random literals", encode_job(tokens=literals(data)).frames, 4096)
+
+    for distance in RATE_OFFSETS:
+        tokens = literals(random_bytes(rng, 320)) + [match(4000, distance, "word")]
+        cases.add("320 random literals, then a 4000-byte match at offset %d" % distance,
+                  encode_job(tokens=tokens).frames, 4320)
+
+    tokens = literals(random_bytes(rng, 320)) + [match(CHUNK_BYTES - 320, 320, "word")]
+    tokens += literals(random_bytes(rng, 2048))
+    job = encode_job(tokens=tokens)
+    assert len(job.frames) == 2 and len(job.chunks[0]) == 321
+    cases.add("320 random literals and a match to the end of the first chunk, then 2048 random "
+              "literals", job.frames, CHUNK_BYTES + 2048)
+    return cases
+
+
 # workload
 
 WORKLOAD_SIZES = [
@@ -728,6 +756,7 @@ BUILDERS = {
     "formats": build_formats,
     "errors": build_errors,
     "drops": build_drops,
+    "rates": build_rates,
     "workload": lambda: build_workload("workload", WORKLOAD_SIZES, 1000),
     "workload_engine": lambda: build_workload("workload_engine", ENGINE_SIZES, 2000),
 }

@@ -9,6 +9,11 @@ module xhd_engine_tb;
   localparam integer SLOT_LIMIT = 4096;
   localparam integer PROGRESS_LIMIT = 40000;
 
+  // limits of the rates
+  localparam integer FIRST_BEAT_LIMIT = 730;
+  localparam integer CHUNK_GAP_LIMIT = 20;
+  localparam integer JOB_GAP_LIMIT = 24;
+
   // clock and reset
   reg clk;
   reg rst_n;
@@ -91,6 +96,10 @@ module xhd_engine_tb;
   longint slot_final [0:SLOT_LIMIT-1];
   longint slot_first_beat [0:SLOT_LIMIT-1];
   longint slot_last_beat [0:SLOT_LIMIT-1];
+
+  // edge at which each beat of the job being delivered was taken
+  localparam integer BEAT_LIMIT = 8192;
+  longint beat_cycle [0:BEAT_LIMIT-1];
 
   // traffic state
   string test;
@@ -342,6 +351,8 @@ module xhd_engine_tb;
     end
     if (slot_first_beat[slot] < 0)
       slot_first_beat[slot] = cycle;
+    if (out_position / 16 < BEAT_LIMIT)
+      beat_cycle[out_position / 16] = cycle;
     out_position += out_count;
     bytes_out += out_count;
     last_beat_cycle = cycle;
@@ -600,11 +611,12 @@ module xhd_engine_tb;
     int count;
     load_set("formats", first, count);
     watchdog_cycles = 4000000;
+    release_reset();
+    rates_run();
     out_ready_percent = 90;
     feed_percent = 95;
     // more padding than the 1 KB ring holds, so a chunk that has ended waits for its frame end
     frame_padding = 1100;
-    release_reset();
     run_jobs(first, count);
   endtask
 
@@ -807,6 +819,72 @@ module xhd_engine_tb;
     test_mode = 1'b0;
     void'(add_slot(short_job));
     wait_idle();
+  endtask
+
+  // bytes a cycle from the beat holding byte first to the job's last beat
+  function automatic real beat_rate(input int first, input int size);
+    int from;
+    int to;
+    from = first / 16;
+    to = (size - 1) / 16;
+    return real'(16 * (to - from)) / real'(beat_cycle[to] - beat_cycle[from]);
+  endfunction
+
+  // Rates of single jobs, each alone on the engine with its input offered every cycle and
+  // out_ready high; the first job follows the reset.
+  task automatic rates_run();
+    int first;
+    int count;
+    int slot;
+    int latency;
+    int gap;
+    int j;
+    real rate;
+    load_set("rates", first, count);
+    if (count != 6)
+      fail("the rates set holds other jobs than expected");
+
+    slot = add_slot(first);
+    wait_idle();
+    latency = slot_first_beat[slot] - slot_accept[slot];
+    rate = beat_rate(0, job_size[first]);
+    $display("rates: first beat %0d cycles after the command, literals %0.3f bytes a cycle", latency, rate);
+    if (latency > FIRST_BEAT_LIMIT)
+      fail($sformatf("first beat %0d cycles after the command, over %0d", latency, FIRST_BEAT_LIMIT));
+    if (rate < 0.95)
+      fail($sformatf("literals at %0.3f bytes a cycle, below 0.95", rate));
+
+    for (j = first + 1; j < first + 5; j++) begin
+      slot = add_slot(j);
+      wait_idle();
+      rate = beat_rate(job_size[j] - 4000 + 32, job_size[j]);
+      $display("rates: match at job %0d, %0.3f bytes a cycle", j - first, rate);
+      if (j < first + 4 && rate < 7.6)
+        fail($sformatf("match at job %0d: %0.3f bytes a cycle, below 7.6", j - first, rate));
+      if (rate < 5.3)
+        fail($sformatf("match at job %0d: %0.3f bytes a cycle, below 5.3", j - first, rate));
+    end
+
+    // the second chunk's table is built behind the first
+    slot = add_slot(first + 5);
+    wait_idle();
+    rate = beat_rate(352, 65536);
+    gap = beat_cycle[4096] - beat_cycle[4095];
+    $display("rates: chunk of one match %0.3f bytes a cycle, %0d cycles from its last beat to the next chunk's first",
+             rate, gap);
+    if (rate < 7.6)
+      fail($sformatf("match to the end of a chunk at %0.3f bytes a cycle, below 7.6", rate));
+    if (gap > CHUNK_GAP_LIMIT)
+      fail($sformatf("%0d cycles between two chunks, over %0d", gap, CHUNK_GAP_LIMIT));
+
+    // and a job's first table behind the job before
+    slot = add_slot(first + 1);
+    void'(add_slot(first));
+    wait_idle();
+    gap = slot_first_beat[slot + 1] - slot_last_beat[slot];
+    $display("rates: %0d cycles from a job's last beat to the next job's first", gap);
+    if (gap > JOB_GAP_LIMIT)
+      fail($sformatf("%0d cycles between two jobs, over %0d", gap, JOB_GAP_LIMIT));
   endtask
 
   // main

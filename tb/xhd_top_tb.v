@@ -121,6 +121,11 @@ module xhd_top_tb;
   int job_count [0:JOB_LIMIT-1];
   int job_out_offset [0:JOB_LIMIT-1];
 
+  // edge at which each beat of one chosen job was taken
+  localparam integer RATE_BEATS = 1024;
+  int rate_slot = -1;
+  longint rate_beat [0:RATE_BEATS-1];
+
   // slots: one posted job each
   int slot_total = 0;
   int slots_open = 0;
@@ -176,6 +181,25 @@ module xhd_top_tb;
   reg [3:0] wait_tag = 0;
   reg wait_last = 0;
   reg wait_error = 0;
+
+  // Core reset timing, followed from the reset pins and the clock edges. A change crosses to the
+  // other clock at that clock's first edge after it.
+  bit reset_fell = 0;
+  bit reset_pulse = 0;
+  int sync_edges = 0;
+  int release_edges = 0;
+  reg core_model = 1'b1;
+  reg port_model = 1'b1;
+  reg port_before = 1'b1;
+  reg hold_model = 1'b1;
+  reg hold_before = 1'b1;
+  reg hold_seen1 = 1'b1;
+  reg hold_seen2 = 1'b1;
+  reg core_seen1 = 1'b1;
+  reg core_seen2 = 1'b1;
+  reg core_seen3 = 1'b1;
+  int exit_offer_slot = -1;
+  longint exit_offer_cycle = -1;
 
   // settings
   bit newest_first = 0;
@@ -486,6 +510,8 @@ module xhd_top_tb;
       slot_first_beat[slot] = cycle;
       slot_first_count[slot] = out_count;
     end
+    if (slot == rate_slot && slot_out_position[slot] / 32 < RATE_BEATS)
+      rate_beat[slot_out_position[slot] / 32] = cycle;
     slot_out_position[slot] += out_count;
     bytes_out += out_count;
     last_beat_cycle = cycle;
@@ -553,11 +579,17 @@ module xhd_top_tb;
     bit in_taken;
     bit out_taken;
 
-    if (!rst_n || !hresetn) begin
+    // the outputs count from the third edge, since the reset synchronizer clears at the first
+    // and the port registers follow at the second
+    if (cycle > 1 && port_model && (in_ready || in_room != 16'd0 || out_valid))
+      fail($sformatf("core in reset: in_ready %0d in_room %04h out_valid %0d", in_ready, in_room, out_valid));
+    if (cycle > 1 && !port_model && port_before && in_ready !== 1'b1)
+      fail("in_ready low in the first cycle after the core domain left reset");
+
+    if (!rst_n || !hresetn || reset_pulse) begin
+      reset_pulse = 0;
       reset_edges++;
       reset_cycle = cycle;
-      if (reset_edges >= (released ? 2 : 3) && (in_ready || in_room != 16'd0 || out_valid))
-        fail($sformatf("core in reset: in_ready %0d in_room %04h out_valid %0d", in_ready, in_room, out_valid));
       if (reset_edges == 1) begin
         drop_all();
         offer = 0;
@@ -574,6 +606,12 @@ module xhd_top_tb;
       out_taken = out_valid && out_ready;
 
       if (in_taken) begin
+        if (exit_offer_cycle >= 0) begin
+          if (cycle != exit_offer_cycle + 1)
+            fail("the beat offered as the core domain left reset was not taken in the first cycle");
+          ignore_room[in_tag] = 1'b0;
+          exit_offer_cycle = -1;
+        end
         beat_taken();
         offer = 0;
         in_valid <= 1'b0;
@@ -587,8 +625,15 @@ module xhd_top_tb;
       wait_last = out_last;
       wait_error = out_error;
 
-      // station
+      // station, with a beat for the first cycle in which in_ready is high after a reset
       room_before = in_room;
+      if (exit_offer_slot >= 0 && !core_model && port_model) begin
+        if (offer)
+          fail("a beat is already offered as the core domain leaves reset");
+        present_beat(exit_offer_slot);
+        exit_offer_cycle = cycle;
+        exit_offer_slot = -1;
+      end
       if (!offer && ($urandom % 100) < station_percent)
         choose_beat();
 
@@ -640,6 +685,51 @@ module xhd_top_tb;
       fail("irq rose with no completion waiting");
     irq_before = irq_seen;
     hcycle <= hcycle + 1;
+  end
+
+  // core reset model
+  always @(negedge rst_n or negedge hresetn) begin
+    reset_fell = 1;
+    reset_pulse = 1;
+  end
+
+  always @(posedge clk) begin
+    bit synchronized;
+    synchronized = test_mode ? (rst_n && hresetn) : (sync_edges >= 2 && !reset_fell && rst_n && hresetn);
+    port_before <= port_model;
+    port_model <= core_model || !synchronized;
+    if (!synchronized) begin
+      core_model <= 1'b1;
+      release_edges = 0;
+    end
+    else if (hold_seen2) begin
+      release_edges++;
+      if (release_edges == 16)
+        core_model <= 1'b0;
+    end
+    else
+      release_edges = 0;
+
+    if (!rst_n || !hresetn)
+      sync_edges = 0;
+    else if (reset_fell)
+      sync_edges = 1;
+    else if (sync_edges < 2)
+      sync_edges++;
+    reset_fell = 0;
+    hold_seen2 <= hold_seen1;
+    hold_seen1 <= hold_model;
+  end
+
+  always @(posedge hclk) begin
+    hold_before = hold_model;
+    core_seen3 <= core_seen2;
+    core_seen2 <= core_seen1;
+    core_seen1 <= core_model;
+    if (!hresetn || core_seen2)
+      hold_model <= 1'b1;
+    else if (core_seen3)
+      hold_model <= 1'b0;
   end
 
   // clocks
@@ -710,6 +800,8 @@ module xhd_top_tb;
   int sequence_expect [0:15];
   reg [31:0] sequence_mask [0:15];
   reg [31:0] sequence_value [0:15];
+  reg sequence_hold_before [0:15];
+  reg sequence_hold_after [0:15];
   int bus_count = 0;
   bit bus_start = 0;
   bit bus_done = 0;
@@ -764,6 +856,13 @@ module xhd_top_tb;
       fail($sformatf("%s at %03h: %0d wait states, expected %0d", kind, sequence_address[k], sequence_waits[k], waits));
     if (sequence_error[k] && sequence_waits[k] > waits + 1)
       fail($sformatf("%s at %03h: ERROR after %0d cycles", kind, sequence_address[k], sequence_waits[k]));
+    if (plain && !sequence_write[k] && sequence_address[k] == STATUS_ADDRESS && !sequence_error[k]
+        && sequence_rdata[k][0] !== sequence_hold_before[k])
+      fail($sformatf("STATUS.CORE_RESET read %0d, the reset timing gives %0d", sequence_rdata[k][0],
+                     sequence_hold_before[k]));
+    if (plain && sequence_write[k] && sequence_address[k] == JOB_SUBMIT_ADDRESS && sequence_hold_after[k]
+        && !sequence_error[k])
+      fail("JOB_SUBMIT accepted while the reset timing holds the queues in reset");
     if (!sequence_write[k] && (sequence_rdata[k] & sequence_mask[k]) !== sequence_value[k])
       fail($sformatf("read %03h: %08h, expected %08h under mask %08h", sequence_address[k], sequence_rdata[k],
                      sequence_value[k], sequence_mask[k]));
@@ -820,6 +919,8 @@ module xhd_top_tb;
           if (address_phase >= 0) begin
             data_phase = address_phase;
             sequence_waits[data_phase] = 0;
+            sequence_hold_before[data_phase] = hold_before;
+            sequence_hold_after[data_phase] = hold_model;
             ahb_hwdata <= sequence_wdata[data_phase];
           end
           if (next < bus_count) begin
@@ -1115,6 +1216,118 @@ module xhd_top_tb;
     end
   endtask
 
+  // returns after the first hclk edge that follows the core domain leaving reset, so that the
+  // next transfer's address phase is sampled one edge before the hold is released
+  task automatic wait_core_exit();
+    int edges;
+    edges = 0;
+    while (!(core_seen2 && !core_seen1)) begin
+      next_hclk();
+      edges++;
+      if (edges > 400)
+        fail("the core domain did not leave reset");
+    end
+  endtask
+
+  // Transfers at the edges around the release of the hold after a reset, started at its end:
+  // 0, JOB_SUBMIT one edge early and ERROR; 1, JOB_SUBMIT at the first edge allowed, with a beat
+  // of that job offered in the first cycle of in_ready; 2, STATUS at that edge and the next.
+  task automatic release_edge(input int variant, input int job, input int tag);
+    int slot;
+    reg [31:0] submit;
+    write_word(JOB_SIZE_ADDRESS, job_size[job], EXPECT_OKAY);
+    submit = {7'd0, job_frames[job][8:0], 12'd0, tag[3:0]};
+    if (variant == 1) begin
+      slot = add_slot(job, tag);
+      void'(post_list.pop_front());
+      slot_state[slot] = POSTED;
+      slot_post[slot] = cycle;
+      tag_slot[tag] = slot;
+      tag_take[tag] = -1000;
+      ignore_room[tag] = 1'b1;
+      exit_offer_slot = slot;
+    end
+    wait_core_exit();
+    case (variant)
+      0: begin
+        set_transfer(0, 1'b1, JOB_SUBMIT_ADDRESS, submit);
+        sequence_expect[0] = EXPECT_ERROR;
+        set_read(1, STATUS_ADDRESS, 32'h00000001, 32'd0);
+        ahb_sequence(2);
+      end
+      1: begin
+        set_read(0, STATUS_ADDRESS, 32'h00000001, 32'h00000001);
+        set_transfer(1, 1'b1, JOB_SUBMIT_ADDRESS, submit);
+        ahb_sequence(2);
+        if (exit_offer_slot >= 0 || exit_offer_cycle >= 0)
+          fail("no beat was taken in the first cycle after the reset");
+        write_word(IRQ_ENABLE_ADDRESS, 32'd1, EXPECT_OKAY);
+        run_software();
+      end
+      default: begin
+        next_hclk();
+        set_read(0, STATUS_ADDRESS, 32'h00000001, 32'h00000001);
+        set_read(1, STATUS_ADDRESS, 32'h00000001, 32'd0);
+        ahb_sequence(2);
+      end
+    endcase
+  endtask
+
+  // rst_n alone, held for cycles hclk cycles or, with none, for 0.3 ns between two clk edges
+  task automatic core_release_edges(input int cycles, input int job);
+    int variant;
+    for (variant = 0; variant < 3; variant++) begin
+      next_hclk();
+      if (cycles == 0) begin
+        @(posedge clk);
+        #0.4;
+        rst_n = 1'b0;
+        #0.3;
+        rst_n = 1'b1;
+      end
+      else begin
+        rst_n = 1'b0;
+        hclk_cycles(cycles);
+        rst_n = 1'b1;
+      end
+      release_edge(variant, job, 4 + variant);
+    end
+  endtask
+
+  // A 4000-byte match at an offset whose remainder modulo 256 is 48, on each engine in turn and
+  // alone on the output port. The engines below it hold a job whose data is withheld, so
+  // dispatch gives the match to the next idle engine.
+  task automatic match_rates();
+    int job;
+    int held;
+    int e;
+    int from;
+    int to;
+    real rate;
+    job = set_first[1] + 1;
+    held = find_job(0, 0, 1, 200, 1);
+    if (set_count[1] != 6 || job_size[job] != 4320 || held < 0)
+      fail("the rates set or a short good job is missing");
+    from = (job_size[job] - 4000 + 64) / 32;
+    to = (job_size[job] - 1) / 32;
+    for (e = 0; e < 6; e++) begin
+      rate_slot = add_slot(job, 15);
+      software_on = 1;
+      while (slot_state[rate_slot] != READ)
+        next_hclk();
+      park();
+      rate = real'(32 * (to - from)) / real'(rate_beat[to] - rate_beat[from]);
+      $display("formats: match on engine %0d at %0.3f bytes a cycle", e, rate);
+      if (rate < 7.6)
+        fail($sformatf("match on engine %0d at %0.3f bytes a cycle, below 7.6", e, rate));
+      if (e < 5)
+        post_held(held, e);
+    end
+    rate_slot = -1;
+    hold_tags = 16'h0000;
+    run_software();
+  endtask
+
   // runs
 
   task automatic workload_run();
@@ -1384,6 +1597,21 @@ module xhd_top_tb;
     run_software();
     core_pulse(6);
 
+    // a JOB_SUBMIT sampled before the hold is set is accepted, and the reset drops its job
+    next_hclk();
+    rst_n = 1'b0;
+    set_transfer(0, 1'b1, JOB_SUBMIT_ADDRESS, 32'h00010009);
+    ahb_sequence(1);
+    hclk_cycles(6);
+    rst_n = 1'b1;
+    next_hclk();
+    check_clean();
+
+    // the edges at which the core domain leaves reset and the hold ends, after rst_n held long
+    // enough for the hold and after a pulse between two clk edges
+    core_release_edges(5, find_job(1, 0, 1, 200, 1));
+    core_release_edges(0, find_job(1, 0, 1, 200, 1));
+
     // test_mode takes rst_n around both synchronizers
     test_mode = 1'b1;
     core_pulse(3);
@@ -1396,6 +1624,7 @@ module xhd_top_tb;
   // hresetn alone, twice in mid-traffic, then the tags in use before it posted again
   task automatic fabric_reset_run();
     int slot;
+    int variant;
     watchdog_cycles = 3000000;
     start();
 
@@ -1455,6 +1684,18 @@ module xhd_top_tb;
     ahb_sequence(3);
     check_clean();
 
+    // the edges at which the core domain leaves reset and the hold ends after hresetn alone
+    for (variant = 0; variant < 3; variant++) begin
+      next_hclk();
+      hresetn = 1'b0;
+      irq_enabled = 0;
+      irq_change = hcycle;
+      hclk_cycles(5);
+      hresetn = 1'b1;
+      release_edge(variant, find_job(1, 0, 1, 200, 1), 4 + variant);
+    end
+    write_word(IRQ_ENABLE_ADDRESS, 32'd1, EXPECT_OKAY);
+
     // With clk slower than hclk, both queues read empty and a job is accepted as soon as
     // CORE_RESET reads 0.
     slow_clock = 1'b1;
@@ -1493,8 +1734,7 @@ module xhd_top_tb;
     ahb_sequence(10);
     #0.4;
     rst_n = 1'b1;
-    next_hclk();
-    wait_core();
+    release_edge(0, good, 2);
 
     // writable fields, and writes to read-only registers without effect
     set_transfer(0, 1'b1, ID_ADDRESS, 32'h12345678);
@@ -1772,7 +2012,7 @@ module xhd_top_tb;
 
     case (test)
       "workload": names = '{"workload"};
-      "formats": names = '{"formats"};
+      "formats": names = '{"formats", "rates"};
       "errors": names = '{"errors", "drops"};
       "registers": names = '{"formats"};
       "backpressure": names = '{"formats"};
@@ -1789,6 +2029,7 @@ module xhd_top_tb;
       "workload": workload_run();
       "formats": begin
         start();
+        match_rates();
         rotate_jobs(0, 0, 0, 2000, 4000, 4000, 2, 6);
         poll_completions = 1;
         out_ready_percent = 90;
