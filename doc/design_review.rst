@@ -197,3 +197,94 @@ single-tag stream. No fault in function was found. A single tag's input rate fal
        only warned, so sign-off could read sources outside the die or miss new bumps.
      - The top's grid step now stops when the committed list differs from the grid it built.
      - top floorplan stage
+
+Review of the clock structure
+-----------------------------
+
+The clock structure of the specification (section "Clock structure") and its budgets were
+reviewed by a reviewer with no part in them, against the requirements and the specification,
+with the tree-stage data of runs engine-clock-2 and top-clock-1 (placement estimates). None of
+these findings is closed yet; each names what shows it and what will close it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - serious
+     - Insertion is over 600 ps at both levels at the tree stage. Before pads the latest engine
+       branch is a bank-address gate of channels 0 and 1 (about 317 um of clock wire, a repair
+       buffer ahead of its ICGx1 and two levels behind it, 334 ps at SS), and the pads bring all
+       108 branches up to it, so the engine's sinks end at 318 to 351 ps. The farthest pin,
+       ``u_engine3``, arrives at 314 ps against the 280 ps trunk share, and the top's registers
+       reach 649 ps.
+     - Pad to a target below the latest branch and speed up the few late ones (a stronger gate
+       driving its flops directly, a planned stage to the gate taps in the channels); wider or
+       higher trunk wires at the top.
+     - open; runs engine-clock-2 and top-clock-1, ``make measure MEASURE_STAGE=cts``
+   * - K2
+     - serious
+     - Branches are evened out at SS only, with BUFx2 pads, which get faster from SS to FF
+       (factor 0.48) than the wires and strong buffers of the trunk (0.73). The top's
+       registers carry about 310 ps of pads and delay stages, so at FF they come 25 to 109 ps
+       before the engines, and the engine pins spread 35 ps at FF against 20 ps at SS. Input
+       budgets that differ by placement break the rule that one set of engine budgets holds in
+       all six.
+     - Make the delay of early branches from the same kind of stage as the trunk (strong
+       buffers and wire), or take the top's registers from a later point of the trunk, and
+       judge the tree stage at FF as well as SS.
+     - open; ``make top-clock-shares`` (engine pin spread at SS and FF), run top-clock-1
+   * - K3
+     - serious
+     - The SRAM lead is measured against the latest branch's mean, not against the SRAM's own
+       address registers. Against those, 6 of 16 banks are outside 0 to 15 ps at SS and 9 at FF
+       (channel 3 bank 2 at -8.2 ps at FF), so the window does not protect hold at the SRAM
+       inputs.
+     - Aim each SRAM feed at its own bank's address registers, check the lead at both corners
+       and stop the stage when it misses.
+     - open; run engine-clock-2
+   * - K4
+     - moderate
+     - The engine publishes the midpoint of early and late arrival (314 ps at the tree stage)
+       while the top adds it to a late pin arrival, so the engines land about 24 ps after the
+       top's registers, nearly all of the 25 ps that the published latency may differ from the
+       flat figure. The clock-share check reads the same midpoint, so it reports the latest
+       sink 24 ps early.
+     - Publish and balance with one convention (late at SS, early at FF) and check the latest
+       sink on late arrivals.
+     - open; ``make engine-clock-shares``
+   * - K5
+     - moderate
+     - A pad is about 15.5 ps in the engine and 16.6 ps at the top, and the trim stops within
+       half a pad, so two engine pins can end 24 ps apart, over the 15 ps pin share. The tree
+       stage ended 19.6 ps apart at SS.
+     - Finer trims (pad sizes or wire) for the engine pins.
+     - open; ``make top-clock-shares``
+   * - K6
+     - moderate
+     - Clock gates now take their clock about 150 ps before their flops, which takes that
+       much from the enable's setup, and a gate copy's enable path was -113 ps before repair
+       and +8.5 ps after, on estimates.
+     - Keep the gate copies beside the enable logic's flops where the enable path is long, or
+       register the enable beside each copy.
+     - open; the engine's sign-off setup after routing
+   * - K7
+     - moderate
+     - Pads gather beside the macros at row ends: 30 clock cells are left outside a strap pair
+       (7 with the stock tree), most of them pads at SRAM feeds, where the engine's VSS drop
+       had 0.004% of margin.
+     - Place pads beside the feed's driver in the open band, or on the strap pair.
+     - open; the engine's IR analysis after routing
+   * - K8
+     - minor
+     - The budget split (280 + 300 + 20 = 600 ps, 40 + 15 + 25 + 20 = 100 ps) leaves no room
+       for the routed wires, which moved branches by up to 40 ps before, and the clock-share
+       check does not cover the top's registers against the engines, the SRAM window or
+       insertion.
+     - Tighten the shares once a routed build exists and extend the check.
+     - open

@@ -31,6 +31,17 @@ measure::line [format "insertion_min_ps %.1f at %s" $low [lindex $earliest 0]]
 measure::line [format "insertion_mean_ps %.1f" $mean]
 measure::line [format "skew_ps %.1f" $skew]
 
+# the same spread at FF, reported beside the SS figures
+set fast_path $::env(MEASURE_FLAT_DIR)/func-FF/sinks.tsv
+set fast [measure::read_sinks $key $fast_path]
+measure::check_sinks $key $fast_path $fast
+set fast_late {}
+foreach sink [dict get $fast sinks] {
+  lappend fast_late [lindex $sink 4]
+}
+lassign [measure::spread $fast_late] fast_low fast_mean fast_high fast_skew
+measure::line [format "FF insertion_max_ps %.1f insertion_min_ps %.1f skew_ps %.1f" $fast_high $fast_low $fast_skew]
+
 if {![dict get $arrivals tree]} {
   measure::fail $key [format "no clock tree in the inputs (clk drives %d pins directly), insertion %.0f ps and skew %.0f ps are of the bare net" \
     [dict get $arrivals root_loads] $high $skew]
@@ -41,4 +52,5 @@ if {$high > $insertion_limit} {
 if {$skew > $skew_limit} {
   measure::miss xhd_top_clock_skew [format "flat skew %.1f ps (%.1f to %.1f ps), above %.0f ps" $skew $low $high $skew_limit]
 }
-measure::finish [format "insertion %.1f ps (at most %.0f), skew %.1f ps (at most %.0f)" $high $insertion_limit $skew $skew_limit]
+measure::finish [format "insertion %.1f ps (at most %.0f), skew %.1f ps (at most %.0f), at FF %.1f and %.1f ps" \
+  $high $insertion_limit $skew $skew_limit $fast_high $fast_skew]

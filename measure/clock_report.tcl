@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set key xhd_top_clock_budgets
 measure::start [info script] $key
-set trunk_limit 260.0
+set trunk_limit 280.0
 set engine_limit 300.0
 set engine_skew_limit 40.0
 set engines {u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5}

@@ -20,6 +20,9 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# Both flows estimate clock wires on M5, where their trees route, and not at the platform's
+# 51 ohm/um, which put the flat insertion of the tree stage near 880 ps.
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement -spef_file $::env(MEASURE_SPEF)
 write_verilog -remove_cells $physical $::env(MEASURE_NETLIST)
 puts "wrote $::env(MEASURE_NETLIST) and $::env(MEASURE_SPEF) from $::env(MEASURE_DB)"
