@@ -448,5 +448,36 @@ DRC counts are not available before routing.
      - n/a
      - 0 (drc on 1,402 of 7,008 windows)
      - OPEN: goals only (14.93 against the locked 15); 27 groups pass; IR 1.571%
+   * - engine-clock-1
+     - ``xhd_engine``
+     - 12f71fc
+     - tree stage (stock tree), diagnosis
+     - +10.2
+     - 0
+     - +7.7
+     - n/a
+     - not routed
+     - flops and SRAMs 337 to 432 ps at SS, spread 94.8 ps; published latency 275 ps
+   * - engine-clock-2
+     - ``xhd_engine``
+     - e06ab2a
+     - tree stage, new clock structure (five versions)
+     - +8.8
+     - 0
+     - +5.7
+     - n/a
+     - not routed
+     - spread 33.0 ps at SS and 31.1 ps at FF; published latency 304 ps, latest sink 316 ps
+   * - top-clock-1
+     - ``xhd_top``
+     - e06ab2a
+     - tree stage, one trunk chain per strip direction; flat tree-stage measurement
+     - flat +0.1
+     - n/a
+     - flat -10.7
+     - n/a
+     - not routed
+     - flat insertion 655.5 ps, skew 59.4 ps at SS and 120.8 ps at FF; tip pin 314 ps
 
 The records are in this folder, one a run, each named after its run.
+The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.
