@@ -36,8 +36,14 @@ placed database; the first four were stopped after their pads were reported.
      - gates of more than 48 flops copied for every further 48 (15 copies)
      - 334.2 (address gates of channels 0 and 1)
      - 30.4
+   * - 6
+     - each bank's SRAM aimed at its own address registers instead of the latest branch, its
+       lead reported late at SS and early at FF
+     - 334.2
+     - 30.7
 
-Version 5 is the one kept::
+Version 5 is the tree that the flat measurement of top-clock-1 used; the scripts now carry
+version 6, which differs only in the SRAM feeds' aim (below)::
 
     [INFO FLW-0942] clock trunk to 4 mouths at y = 182.48 um, 17 taps, 15 gate copies, 83 clock gates moved to their flops, 19 SRAM feeds on 4 spines
     [INFO FLW-0948] 325 pads on 108 groups toward 334.2 ps; flops 319.4 to 349.8 ps, SRAMs 322.1 to 335.5 ps, spread 30.4 ps at SS
@@ -85,6 +91,19 @@ more than a tap's tree; the address gates of the bank channels 0 and 1, eight fl
 on taps fed from the middle of the band over about 200 um of wire. Thirty clock cells, most of
 them pads, stay at rail ends outside a strap pair, against seven before, which the IR analysis
 of a routed engine must judge. Two SRAMs miss their window after the pads, by less than a pad.
+
+Version 6 answers finding K3 of the clock structure's review (``doc/design_review.rst``):
+measured against the latest branch, version 5 left 2 SRAMs outside their window, but against
+each bank's own address registers 6 of 16 banks were outside at SS and 9 at FF. Aimed at
+those registers, version 6 leaves 4 leads outside at SS (three of them within 1.1 ps of the
+window, one at -14.4 ps) and 7 at FF (down to -11.5 ps)::
+
+    [INFO FLW-0946] u_copy_unit_g_channel__3___u_channel_g_bank__1___u_bank_u_ram_clock_feed first  298.2 now  343.7 ps, lead -14.4 ps late, -11.5 ps early
+    [WARNING FLW-0947] 11 SRAM leads outside 0 to 15 ps ahead of their reference, late or early
+
+A pad is about 15 ps at SS, as wide as the window, and pads speed up more from SS to FF than
+the wire to a bank, so the window cannot be met at both corners with pads alone; the SRAM
+leads stay open under K3.
 
 Not run: routing of this tree and the engine's sign-off. Its flat measurement with the top is
 in run top-clock-1.

@@ -97,4 +97,16 @@ were brought up to the engines at SS through some 310 ps of BUFx2 pads and delay
 speed up from SS to FF far more than the trunk's wires and strong buffers (finding K2 of the
 clock structure's review in ``doc/design_review.rst``).
 
+A fourth trial aimed at the FF skew: the register delay in front of the top's registers and
+the first part of each near engine's delay were made of wire stages (a BUFx12f 90 um from
+its driver along the strip, back and forth) instead of BUFx2 pads, so that they would scale
+from SS to FF as the trunk does. The balance did not converge: the groups ended from 504.9 to
+700.7 ps at SS around a target of 610.1 ps, with ``u_engine3``, which took no stage and no
+pad, at 700.7 ps instead of 610.1 ps::
+
+    [INFO FLW-0056] clock_balance: clk has 97 groups at 504.9 to 700.7 ps (target 610.1), 4 delay stages, 15 bin pads, 680 group pads
+
+The cause was not found before this record was written, and the change was taken out of
+``flow/xhd_top/clock_balance.tcl``; the kept scripts are those of trial 3.
+
 Not run: routing of either level with these trees, so none of these figures is final.

@@ -69,10 +69,38 @@ dict for {name group} $groups {
   }
 }
 
+# SRAM references
+# A bank's lead counts against its own address registers, which launch into its inputs;
+# the staging memory and the symbol tables count against the latest branch.
+proc group_early {group} {
+  set total 0.0
+  foreach iterm [dict get $group sinks] {
+    set total [expr {$total + [get_property [sta::find_pin [$iterm getName]] arrival_min_rise]}]
+  }
+  return [expr {$total / [llength [dict get $group sinks]]}]
+}
+set address_gates {}
+dict for {name group} $groups {
+  if {[regexp {g_channel\\?\[(\d)\\?\].*g_bank\\?\[(\d)\\?\]\.u_address_gate} $name -> channel bank]} {
+    dict set address_gates $channel/$bank $name
+  }
+}
+dict for {name group} $groups {
+  if {[dict get $group kind] eq "feed"} {
+    set reference ""
+    if {[regexp {g_channel__(\d)___u_channel_g_bank__(\d)___u_bank} $name -> channel bank]
+        && [dict exists $address_gates $channel/$bank]} {
+      set reference [dict get $address_gates $channel/$bank]
+    }
+    dict set groups $name reference $reference
+  }
+}
+
 # pads
-# Every flop group is brought up to the latest one, and every SRAM to 7.5 ps ahead of it,
-# the middle of the 0 to 15 ps window that limits hold buffers at the SRAM inputs. A pad
-# is a small buffer beside the root pin, one a group per round, each round timed afresh.
+# Every flop group is brought up to the latest one, and every SRAM to 7.5 ps ahead of its
+# reference, the middle of the 0 to 15 ps window that limits hold buffers at the SRAM
+# inputs. A pad is a small buffer beside the root pin, one a group per round, each round
+# timed afresh.
 set sram_lead 7.5
 set pad_cell BUFx2_ASAP7_75t_SL
 set pad_delay 12.0
@@ -107,7 +135,11 @@ set pads 0
 for {set round 1} {$round <= 30} {incr round} {
   set added 0
   dict for {name group} $groups {
-    set goal [expr {[dict get $group kind] eq "feed" ? $target - $sram_lead : $target}]
+    set goal $target
+    if {[dict get $group kind] eq "feed"} {
+      set reference [dict get $group reference]
+      set goal [expr {($reference eq "" ? $target : [group_arrival [dict get $groups $reference]]) - $sram_lead}]
+    }
     if {$goal - [group_arrival $group] > $pad_delay / 2} {
       incr pads
       incr added
@@ -127,10 +159,19 @@ set leads {}
 dict for {name group} $groups {
   set arrival [group_arrival $group]
   if {[dict get $group kind] eq "feed"} {
+    set reference [dict get $group reference]
+    if {$reference eq ""} {
+      set late_lead [expr {$target - $arrival}]
+      set early_lead "-"
+    } else {
+      set late_lead [expr {[group_arrival [dict get $groups $reference]] - $arrival}]
+      set early_lead [format %.1f [expr {[group_early [dict get $groups $reference]] - [group_early $group]}]]
+      lappend leads $early_lead
+    }
     lappend sram_times $arrival
-    lappend leads [expr {$target - $arrival}]
-    utl::info FLW 946 [format "%-60s first %6.1f now %6.1f ps, lead %5.1f ps" $name \
-      [dict get $first $name] $arrival [expr {$target - $arrival}]]
+    lappend leads $late_lead
+    utl::info FLW 946 [format "%-60s first %6.1f now %6.1f ps, lead %5.1f ps late, %s ps early" $name \
+      [dict get $first $name] $arrival $late_lead $early_lead]
   }
   foreach iterm [dict get $group sinks] {
     if {[dict get $group kind] eq "feed"} {
@@ -152,7 +193,7 @@ foreach lead $leads {
   }
 }
 if {$outside} {
-  utl::warn FLW 947 "$outside SRAM clock pins outside 0 to 15 ps ahead of their flops"
+  utl::warn FLW 947 "$outside SRAM leads outside 0 to 15 ps ahead of their reference, late or early"
 }
 
 # port budgets against the built tree

@@ -122,7 +122,7 @@ installed.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run`): model self-tests, a regeneration check of `tests/cases/`, both testbenches, mutants and coverage under `signoff run --only`, beside the engine flow through global placement with scan stitching and its floorplan and scan check, engine views of that placement, top synthesis, and `signoff run --early` at both levels |
-| `make check` | model self-tests, case regeneration check, the flow-stage test (`tests/flow/stage_test.sh`), the repair stage's guard tests (`tests/flow/eco_report_test.tcl`, `eco_hold_test.py`, `eco_held_test.tcl`, `eco_route_make_test.sh`), the swap's footprint guard test (`tests/flow/eco_swap_test.tcl`) and both testbenches |
+| `make check` | model self-tests, case regeneration check, the flow-stage test (`tests/flow/stage_test.sh`), the repair stage's guard tests (`tests/flow/eco_report_test.tcl`, `eco_hold_test.py`, `eco_held_test.tcl`, `eco_route_make_test.sh`), the swap's footprint guard test (`tests/flow/eco_swap_test.tcl`), the slew repeaters' test, the clock-share check's test and both testbenches |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make engine-final engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views (one corner a session) and abstract |
 | `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS |
@@ -131,7 +131,8 @@ installed.
 | `make top-picture` | the routed top's picture, `doc/pictures/xhd_top_routed.png`, from its final DEF |
 | `make signoff` | both levels from a clean checkout to GDS (`make signoff-build`, the engine's ECO included), full `signoff run` of each, `scan-shift`, `scan-xcheck` and `measure`; fails at the end if any step failed |
 | `make scan-shift scan-xcheck` | shift patterns through every chain of the final netlists; four-state reset check in Icarus (`scan-shift-cut` and `scan-xcheck-cut` show each failing on a cut netlist) |
-| `make measure`, `make measure-selftest` | the project's own measurements on the sign-off layouts; each script run on a bad input, which must fail |
+| `make measure`, `make measure-selftest` | the project's own measurements on the sign-off layouts (`MEASURE_STAGE=flow` on the flow's final databases, `cts` or `placed` on the tree stage or placement with estimated parasitics); each script run on a bad input, which must fail |
+| `make engine-clock-shares`, `make top-clock-shares` | each level's clock spread against its share of the skew budget: the engine's flops and SRAMs per corner from its latency script, the top's engine pins and trunk from its tree-stage report (`tests/flow/clock_shares_test.sh` in `make check` sees the engine's check fail on the stock tree's range) |
 
 `build/` is not committed. Every build stage of both levels (`flow/scripts/stage.py`) runs
 again only when the content of its input files or its command changed, never because of a
