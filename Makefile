@@ -53,6 +53,7 @@ include flow/xhd_engine.mk
 include flow/xhd_top.mk
 include scan/scan.mk
 include measure/measure.mk
+include views/views.mk
 
 # constraints and taps before routing: the engine on its globally placed database, the
 # top on its synthesized netlist, timed against engine views of that placement
@@ -99,9 +100,6 @@ check-branch: check
 	$(MAKE) mutants
 	$(MAKE) coverage
 
-# Both levels from synthesis to GDS, the engine's views, full sign-off of each level and
-# the project's own scan and measurement scripts. Every step runs, and the target fails at
-# the end if any of them failed.
 # every stage in order, the engine's ECO included, since the top's stages after placement
 # restart from the saved database of the stage before
 SIGNOFF_BUILD = engine-final engine-eco engine-views top-synth top-floorplan top-place top-cts top-route top-eco top-final
@@ -109,14 +107,95 @@ SIGNOFF_BUILD = engine-final engine-eco engine-views top-synth top-floorplan top
 signoff-build:
 	for target in $(SIGNOFF_BUILD); do $(MAKE) $$target || exit 1; done
 
+# Both levels from synthesis to GDS, full sign-off of each level, the views of both, scan
+# and the project's measurements, the clock report among them. Branches run side by side
+# where their inputs allow, and the order-only prerequisites keep the threads within 15
+# (the schedule is in the README). A failed build step stops the steps that need its
+# database and the others go on. Every step leaves its log and exit status in build/steps,
+# and the target fails at the end if any step failed or did not run.
+SIGNOFF_ENGINE_CORES ?= 8
+SIGNOFF_TOP_CORES ?= 12
+STEPS = $(CURDIR)/build/steps
+
+# The flow's own Makefile is not safe under a parallel make, so each step's make is serial.
+STEP_MAKE = $(MAKE) --no-print-directory -j1
+
+# A build step passes its exit status on; a check step only records it, so that the steps
+# after it still run on what it was given.
+define step
+	@mkdir -p $(STEPS)
+	@echo "$$(date +%T) $@ started"
+	@($(1)) > $(STEPS)/$@.log 2>&1; status=$$?; echo $$status > $(STEPS)/$@.status; \
+	echo "$$(date +%T) $@ exit $$status"; $(if $(2),true,exit $$status)
+endef
+
+SIGNOFF_STEPS = signoff-engine-flow signoff-engine-views signoff-engine-run signoff-engine-handoff \
+	signoff-engine-xcheck signoff-engine-shift signoff-top-placed signoff-top-routed signoff-top-run \
+	signoff-top-handoff signoff-top-xcheck signoff-top-shift signoff-measure \
+	signoff-engine-clock signoff-top-clock
+
+.PHONY: signoff-steps $(SIGNOFF_STEPS)
+
+signoff-engine-flow:
+	$(call step,$(STEP_MAKE) engine-final && $(STEP_MAKE) engine-eco)
+
+signoff-engine-views: signoff-engine-flow
+	$(call step,$(STEP_MAKE) engine-views)
+
+signoff-engine-run: signoff-engine-views
+	$(call step,signoff run signoff/xhd_engine.toml -j $(SIGNOFF_ENGINE_CORES),check)
+
+signoff-engine-clock: signoff-engine-views
+	$(call step,$(STEP_MAKE) engine-clock-shares,check)
+
+signoff-engine-handoff: signoff-engine-views
+	$(call step,$(STEP_MAKE) views-engine,check)
+
+signoff-engine-xcheck: signoff-engine-flow | signoff-engine-handoff
+	$(call step,$(STEP_MAKE) scan-xcheck-engine,check)
+
+signoff-engine-shift: signoff-engine-flow | signoff-engine-run
+	$(call step,$(STEP_MAKE) scan-shift-engine,check)
+
+signoff-top-placed: signoff-engine-views
+	$(call step,$(STEP_MAKE) top-synth && $(STEP_MAKE) top-floorplan && $(STEP_MAKE) top-place && $(STEP_MAKE) top-cts)
+
+signoff-top-clock: signoff-top-placed
+	$(call step,$(STEP_MAKE) top-clock-shares,check)
+
+# Routing takes 14 threads, so it waits for the engine's branches.
+signoff-top-routed: signoff-top-placed | signoff-engine-run signoff-engine-handoff signoff-engine-xcheck signoff-engine-shift
+	$(call step,$(STEP_MAKE) top-route && $(STEP_MAKE) top-eco && $(STEP_MAKE) top-final)
+
+# The top's check of levels reads the engine's sign-off report.
+signoff-top-run: signoff-top-routed | signoff-engine-run
+	$(call step,signoff run signoff/xhd_top.toml -j $(SIGNOFF_TOP_CORES),check)
+
+signoff-top-handoff: signoff-top-routed signoff-engine-handoff
+	$(call step,$(STEP_MAKE) views-top,check)
+
+signoff-top-xcheck: signoff-top-routed | signoff-top-handoff
+	$(call step,$(STEP_MAKE) scan-xcheck-top,check)
+
+signoff-top-shift: signoff-top-routed | signoff-top-run
+	$(call step,$(STEP_MAKE) scan-shift-top,check)
+
+# The measurements read both sign-off runs' layouts and parasitics.
+signoff-measure: signoff-engine-run signoff-top-run | signoff-top-handoff signoff-top-xcheck
+	$(call step,$(STEP_MAKE) measure,check)
+
+signoff-steps: $(SIGNOFF_STEPS)
+
 signoff:
-	status=0; \
-	$(MAKE) signoff-build || status=1; \
-	signoff run signoff/xhd_engine.toml -j $(JOBS) || status=1; \
-	signoff run signoff/xhd_top.toml -j $(JOBS) || status=1; \
-	$(MAKE) scan-shift scan-xcheck || status=1; \
-	$(MAKE) measure || status=1; \
-	exit $$status
+	@rm -rf $(STEPS)
+	-$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_STEPS)) signoff-steps
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ ! -f $(STEPS)/$$step.status ]; then echo "$$step did not run"; failed=1; \
+	  elif [ "$$(cat $(STEPS)/$$step.status)" != 0 ]; then echo "$$step failed, see $(STEPS)/$$step.log"; failed=1; fi; \
+	done; \
+	echo "views in build/views, clock report in build/measure/clock_report.txt"; \
+	exit $$failed
 
 clean:
 	rm -rf build/*

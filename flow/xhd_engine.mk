@@ -4,13 +4,14 @@ ENGINE_RESULTS := $(ENGINE_WORK)/results/asap7/xhd_engine/base
 ENGINE_REPORTS := $(ENGINE_WORK)/reports/asap7/xhd_engine/base
 FLOW_HOME ?= /opt/orfs/flow
 ENGINE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ENGINE_NUM_CORES ?= 8
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's line. DFFHQx4 has
 # no scan twin, and SDF* stays usable so that repair can size the scan flops.
 ENGINE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(ENGINE_REPO)/flow/xhd_engine/config.mk \
-              FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ENGINE_WORK) NUM_CORES=8 \
+              FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ENGINE_WORK) NUM_CORES=$(ENGINE_NUM_CORES) \
               DONT_USE_CELLS='$(ENGINE_DONT_USE)'
 ENGINE_OPENROAD = openroad -exit -no_init -no_splash
 
@@ -76,14 +77,20 @@ engine-eco-run:
 # final database to views: SPEF, latency file, timing views and abstract
 engine-views:
 	$(ENGINE_STAGE) engine-views $(ENGINE_STAMPS)/views \
-	  -o $(addprefix $(ENGINE_RESULTS)/,xhd_engine.lef xhd_engine_slow.lib xhd_engine_typical.lib xhd_engine_fast.lib xhd_engine_latency.txt) \
+	  -o $(addprefix $(ENGINE_RESULTS)/,xhd_engine.lef xhd_engine_slow.lib xhd_engine_typical.lib xhd_engine_fast.lib \
+	       xhd_engine_latency.txt xhd_engine_clock_range.txt) \
 	  -i $(ENGINE_SOURCES) $(ENGINE_WORK)/final.odb \
 	     $(addprefix $(ENGINE_REPO)/flow/scripts/,engine_spef.tcl engine_latency.tcl engine_abstract.tcl) \
 	  -- $(MAKE) --no-print-directory engine-views-run
 
+# The six corner sessions run side by side after the extraction, each on
+# ENGINE_VIEW_CORES threads.
+ENGINE_VIEW_CORES ?= 2
+
 engine-views-run:
 	cmp -s $(ENGINE_WORK)/final.odb $(ENGINE_RESULTS)/6_final.odb || cp $(ENGINE_WORK)/final.odb $(ENGINE_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory engine-spef engine-latency engine-abstract
+	$(MAKE) --no-print-directory engine-spef
+	$(MAKE) --no-print-directory -j 6 ENGINE_NUM_CORES=$(ENGINE_VIEW_CORES) engine-latency engine-abstract
 
 # CI: through global placement, then constraints, supplies, macros and the floorplan targets
 engine-ci:
@@ -106,9 +113,15 @@ engine-spef:
 	  $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_REPO)/flow/scripts/engine_spef.tcl RUN_LOG_NAME_STEM=engine_spef
 
 # port-to-sink clock latency, one corner a session
-engine-latency: engine-latency-slow engine-latency-fast
+# The published latency file holds slow and fast, the clock range file every corner.
+engine-latency: engine-latency-slow engine-latency-typical engine-latency-fast
+	cat $(ENGINE_RESULTS)/xhd_engine_latency_slow.txt $(ENGINE_RESULTS)/xhd_engine_latency_fast.txt \
+	  > $(ENGINE_RESULTS)/xhd_engine_latency.txt
+	cat $(foreach corner,slow typical fast,$(ENGINE_RESULTS)/xhd_engine_clock_range_$(corner).txt) \
+	  > $(ENGINE_RESULTS)/xhd_engine_clock_range.txt
 
 engine-latency-%:
+	rm -f $(ENGINE_RESULTS)/xhd_engine_latency_$*.txt $(ENGINE_RESULTS)/xhd_engine_clock_range_$*.txt
 	ENGINE_LATENCY_STAGE=$(ENGINE_VIEW_STAGE) \
 	  $(ENGINE_ORFS) run CORNERS=$* RUN_SCRIPT=$(ENGINE_REPO)/flow/scripts/engine_latency.tcl \
 	  RUN_LOG_NAME_STEM=engine_latency_$*

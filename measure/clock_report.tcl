@@ -8,6 +8,8 @@ set engines {u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5}
 set sram_groups {channel0 channel1 channel2 channel3 tables staging}
 
 measure::line "inputs $::env(MEASURE_INPUTS)"
+set published [measure::read_latency $key $::env(MEASURE_LATENCY)]
+set latency_limit 25.0
 set trees {}
 foreach corner {SS FF} {
   set path $::env(MEASURE_FLAT_DIR)/func-$corner/sinks.tsv
@@ -34,6 +36,8 @@ foreach corner {SS FF} {
   measure::line ""
   measure::line "$corner late clock arrival from the clk port (ps)"
   measure::line [format "%-24s %6s %8s %8s %8s %8s %8s %8s" group sinks min mean max skew pin ahead]
+  set domain [lmap sink [dict get $arrivals sinks] { lindex $sink 4 }]
+  measure::line [format "%-24s %6d %8.1f %8.1f %8.1f %8.1f" domain [llength $domain] {*}[measure::spread $domain]]
   foreach partition [concat top $engines] {
     set members [list $partition]
     if {$partition ne "top"} {
@@ -68,6 +72,20 @@ foreach corner {SS FF} {
       }
     }
   }
+
+  # published latency against the flat port-to-sink mean of each engine's flops
+  if {[dict get $arrivals tree] && [dict exists $published $corner]} {
+    set inside [measure::port_to_sink $arrivals]
+    measure::line ""
+    measure::line "$corner published latency against the flat port-to-sink arrival of the engine's flops (ps)"
+    measure::line [format "%-24s %8s %8s %8s %9s %10s %8s" engine min mean max published difference within]
+    foreach engine $engines {
+      lassign [measure::spread [dict get $inside $engine]] low mean high
+      set difference [expr {$mean - [dict get $published $corner]}]
+      measure::line [format "%-24s %8.1f %8.1f %8.1f %9.1f %+10.1f %8s" $engine $low $mean $high \
+        [dict get $published $corner] $difference [expr {abs($difference) <= $latency_limit ? "yes" : "no"}]]
+    }
+  }
 }
 foreach {budget limit miss_key text} [list \
     trunk $trunk_limit xhd_top_clock_trunk "clk pin of %s at %.1f ps from the root, above %.0f ps" \
@@ -81,6 +99,7 @@ foreach {budget limit miss_key text} [list \
 }
 measure::line ""
 measure::line "pin is the arrival at the engine's clk pin, ahead is how far an SRAM group's mean arrival is ahead of its engine's flops"
+measure::line "within is the published latency's limit of $latency_limit ps, which engine_latency holds the design to"
 
 if {0 in $trees} {
   measure::fail $key "no clock tree in the inputs, the figures above are of the bare clock net"

@@ -185,6 +185,9 @@ proc measure::check_sinks {key path arrivals} {
       fail $key "$path has an SRAM in no group: $name"
     }
     dict incr count $partition,$kind
+    if {$kind eq "sram"} {
+      dict incr count $partition,$group
+    }
   }
   if {![dict exists $count top,flop]} {
     fail $key "$path has no clock sinks in the top"
@@ -195,6 +198,11 @@ proc measure::check_sinks {key path arrivals} {
     }
     if {![dict exists $count $engine,sram] || [dict get $count $engine,sram] != 19} {
       fail $key "$path has [expr {[dict exists $count $engine,sram] ? [dict get $count $engine,sram] : 0}] SRAM clock pins in $engine, not 19"
+    }
+    foreach {group number} {channel0 4 channel1 4 channel2 4 channel3 4 tables 2 staging 1} {
+      if {![dict exists $count $engine,$group] || [dict get $count $engine,$group] != $number} {
+        fail $key "$path has not $number SRAM clock pins in $engine's $group"
+      }
     }
   }
   if {[llength [dict get $arrivals ports]] != 6} {
@@ -207,4 +215,52 @@ proc measure::spread {values} {
   set high [tcl::mathfunc::max {*}$values]
   set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
   return [list $low $mean $high [expr {$high - $low}]]
+}
+
+# The published latency, one line "CORNER NS" a corner, as {SS ps FF ps ...}.
+proc measure::read_latency {key path} {
+  need $key $path
+  set file [open $path]
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  set published {}
+  set number 0
+  foreach line $lines {
+    incr number
+    if {![regexp {^\s*(\S+)\s+(\S+)\s*$} $line -> corner value] || ![string is double -strict $value]} {
+      fail $key "$path line $number is not understood: $line"
+    }
+    switch -- [string tolower $corner] {
+      slow - ss { set corner SS }
+      typical - tt { set corner TT }
+      fast - ff { set corner FF }
+      default {
+        fail $key "$path line $number names no known corner: $line"
+      }
+    }
+    dict set published $corner [expr {1000.0 * $value}]
+  }
+  if {![dict exists $published SS]} {
+    fail $key "$path gives no slow-corner latency"
+  }
+  return $published
+}
+
+# Each engine's port-to-sink latency over its flops, taken as the published one is: each
+# arrival midway between early and late, less the arrival at the engine's clk pin. SRAM
+# clock pins are left out.
+proc measure::port_to_sink {arrivals} {
+  set pin_arrival {}
+  foreach port [dict get $arrivals ports] {
+    lassign $port name partition kind group late early
+    dict set pin_arrival $partition [expr {($late + $early) / 2}]
+  }
+  set inside {}
+  foreach sink [dict get $arrivals sinks] {
+    lassign $sink name partition kind group late early
+    if {$partition ne "top" && $kind eq "flop"} {
+      dict lappend inside $partition [expr {($late + $early) / 2 - [dict get $pin_arrival $partition]}]
+    }
+  }
+  return $inside
 }

@@ -15,6 +15,8 @@ foreach name {MEASURE_TOP_NETLIST MEASURE_ENGINE_NETLIST MEASURE_TOP_SPEF MEASUR
   }
 }
 
+source [file join [file dirname [info script]] annotation.tcl]
+
 # libraries and netlists
 suppress_msg 1212
 foreach lib $::env(MEASURE_LIBS) {
@@ -52,45 +54,10 @@ read_parasitics $::env(MEASURE_TOP_SPEF)
 foreach engine $engines {
   read_parasitics $::env(MEASURE_ENGINE_SPEF) -path $engine
 }
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> listed]} {
-  fail "the parasitic annotation report was not understood"
+if {[catch {unannotated_drivers} found]} {
+  fail $found
 }
-
-# Unread inputs and unused SRAM outputs drive nothing and have no parasitics. Any other
-# driver without parasitics is a fault of the inputs.
-proc leaf_pins {net} {
-  set pins {}
-  set iterator [$net connected_pin_iterator]
-  while {[$iterator has_next]} {
-    set pin [$iterator next]
-    if {[$pin is_leaf] || [$pin is_top_level_port]} {
-      lappend pins $pin
-    }
-  }
-  $iterator finish
-  return $pins
-}
-set unannotated {}
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL"} {
-    fail "unannotated driver $name not found"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] == 1 && $net ne "NULL" && [llength [leaf_pins $net]] > 1} {
-    lappend unannotated $name
-    if {[llength $unannotated] == 10} {
-      break
-    }
-  }
-}
+lassign $found listed unannotated
 if {[llength $unannotated]} {
   fail "drivers with loads have no parasitics ($listed drivers unannotated), first [lindex $unannotated 0]"
 }
@@ -146,29 +113,26 @@ proc arrival {pin clock side} {
   return $found
 }
 
+# SRAM groups by instance name: the four banks of each window channel, the staging
+# memory of the input buffer and the two symbol tables.
 proc sink_group {name cell} {
   if {![regexp {^(u_engine[0-9])/(.*)$} $name -> partition inner]} {
     return [list top flop top]
   }
-  if {[string match fakeram_256x128* $cell]} {
-    if {[regexp {g_channel\[([0-9]+)\]} $inner -> channel]} {
-      return [list $partition sram channel$channel]
-    }
-    if {[regexp {g_bank\[([0-9]+)\]} $inner -> bank]} {
-      return [list $partition sram channel[expr {$bank / 4}]]
-    }
-    return [list $partition sram unknown]
+  if {![string match fakeram* $cell]} {
+    return [list $partition flop $partition]
   }
-  if {[string match fakeram7_256x32* $cell]} {
-    if {[regexp -nocase {input|staging|ring} $inner]} {
-      return [list $partition sram staging]
-    }
-    if {[regexp -nocase {table} $inner]} {
-      return [list $partition sram tables]
-    }
-    return [list $partition sram unknown]
+  set inner [string map {\\ {}} $inner]
+  if {[regexp {^u_copy_unit/g_channel\[([0-3])\]\.u_channel/g_bank\[[0-3]\]\.u_bank/u_ram/} $inner -> channel]} {
+    return [list $partition sram channel$channel]
   }
-  return [list $partition flop $partition]
+  if {[string match u_input_buffer/u_ring/u_ram/* $inner]} {
+    return [list $partition sram staging]
+  }
+  if {[regexp {^u_table_builder/u_table[01]/u_ram/} $inner]} {
+    return [list $partition sram tables]
+  }
+  return [list $partition sram unknown]
 }
 
 set sinks {}

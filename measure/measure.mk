@@ -86,7 +86,7 @@ MEASURE_SEQ = $(foreach corner,SS FF,$(foreach vt,$(MEASURE_VTS),$(MEASURE_OUT)/
 
 .PHONY: measure measure-selftest measure-inputs measure-flat measure-flat-timing measure-utilization \
   measure-channels measure-slvt measure-hold-buffers measure-clock-insertion measure-engine-latency \
-  measure-clock-report measure-clean
+  measure-clock-report clock-report measure-clean
 
 # One script's run: its log, then the last line of its figures as the summary.
 define measure_run
@@ -160,6 +160,20 @@ measure-engine-latency:
 
 measure-clock-report:
 	$(call measure_run,clock_report,$(MEASURE_ENV) $(MEASURE_TCLSH) $(MEASURE_DIR)/clock_report.tcl)
+
+# The clock report alone: the flat sessions of func at SS and FF, insertion and skew by
+# partition and SRAM group with each engine's published latency against its flat figure,
+# then the published latency's own check.
+clock-report:
+	@mkdir -p $(MEASURE_OUT)
+	@rm -f $(addprefix $(MEASURE_OUT)/,clock_report.txt engine_latency.txt)
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(MEASURE_MK) measure-inputs || status=1; \
+	$(MAKE) --no-print-directory -f $(MEASURE_MK) -k -j 2 measure-session-func-SS measure-session-func-FF || status=1; \
+	$(MAKE) --no-print-directory -f $(MEASURE_MK) measure-clock-report || status=1; \
+	$(MAKE) --no-print-directory -f $(MEASURE_MK) measure-engine-latency || status=1; \
+	echo "clock report in $(MEASURE_OUT)/clock_report.txt"; \
+	exit $$status
 
 # every script, then the pending list and one summary line a script
 # A script that leaves no pending file did not start, and is listed under a key of its own.

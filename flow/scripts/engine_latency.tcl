@@ -55,23 +55,11 @@ set figures [format "%s %.3f flops %.3f %.3f srams %.3f %.3f" $corner $mean \
   [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories]]
 utl::info FLW 954 "$stage, $parasitics: $figures"
 
-# one line a corner, slow first, replacing this corner's line
-proc write_corner {file_name line} {
-  set lines {}
-  if {[file exists $file_name]} {
-    set channel [open $file_name]
-    set lines [split [string trim [read $channel]] \n]
-    close $channel
-  }
-  set lines [lsearch -all -inline -not -glob $lines "[lindex $line 0] *"]
-  lappend lines $line
-  set lines [lsort -command {apply {{a b} {
-    expr {[lsearch {slow typical fast} [lindex $a 0]] - [lsearch {slow typical fast} [lindex $b 0]]}
-  }}} $lines]
-  set channel [open $file_name w]
-  puts $channel [join $lines \n]
-  close $channel
-}
-
-write_corner $::env(RESULTS_DIR)/xhd_engine_latency.txt [format "%s %.3f" $corner $mean]
-write_corner $::env(RESULTS_DIR)/xhd_engine_clock_range.txt $figures
+# One file a corner, so that the corners can run side by side. The make recipe joins
+# them into the latency file (slow and fast) and the clock range file (every corner).
+set channel [open $::env(RESULTS_DIR)/xhd_engine_latency_$corner.txt w]
+puts $channel [format "%s %.3f" $corner $mean]
+close $channel
+set channel [open $::env(RESULTS_DIR)/xhd_engine_clock_range_$corner.txt w]
+puts $channel $figures
+close $channel

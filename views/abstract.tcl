@@ -1,0 +1,2 @@
+read_db $::env(VIEWS_DB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)

@@ -124,15 +124,46 @@ installed.
 | `make test` | what CI runs (`.ci/run`): model self-tests, a regeneration check of `tests/cases/`, both testbenches, mutants and coverage under `signoff run --only`, beside the engine flow through global placement with scan stitching and its floorplan and scan check, engine views of that placement, top synthesis, and `signoff run --early` at both levels |
 | `make check` | model self-tests, case regeneration check, the flow-stage test (`tests/flow/stage_test.sh`), the repair stage's guard tests (`tests/flow/eco_report_test.tcl`, `eco_hold_test.py`, `eco_held_test.tcl`, `eco_route_make_test.sh`), the swap's footprint guard test (`tests/flow/eco_swap_test.tcl`), the slew repeaters' test, the clock-share check's test and both testbenches |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
-| `make engine-final engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views (one corner a session) and abstract |
+| `make engine-final engine-eco engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views and abstract; after the extraction the latency and the timing view of each corner (slow, typical, fast) are six sessions of their own, run side by side on two threads each |
 | `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS |
 | `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before; `top-eco` swaps threshold-voltage twins on the routed database (`flow/xhd_top/eco_swap.tcl`, its swaps and what is left in `5_eco_swaps.txt` among the reports), then puts repeaters on the long wires still over the slew limit (`flow/xhd_top/eco_slew.tcl`, listed in `5_eco_slew.txt`), routes the nets that they split and swaps again (`5_eco_swaps_2.txt`) |
 | `make top-eco-repair`, then `make top-final TOP_ROUTED=build/xhd_top/repaired.odb` | the repair after routing that keeps the routed wires, with its routing in up to five passes, each a session of its own, until one writes the routed database (`make top-eco-repair-route TOP_ECO_FIRST_PASS=N` resumes at pass N); not part of the build (run top-eco-repair-3) |
 | `make top-picture` | the routed top's picture, `doc/pictures/xhd_top_routed.png`, from its final DEF |
-| `make signoff` | both levels from a clean checkout to GDS (`make signoff-build`, the engine's ECO included), full `signoff run` of each, `scan-shift`, `scan-xcheck` and `measure`; fails at the end if any step failed |
+| `make views` | the hand-off views of both levels in `build/views/`, from the final databases and without running a flow stage: the GDS of each level (the top's with the six engine layouts that its final stage merged), the engine's abstract as the top reads it and the top's own, the engine's Liberty at slow, typical and fast with its latency file, the final netlist of each level without and with fill, tap and decap cells (tie cells are in both), SPEF at each corner, and the constraints of each level in `func` and `shift` as sign-off reads them; every view is checked once it is built (`build/views/checks/`), and a view that is missing or cannot be read fails its check; `make views-engine` and `make views-top` build one level |
+| `make views-selftest` | every view check on a bad copy of its view, which it must refuse: a cut GDS, the engine's GDS given as the top's, a renamed pin in the LEF and in the Liberty, a clock-to-output arc taken out, the slow Liberty given as the fast one, a cut Liberty, a published latency 100 ps late, a renamed instance in each netlist, a SPEF cut after its first net and another clock period in the constraints |
+| `make clock-report` | flat sessions of both levels in `func` at SS and FF, then `build/measure/clock_report.txt`: insertion (minimum, mean, maximum) and skew over the whole domain, the top's registers, each engine and each of its SRAM groups (the window banks of each of the four channels, the staging memory, the two symbol tables), with each engine's published latency against its flat figure, and the published latency's own check (`engine_latency`, within 25 ps); it reads the inputs of `MEASURE_STAGE` as `make measure` does |
+| `make signoff` | both levels from a clean checkout to GDS (the engine's ECO included), full `signoff run` of each, the views of both, `scan-shift`, `scan-xcheck` and `measure` with the clock report, as steps whose branches run side by side within 15 threads (schedule below); each step's log and exit status are in `build/steps/`, and the target fails at the end if any step failed or did not run; `make signoff-build` builds the two levels one stage after another |
 | `make scan-shift scan-xcheck` | shift patterns through every chain of the final netlists; four-state reset check in Icarus (`scan-shift-cut` and `scan-xcheck-cut` show each failing on a cut netlist) |
 | `make measure`, `make measure-selftest` | the project's own measurements on the sign-off layouts (`MEASURE_STAGE=flow` on the flow's final databases, `cts` or `placed` on the tree stage or placement with estimated parasitics); each script run on a bad input, which must fail |
 | `make engine-clock-shares`, `make top-clock-shares` | each level's clock spread against its share of the skew budget: the engine's flops and SRAMs per corner from its latency script, the top's engine pins and trunk from its tree-stage report (`tests/flow/clock_shares_test.sh` in `make check` sees the engine's check fail on the stock tree's range) |
+
+`make signoff` runs these branches. A branch starts once the steps in its first column have
+ended, and the order keeps the threads at 15 at most: 8, 4 and 3 beside the engine's sign-off,
+14 while the top routes, and 12 and 3 beside the top's sign-off.
+
+| after | branch | steps | threads |
+|---|---|---|---|
+| start | engine flow | `engine-final`, `engine-eco` | 8 |
+| engine flow | engine views | `engine-views` (extraction, then six corner sessions side by side) | 12 |
+| engine views | engine sign-off | `signoff run signoff/xhd_engine.toml -j 8` | 8 |
+| engine views | top to its tree | `top-synth`, `top-floorplan`, `top-place`, `top-cts` | 4 |
+| engine views | engine hand-off views | `views-engine` | 3 |
+| engine hand-off views | engine reset check | `scan-xcheck-engine` | 1 |
+| engine sign-off | engine shift | `scan-shift-engine` | 4 |
+| top tree and every engine branch | top routing | `top-route`, `top-eco`, `top-final` | 14 |
+| engine views | engine clock shares | `engine-clock-shares` | 1 |
+| top to its tree | top clock shares | `top-clock-shares` | 1 |
+| top routing | top sign-off | `signoff run signoff/xhd_top.toml -j 12` | 12 |
+| top routing | top hand-off views | `views-top` | 3 |
+| top hand-off views | top reset check | `scan-xcheck-top` | 1 |
+| both sign-off runs | measurements and clock report | `measure` | 4 |
+| top sign-off | top shift | `scan-shift-top` | 4 |
+
+The top's sign-off also waits for the engine's, whose report its check of levels reads. With
+the stage times of the recorded layouts (`runs/layout-4b666b5.rst`), the critical path is the engine's flow and ECO, the top's flow
+and the top's sign-off, about nine and three-quarter hours; one step after another the same
+work took about an hour more. This schedule has been checked with `make -n signoff` and with
+the steps replaced by timed waits, not by a full run.
 
 `build/` is not committed. Every build stage of both levels (`flow/scripts/stage.py`) runs
 again only when the content of its input files or its command changed, never because of a
