@@ -42,9 +42,22 @@ Views
      - ``constraints/xhd_engine.sdc``, ``constraints/xhd_top.sdc``
      - one file a level, with the mode chosen by ``SIGNOFF_MODE`` (``func`` or ``shift``)
 
+``make views`` gathers every view of both levels under ``build/views/`` from the final
+databases, with the netlists with and without physical cells, the SPEF of each corner and the
+constraints of each mode written as sign-off reads them, and checks each one (names and pins
+against the LEF and the netlist, arcs on every port, the latency against the latency file).
+
 The engine's timing views contain its clock insertion, so the top's tree must reach the
 engine clock pins earlier than the top's own flops by the published latency (262 ps at SS and
-190 ps at FF in run engine-eco-1).
+190 ps at FF on the routed engine of run engine-eco-1; 304 ps at SS at the tree stage of the
+current clock structure, run engine-clock-2). The published figure is the mean of the sinks'
+arrivals midway between early and late, while the top balances late arrivals at SS, so an
+engine's flops land up to about 24 ps after the top's own (review finding K4).
+
+The views are optimistic for hold at the engine's input pins: on the last routed layout the
+flat paths from the top into ``u_engine2``'s input registers missed hold by 8.8 ps at FF where
+the top's timing against the views passed. Until this is fixed at its cause, an integrator
+should not take hold slack at the engine inputs from the views alone.
 
 Engine port budgets
 -------------------

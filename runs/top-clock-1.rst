@@ -106,7 +106,17 @@ pad, at 700.7 ps instead of 610.1 ps::
 
     [INFO FLW-0056] clock_balance: clk has 97 groups at 504.9 to 700.7 ps (target 610.1), 4 delay stages, 15 bin pads, 680 group pads
 
-The cause was not found before this record was written, and the change was taken out of
-``flow/xhd_top/clock_balance.tcl``; the kept scripts are those of trial 3.
+The stages stood 90 um from their driver, so each one hung a stub of up to 160 um on the
+trunk chain it branched from, and the chain slowed every engine behind it. A fifth trial put
+the stages of one pin alternately at its first driver and 90 um along the strip from it, so
+the chain gains no stub: ``u_engine3`` then stayed at its target (611.7 ps), but the balance
+still did not converge, with the engines from 503.3 to 612.4 ps and groups of the done queue
+at 455.9 ps after one pad each::
+
+    [INFO FLW-0056] clock_balance: clk has 97 groups at 455.9 to 612.4 ps (target 610.1), 7 delay stages, 1 bin pads, 333 group pads
+
+Stages that share a place are moved apart by the legalizer before the last trim, which may
+be what moved the groups after they were padded; this was not traced. The change was taken
+out of ``flow/xhd_top/clock_balance.tcl``, and the kept scripts are those of trial 3.
 
 Not run: routing of either level with these trees, so none of these figures is final.

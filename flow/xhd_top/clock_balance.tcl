@@ -5,7 +5,6 @@ source $::env(XHD_ROOT)/flow/scripts/top_clock_report.tcl
 # each clock gate, and each engine with its published latency. A group is delayed by pads
 # in front of its tap, gate or engine pin. Arrivals are late at SS and early at FF.
 set block [ord::get_db_block]
-set geometry [top_clock_geometry]
 set latency [top_engine_latency $::env(ENGINE_LATENCY_FILE)]
 set_propagated_clock [all_clocks]
 
@@ -108,37 +107,6 @@ proc remove_pad {iterm} {
   $iterm connect $input
 }
 
-# A wire stage is a strong buffer with 90 um of wire, so that a delay made of them scales
-# from SS to FF as the trunk does. BUFx2 pads alone speed up about twice as much, which left
-# the top's registers 50 ps ahead of the engines at FF when they matched at SS (top-clock-1).
-# The stages of one pin stand alternately at its first driver and 90 um along the strip
-# from it, so the driver's net gains no stub. Placed 90 um from the driver, a stage hung that
-# stub on the trunk chain and slowed every engine behind it by up to 90 ps.
-proc insert_stage {iterm name geometry} {
-
-  set key [$iterm getName]
-  set input [$iterm getNet]
-  if {![dict exists $::clock_stage_bases $key]} {
-    lassign [[[$input getFirstOutput] getInst] getLocation] base_x base_y
-    dict set ::clock_stage_bases $key [list [ord::dbu_to_microns $base_x] [ord::dbu_to_microns $base_y] 0]
-  }
-  lassign [dict get $::clock_stage_bases $key] base_x base_y count
-  incr count
-  dict set ::clock_stage_bases $key [list $base_x $base_y $count]
-  if {$count % 2} {
-    set point [list $base_x $base_y]
-  } elseif {$base_y >= [dict get $geometry corner_y]} {
-    set point [list $base_x [expr {$base_y > 400.0 ? $base_y - 90.0 : $base_y + 90.0}]]
-  } else {
-    set point [list [expr {$base_x > 100.0 ? $base_x - 90.0 : $base_x + 90.0}] $base_y]
-  }
-  set output [top_clock_net $name]
-  $iterm disconnect
-  $iterm connect $output
-  top_clock_buffer clock_stage_$name BUFx12f_ASAP7_75t_SL $point $input $output
-}
-set ::clock_stage_bases {}
-
 foreach clock {clk hclk} {
   set groups {}
   foreach inst [$block getInsts] {
@@ -176,7 +144,7 @@ foreach clock {clk hclk} {
   # Stages go in front of clock_registers_CLOCK while every register group stays below
   # the latest group, which for clk is normally an engine.
   set stages 0
-  set stage_delay 45.0
+  set stage_delay 20.0
   set head [[$block findInst clock_registers_$clock] findITerm A]
   for {set round 0} {$round < 3} {incr round} {
     set room 1e9
@@ -194,7 +162,7 @@ foreach clock {clk hclk} {
     set before [group_arrival $first]
     for {set i 0} {$i < $count} {incr i} {
       incr stages
-      insert_stage $head ${clock}_delay_$stages $geometry
+      insert_pad $head ${clock}_delay_$stages
     }
     estimate_parasitics -placement
     set stage_delay [expr {max(5.0, ([group_arrival $first] - $before) / $count)}]
@@ -239,25 +207,6 @@ foreach clock {clk hclk} {
         $end $output
       lset bin_ends $i [$output getName]
       incr added
-    }
-    if {!$added} {
-      break
-    }
-    estimate_parasitics -placement
-  }
-
-  # engine stages
-  # An engine far ahead of the target takes wire stages first, and pads only for the rest.
-  set engine_stage 45.0
-  for {set round 0} {$round < 12} {incr round} {
-    set added 0
-    dict for {name group} $groups {
-      if {[dict get $group kind] eq "engine" && $target - [group_arrival $group] > 1.2 * $engine_stage} {
-        dict incr group stages
-        insert_stage [dict get $group pad] ${clock}_stage_${name}_[dict get $group stages] $geometry
-        dict set groups $name $group
-        incr added
-      }
     }
     if {!$added} {
       break
