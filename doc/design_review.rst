@@ -286,5 +286,6 @@ these findings is closed yet; each names what shows it and what will close it.
        for the routed wires, which moved branches by up to 40 ps before, and the clock-share
        check does not cover the top's registers against the engines, the SRAM window or
        insertion.
-     - Tighten the shares once a routed build exists and extend the check.
-     - open
+     - Tighten the shares once a routed build exists and extend the check. Both levels'
+       share checks are now steps of ``make signoff``.
+     - open; ``make engine-clock-shares``, ``make top-clock-shares``
