@@ -478,6 +478,16 @@ DRC counts are not available before routing.
      - n/a
      - not routed
      - flat insertion 655.5 ps, skew 59.4 ps at SS and 120.8 ps at FF; tip pin 314 ps
+   * - engine-clock-3
+     - ``xhd_engine``
+     - e06ab2a
+     - global route of version 5 (detailed routing not finished in this record)
+     - +8.4
+     - 0
+     - +9.8
+     - 0
+     - not routed
+     - spread 65.1 ps at SS on global-route parasitics (33.0 ps at the tree stage)
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.

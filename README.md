@@ -32,8 +32,11 @@ At the tree stage the engine's flops and SRAMs now spread 33 ps at SS and 31 ps 
 95 and 112 ps with the stock tree, and the flat skew over the whole domain is 59.4 ps at SS
 (182.5 ps on the last routed layout). Flat insertion is 655.5 ps against 600, the trunk to the
 tip engine 314 ps against its 280 ps share, and the skew at FF 120.8 ps, because the branches
-are evened out at SS with small pads that speed up more at FF than the trunk does. A review of
-the structure by a reviewer with no part in it found eight faults (K1 to K8 in
+are evened out at SS with small pads that speed up more at FF than the trunk does. On global-route
+parasitics the engine's spread grows to 65.1 ps (run engine-clock-3), because the gated trees
+in the bank channels, fed from the middle of the band, move 62 ps while the others move 5 to
+25 ps, so the branches must be evened out again after global routing. A review of the
+structure by a reviewer with no part in it found eight faults (K1 to K8 in
 `doc/design_review.rst`), all open.
 
 RTL freeze: the RTL was frozen at commit 893ede7 and changed once since, at commit 12f71fc,
