@@ -94,8 +94,13 @@ top-clock-1).
 
 Each measured miss is also in `signoff/pending`.
 - No layout has been routed with the current clock scripts, so neither level is signed off
-  at this commit, and `make signoff` from a clean checkout has never run to its end (its
-  stages take eight to nine hours in sequence).
+  at this commit, and `make signoff` from a clean checkout has never run to its end. It now
+  runs its branches side by side within 15 threads, but its critical path is still about
+  nine and three-quarter hours, longer than a working session, and the machine that holds
+  a build can be replaced between sessions (it was, before this commit's runs).
+- `make views`, its checks and `make clock-report` have run only on stand-ins (the engine's
+  tree stage and the placed top), where every check passed and `make views-selftest` refused
+  all 13 bad inputs; not on routed databases.
 - Flat insertion (655.5 ps at the tree stage) and skew at FF (120.8 ps): the trunk to the
   tips and the engine's latest branch are over their shares, and the pads that even out the
   branches at SS do not track at FF (review findings K1, K2, K5).
