@@ -1,21 +1,10 @@
+source [file join [file dirname [info script]] session.tcl]
 set mode $::env(MEASURE_MODE)
 set corner $::env(MEASURE_CORNER)
 set out $::env(MEASURE_SESSION_DIR)
 set engines {u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5}
 file mkdir $out
-
-proc fail {text} {
-  puts "MEASURE ERROR $text"
-  exit 2
-}
-
-foreach name {MEASURE_TOP_NETLIST MEASURE_ENGINE_NETLIST MEASURE_TOP_SPEF MEASURE_ENGINE_SPEF MEASURE_SDC} {
-  if {![file readable $::env($name)]} {
-    fail "$name $::env($name) cannot be read"
-  }
-}
-
-source [file join [file dirname [info script]] annotation.tcl]
+need_inputs {MEASURE_TOP_NETLIST MEASURE_ENGINE_NETLIST MEASURE_TOP_SPEF MEASURE_ENGINE_SPEF MEASURE_SDC}
 
 # libraries and netlists
 suppress_msg 1212
@@ -36,45 +25,16 @@ foreach engine $engines {
 
 # parasitics
 # The engine SPEF is read once for each instance. A missing or short file leaves nets
-# unannotated, which the annotation report below turns into a failure. The reader takes
-# each file's own *DIVIDER; sign-off's SPEF names hierarchy with "|", and the netlists'
-# flat names carry "/", so the session keeps its divider "/". Set to the file's divider,
-# it left 29,256 of the engine's drivers unannotated on sign-off's layout (run
-# top-signoff-1).
-proc read_parasitics {file args} {
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-  if {$divider eq ""} {
-    fail "$file has no *DIVIDER line"
-  }
-  if {[catch {read_spef {*}$args $file} message]} {
-    fail "read_spef $args $file: $message"
-  }
-}
+# unannotated, which the annotation check turns into a failure.
 read_parasitics $::env(MEASURE_TOP_SPEF)
 foreach engine $engines {
   read_parasitics $::env(MEASURE_ENGINE_SPEF) -path $engine
 }
-if {[catch {unannotated_drivers} found]} {
-  fail $found
-}
-lassign $found listed unannotated
-if {[llength $unannotated]} {
-  fail "drivers with loads have no parasitics ($listed drivers unannotated), first [lindex $unannotated 0]"
-}
+check_annotation
 
 # clock tree present
 # Before the tree the port net drives every register of the top, and each engine's clk
 # net every register of its engine. Clocks then stay ideal for the slack figures.
-proc clock_loads {net_name {prefix ""}} {
-  set count 0
-  foreach pin [leaf_pins [get_nets $net_name]] {
-    if {![$pin is_top_level_port] && [get_property $pin direction] eq "input"
-        && [string match $prefix* [get_full_name $pin]]} {
-      incr count
-    }
-  }
-  return $count
-}
 set root_loads [clock_loads clk]
 set tree [expr {$root_loads <= 64}]
 foreach engine $engines {
@@ -217,4 +177,9 @@ foreach side {max min} {
   }
 }
 close $file
+
+# worst slack through each engine pin, against the engine's timing view
+if {$mode eq "func"} {
+  write_engine_pins $out/pins.tsv $engines
+}
 puts "MEASURE DONE $mode $corner tree $tree"

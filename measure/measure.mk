@@ -51,8 +51,10 @@ endif
 MEASURE_ENGINE_PRE_DB ?= $(wildcard $(MEASURE_ENGINE_FLOW)/3_place.odb)
 MEASURE_TOP_PRE_DB ?= $(wildcard $(MEASURE_TOP_FLOW)/3_place.odb)
 MEASURE_LATENCY ?= $(MEASURE_ENGINE_FLOW)/xhd_engine_latency.txt
+MEASURE_ENGINE_VIEWS ?= $(MEASURE_ENGINE_FLOW)
 MEASURE_SDC ?= $(MEASURE_ROOT)/constraints/xhd_top.sdc
 MEASURE_FLAT_DIR ?= $(MEASURE_OUT)/flat
+MEASURE_VIEW_DIR ?= $(MEASURE_OUT)/view
 MEASURE_INPUTS = stage $(MEASURE_STAGE), $(MEASURE_TOP_NETLIST) and $(MEASURE_ENGINE_NETLIST), \
   parasitics $(call measure_spef,xhd_top,SS) and $(call measure_spef,xhd_engine,SS) at SS
 
@@ -60,6 +62,7 @@ MEASURE_ENV = MEASURE_OUT=$(MEASURE_OUT) MEASURE_STAGE=$(MEASURE_STAGE) \
   MEASURE_ENGINE_DB=$(MEASURE_ENGINE_DB) MEASURE_TOP_DB=$(MEASURE_TOP_DB) \
   MEASURE_ENGINE_PRE_DB=$(MEASURE_ENGINE_PRE_DB) MEASURE_TOP_PRE_DB=$(MEASURE_TOP_PRE_DB) \
   MEASURE_LATENCY=$(MEASURE_LATENCY) MEASURE_FLAT_DIR=$(MEASURE_FLAT_DIR) \
+  MEASURE_VIEW_DIR=$(MEASURE_VIEW_DIR) MEASURE_ENGINE_VIEWS=$(MEASURE_ENGINE_VIEWS) \
   MEASURE_INPUTS="$(strip $(MEASURE_INPUTS))"
 
 # kit Liberty for one corner
@@ -86,7 +89,7 @@ MEASURE_SEQ = $(foreach corner,SS FF,$(foreach vt,$(MEASURE_VTS),$(MEASURE_OUT)/
 
 .PHONY: measure measure-selftest measure-inputs measure-flat measure-flat-timing measure-utilization \
   measure-channels measure-slvt measure-hold-buffers measure-clock-insertion measure-engine-latency \
-  measure-clock-report clock-report measure-clean
+  measure-clock-report clock-report measure-views measure-view-flat measure-clean
 
 # One script's run: its log, then the last line of its figures as the summary.
 define measure_run
@@ -136,7 +139,32 @@ measure-session-%: $(MEASURE_SEQ)
 	  if [ $$status -ne 0 ]; then echo "flat session $* FAIL exit $$status, see $(MEASURE_FLAT_DIR)/$*/session.log"; fi; \
 	  exit $$status
 
+# the top with the engine's timing views, one corner a session
+MEASURE_VIEW_CORNERS = SS FF
+measure_view_lib = $(MEASURE_ENGINE_VIEWS)/xhd_engine_$(if $(filter SS,$(1)),slow,fast).lib
+
+measure-views:
+	@$(MAKE) --no-print-directory -f $(MEASURE_MK) -k -j $(MEASURE_JOBS) \
+	  $(addprefix measure-view-session-,$(MEASURE_VIEW_CORNERS))
+
+measure-view-session-%: $(MEASURE_SEQ)
+	@rm -rf $(MEASURE_VIEW_DIR)/$*
+	@mkdir -p $(MEASURE_VIEW_DIR)/$*
+	@MEASURE_CORNER=$* MEASURE_SESSION_DIR=$(MEASURE_VIEW_DIR)/$* \
+	  MEASURE_LIBS="$(strip $(call measure_libs,$*))" \
+	  MEASURE_ENGINE_VIEW=$(call measure_view_lib,$*) MEASURE_TOP_NETLIST=$(MEASURE_TOP_NETLIST) \
+	  MEASURE_TOP_SPEF=$(call measure_spef,xhd_top,$*) MEASURE_SDC=$(MEASURE_SDC) \
+	  $(MEASURE_STA) $(MEASURE_DIR)/view_session.tcl > $(MEASURE_VIEW_DIR)/$*/session.log 2>&1; \
+	  status=$$?; grep -h '^MEASURE' $(MEASURE_VIEW_DIR)/$*/session.log; \
+	  if [ $$status -ne 0 ]; then echo "view session $* FAIL exit $$status, see $(MEASURE_VIEW_DIR)/$*/session.log"; fi; \
+	  exit $$status
+
 # the scripts
+# A view session that stops leaves its error for the script to report.
+measure-view-flat:
+	-@$(MAKE) --no-print-directory -f $(MEASURE_MK) measure-views
+	$(call measure_run,view_flat,$(MEASURE_ENV) $(MEASURE_TCLSH) $(MEASURE_DIR)/view_flat.tcl)
+
 measure-flat-timing:
 	$(call measure_run,flat_timing,$(MEASURE_ENV) $(MEASURE_TCLSH) $(MEASURE_DIR)/flat_timing.tcl)
 
@@ -177,9 +205,10 @@ clock-report:
 
 # every script, then the pending list and one summary line a script
 # A script that leaves no pending file did not start, and is listed under a key of its own.
-MEASURE_SCRIPTS = flat_timing utilization channels slvt_share hold_buffers clock_insertion engine_latency clock_report
+MEASURE_SCRIPTS = flat_timing view_flat utilization channels slvt_share hold_buffers clock_insertion engine_latency \
+  clock_report
 MEASURE_TARGETS = measure-utilization measure-channels measure-slvt measure-hold-buffers \
-  measure-flat-timing measure-clock-insertion measure-engine-latency measure-clock-report
+  measure-flat-timing measure-view-flat measure-clock-insertion measure-engine-latency measure-clock-report
 
 measure:
 	@mkdir -p $(MEASURE_OUT)

@@ -77,6 +77,32 @@ foreach session {func-SS func-FF shift-SS shift-FF} {
   close $file
 }
 
+# made-up slack through engine pins, the view 5 ps more optimistic than flat for hold at
+# one input of u_engine2 at FF, and a copy of the views with a line in no known form
+file mkdir $out/view/SS $out/view/FF $out/view_garbled/SS $out/view_garbled/FF
+foreach corner {SS FF} {
+  set flat_file [open $out/flat/func-$corner/pins.tsv w]
+  set view_file [open $out/view/$corner/pins.tsv w]
+  foreach engine {u_engine0 u_engine1 u_engine2 u_engine3 u_engine4 u_engine5} {
+    foreach {port direction} {in_data[0] input out_data[0] output} {
+      foreach {check slack} {setup 120.0 hold 10.0} {
+        set view_slack [expr {$slack - 1.0}]
+        if {$corner eq "FF" && $check eq "hold" && $engine eq "u_engine2" && $direction eq "input"} {
+          set view_slack [expr {$slack + 5.0}]
+        }
+        puts $flat_file [format "pin\t%s\t%s\t%s\t%s\t%.2f" $check $engine $port $direction $slack]
+        puts $view_file [format "pin\t%s\t%s\t%s\t%s\t%.2f" $check $engine $port $direction $view_slack]
+      }
+    }
+  }
+  close $flat_file
+  close $view_file
+  file copy -force $out/view/$corner/pins.tsv $out/view_garbled/$corner/pins.tsv
+}
+set file [open $out/view_garbled/SS/pins.tsv a]
+puts $file "pin\thold\tu_engine3\tin_data\[1\]\tinput\t1O.00"
+close $file
+
 # a published latency 50 ps or more short of the made-up tree, and a line in no known form
 set file [open $out/latency_short.txt w]
 puts $file "slow 0.100"
@@ -130,10 +156,13 @@ close $file
 
 # each script on its bad input: name, expected exit and verdict, environment, command
 set base [list MEASURE_OUT $out/out MEASURE_STAGE selftest MEASURE_FLAT_DIR $out/flat \
+  MEASURE_VIEW_DIR $out/view MEASURE_ENGINE_VIEWS "made-up views" \
   MEASURE_INPUTS "made-up selftest inputs" MEASURE_ENGINE_DB $engine_source MEASURE_TOP_DB $top_source \
   MEASURE_ENGINE_PRE_DB "" MEASURE_TOP_PRE_DB "" MEASURE_LATENCY $out/latency_short.txt]
 set cases [list \
   flat_timing 1 MISS {} [list tclsh $here/flat_timing.tcl] \
+  view_flat 1 MISS {} [list tclsh $here/view_flat.tcl] \
+  view_flat 2 FAIL [list MEASURE_VIEW_DIR $out/view_garbled] [list tclsh $here/view_flat.tcl] \
   utilization 1 MISS [list MEASURE_ENGINE_DB $out/engine_few_cells.odb] [concat $openroad $here/utilization.tcl] \
   channels 1 MISS [list MEASURE_TOP_DB $out/top_arm_moved.odb] [concat $openroad $here/channels.tcl] \
   slvt_share 1 MISS [list MEASURE_ENGINE_DB $out/engine_all_slvt.odb] [concat $openroad $here/slvt_share.tcl] \

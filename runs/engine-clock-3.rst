@@ -34,8 +34,37 @@ The average sink moved 23 ps later, but the gated trees behind the copies of
 spare gates' trees moved 5 to 9 ps. Those gates stand in the bank channels and take their
 clock from taps fed from the middle of the band, about 200 um away, and global routing gives
 those nets a longer and more resistive path than the placement estimate's straight M5 wire.
-Pads evened out at the tree stage therefore do not hold: the branches must be evened out
-again on global-route parasitics (after global routing, before detailed routing), or the
-gate taps in the channels fed along a planned route. Neither has been run.
+Pads evened out at the tree stage therefore do not hold where the route departs from the
+estimate. The engine's clock nets could route from M4 up, while the estimate assumes M5. A
+second global route, from the tree stage of version 6 in another build folder, with the clock
+nets held to M5 and M6 (``MIN_CLK_ROUTING_LAYER = M5``, as the top already has), kept the
+branches much closer to their estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, late at SS
+     - clock from M4 (version 5)
+     - clock from M5 (version 6)
+   * - Flops (ps)
+     - 333.5 to 398.6
+     - 333.3 to 371.7
+   * - Gated flops of the bank channels of quarter 2 (ps)
+     - 333.5 to 398.6
+     - 333.3 to 366.6
+   * - Spread, flops and SRAMs (ps)
+     - 65.1
+     - 38.4
+   * - Overflow
+     - 0
+     - 0
+   * - Setup and hold after the stage's repair (ps)
+     - +8.4, +9.8
+     - +5.5, -0.9
+
+The engine's configuration now holds the clock to M5 and M6. What is left over the 40 ps
+share after detailed routing is not known: the detailed routing that follows the first global
+route, still running when this was written, has its clock from M4.
+Evening the branches out again on global-route parasitics has not been tried.
 
 Not run: the routed extraction of this engine, its ECO, views and sign-off.

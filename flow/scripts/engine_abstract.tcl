@@ -38,12 +38,6 @@ if {$::clock_tree_built} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name xhd_engine_$corner -cell_name xhd_engine \
   $::env(RESULTS_DIR)/xhd_engine_$corner.lib
-
-# input transition limit
-# The model's input pins carry no transition limit, so the top's repair left wires of up to
-# 300 um unbuffered into engine pins (1.15 ns at u_engine5's cmd_valid at SS), and the
-# port's first cell then ran 156 ps slower than the model's fixed setup value allows for.
-# Each input pin gets the kit's limit of 320 ps.
 set model_file $::env(RESULTS_DIR)/xhd_engine_$corner.lib
 set channel [open $model_file]
 set model [read $channel]
@@ -51,6 +45,127 @@ close $channel
 if {![regexp {time_unit\s*:\s*"1ps"} $model]} {
   utl::error FLW 964 "$model_file: time unit is not 1ps"
 }
+
+# input checks with on-chip variation and the edges at the pins
+# write_timing_model sets the SDC's derates aside and times every input with the BUFx4
+# drive against an ideal clk edge. Its single setup and hold values therefore miss the 5%
+# late derate on the engine's capture clock and the early one on its data path (hold at
+# cmd_size 13.8 ps short at FF at the tree stage), and the slower edges that the top
+# drives into the data and clk pins. Each check becomes a table over the data and clk
+# transitions, moved from the written value by the change in slack between the model's
+# own conditions and each point of the table timed with the derates.
+set data_slews {5 20 40 80 160 320}
+set clock_slews {5 20 40 60}
+set input_ports [all_inputs -no_clocks]
+set clock_port [get_ports clk]
+set_clock_uncertainty 0 [all_clocks]
+set_input_delay 0 -clock clk $input_ports
+
+proc input_slacks {ports} {
+  set slacks {}
+  foreach port $ports {
+    set pin [sta::get_port_pin $port]
+    foreach rf {rise fall} {
+      foreach {check side} {setup max hold min} {
+        set slack [get_property $pin slack_${side}_$rf]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+          dict set slacks [get_full_name $port] $check $rf $slack
+        }
+      }
+    }
+  }
+  return $slacks
+}
+
+# OpenSTA keeps a driving cell over a later set_input_transition, so the SDC's cell is
+# cleared first.
+foreach port $input_ports {
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+}
+set grid {}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_port
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew $input_ports
+    dict set grid $data_slew,$clock_slew [input_slacks $input_ports]
+  }
+}
+
+# the model's own conditions: no derates, the SDC's drive on the inputs and clk undriven
+unset_timing_derate
+set_input_transition 0 $clock_port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $input_ports
+set reference [input_slacks $input_ports]
+
+set table_lines [list "lu_table_template(check_template) {" \
+  "  variable_1 : constrained_pin_transition;" \
+  "  variable_2 : related_pin_transition;" \
+  "  index_1(\"[join $data_slews {, }]\");" \
+  "  index_2(\"[join $clock_slews {, }]\");" "}"]
+set lines {}
+set pin ""
+set check ""
+set tables 0
+set reproduced 0
+foreach line [split $model \n] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+    set check ""
+  }
+  regexp {timing_type : (setup|hold)_rising;} $line -> check
+  if {[regexp {^\s*cell \(} $line]} {
+    foreach text $table_lines {
+      lappend lines "  $text"
+    }
+  }
+  if {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent rf]} {
+    set constraint $rf
+    continue
+  }
+  if {[info exists constraint]} {
+    if {[regexp {^\s*values\("([-0-9.eE]+)"\);$} $line -> written]} {
+      continue
+    }
+    if {![dict exists $reference $pin $check $constraint]} {
+      utl::error FLW 967 "$model_file: no $check path from $pin ($constraint) to time its table"
+    }
+    set base [dict get $reference $pin $check $constraint]
+    set margin [expr {$check eq "hold" ? -$base : [get_property [get_clocks clk] period] - $base}]
+    if {abs($margin - $written) < 0.5} {
+      incr reproduced
+    }
+    set rows {}
+    foreach data_slew $data_slews {
+      set row {}
+      foreach clock_slew $clock_slews {
+        set slacks [dict get $grid $data_slew,$clock_slew]
+        if {![dict exists $slacks $pin $check $constraint]} {
+          utl::error FLW 968 "$model_file: no $check path from $pin ($constraint) at $data_slew ps and clk $clock_slew ps"
+        }
+        lappend row [format %.5f [expr {$written + $base - [dict get $slacks $pin $check $constraint]}]]
+      }
+      lappend rows "\"[join $row {, }]\""
+    }
+    lappend lines "$indent${constraint}_constraint(check_template) \{" \
+      "$indent  index_1(\"[join $data_slews {, }]\");" \
+      "$indent  index_2(\"[join $clock_slews {, }]\");" \
+      "$indent  values([join $rows ", \\\n$indent         "]);" "$indent\}"
+    unset constraint
+    incr tables
+    continue
+  }
+  lappend lines $line
+}
+if {$tables == 0} {
+  utl::error FLW 969 "$model_file: no setup or hold check found"
+}
+set model [join $lines \n]
+utl::info FLW 970 "$tables input checks timed with the derates over [llength $data_slews] data and [llength $clock_slews] clk transitions, $reproduced of them reproduced within 0.5 ps at the model's own conditions"
+
+# input transition limit
+# The model's input pins carry no transition limit, so the top's repair left wires of up to
+# 300 um unbuffered into engine pins (1.15 ns at u_engine5's cmd_valid at SS), and the
+# port's first cell then ran 156 ps slower than the model's fixed setup value allows for.
+# Each input pin gets the kit's limit of 320 ps.
 set inputs [regsub -all {(\n\s*)direction : input;} $model "\\1direction : input;\\1max_transition : 320;" model]
 if {$inputs == 0} {
   utl::error FLW 965 "$model_file: no input pin found"

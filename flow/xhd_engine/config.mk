@@ -54,7 +54,11 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(ENGINE_FLOW_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER = M6
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets route on M5 and M6, where the tree's wire estimate puts them. On M4 and up the
+# gated trees in the bank channels came 62 ps later at global route than at the tree stage,
+# against 5 to 25 ps for the others, and the engine's clock spread grew from 33 to 65 ps;
+# on M5 and up it is 38 ps (run engine-clock-3).
+export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
 export PLACE_DENSITY = 0.45
