@@ -54,10 +54,12 @@ current clock structure, run engine-clock-2). The published figure is the mean o
 arrivals midway between early and late, while the top balances late arrivals at SS, so an
 engine's flops land up to about 24 ps after the top's own (review finding K4).
 
-The views are optimistic for hold at the engine's input pins: on the last routed layout the
-flat paths from the top into ``u_engine2``'s input registers missed hold by 8.8 ps at FF where
-the top's timing against the views passed. Until this is fixed at its cause, an integrator
-should not take hold slack at the engine inputs from the views alone.
+The engine's input checks in the views are re-timed with the constraints' 5% derates over a
+table of data and clock edges, because the timing model itself is written without derates;
+they agree with flat timing within 2 ps (run view-flat-1). The clock-to-output arcs carry the
+late arrival only, so for hold the views are optimistic at the engine outputs, by up to
+79 ps at FF at the tree stage; hold at the engine outputs must be taken from flat timing
+(``make measure``, ``measure-view-flat``).
 
 Engine port budgets
 -------------------

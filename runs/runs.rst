@@ -488,6 +488,16 @@ DRC counts are not available before routing.
      - 0
      - not routed
      - spread 65.1 ps at SS on global-route parasitics (33.0 ps at the tree stage)
+   * - view-flat-1
+     - both
+     - a6cc2e5
+     - tree stage, engine views against flat at every engine pin
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - inputs within 2 ps after the views' re-timing (were up to 66.3 ps optimistic); outputs up to 78.8 ps optimistic for hold
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.

@@ -109,8 +109,12 @@ Each measured miss is also in `signoff/pending`.
   arrivals (K4); clock-gate enables lose the gate's lead from setup (K6); 30 clock cells sit
   at rail ends outside a strap pair (K7).
 - Flat hold misses by about 10 ps at FF on the paths from the top into the engines' input
-  registers, where the top's own timing with the engine's view passes, so the view is
-  optimistic for hold at those pins; not fixed.
+  registers. The engine's views hid it because the timing model is written without the 5%
+  derates; they now re-time every input check with them and agree with flat within 2 ps at
+  the inputs (run view-flat-1), so the top's own repair will see these paths once it is
+  rebuilt with the new views. The views' clock-to-output arcs still carry only the late
+  arrival, so they read hold at the engine outputs up to 78.8 ps more optimistic than flat
+  (flat hold there passes, +31.0 ps at SS).
 - Top IR (VDD 1.571% against 1.6% on the last routed layout; 0.86% in an earlier partial
   run on the same layout, not traced) and the engine's VSS (0.396% against 0.4%, at a BUFx24
   beside a symbol-table halo, not traced) have no margin.
