@@ -498,6 +498,16 @@ DRC counts are not available before routing.
      - n/a
      - not routed
      - inputs within 2 ps after the views' re-timing (were up to 66.3 ps optimistic); outputs up to 78.8 ps optimistic for hold
+   * - port-check-1
+     - both
+     - 12f71fc, e06ab2a
+     - port-register check at global placement (engine) and placement (top)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - engine passes (missed cmd_valid before 12f71fc); top 69 of 705 ports miss (AHB, out_ready, in_valid, scan)
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.

@@ -115,6 +115,12 @@ Each measured miss is also in `signoff/pending`.
   rebuilt with the new views. The views' clock-to-output arcs still carry only the late
   arrival, so they read hold at the engine outputs up to 78.8 ps more optimistic than flat
   (flat hold there passes, +31.0 ps at SS).
+- The port-register check passes at the engine but was only run by hand on the top, where
+  69 of 705 ports miss: the AHB slave decodes its address phase from the pins into some 99
+  registers, `out_ready` and `in_valid` fan out to 33 and 6 register pins, the scan ports
+  cross the die through repeaters and unused AHB inputs have no load (run port-check-1). The
+  plan has every stream and AHB port registered beside its pin; the top's RTL has not been
+  changed for it and the check is not among the top's checks.
 - Top IR (VDD 1.571% against 1.6% on the last routed layout; 0.86% in an earlier partial
   run on the same layout, not traced) and the engine's VSS (0.396% against 0.4%, at a BUFx24
   beside a symbol-table halo, not traced) have no margin.
