@@ -195,8 +195,11 @@ gates sit at the roots of their branches: every gate is moved to the centre of i
 gate with more than 48 flops is copied for every further 48 (unless its enable comes from a
 data port), and the gates hang directly, at most eight a tap, on taps fed from the middle of
 the band, two stages ahead of the mouths, because a gate and its tree take about three stages
-more than a tap's tree. The pads then bring every tap, gate and SRAM feed to the latest branch,
-and every SRAM to 7.5 ps ahead of it (``flow/xhd_engine/pre_cts.tcl`` and ``post_cts.tcl``).
+more than a tap's tree. The pads then bring every tap and gate to the latest branch, and every
+bank's SRAM to 7.5 ps ahead of its own address registers, the staging memory and the symbol
+tables to 7.5 ps ahead of the latest branch (``flow/xhd_engine/pre_cts.tcl`` and
+``post_cts.tcl``). The clock nets route on M5 and M6, where the tree's wire estimate puts
+them; routed from M4 the gated trees of the bank channels came 62 ps later than estimated.
 
 At the top the root stands at the notch's inner corner. One chain of buffers runs along each
 strip direction (up the vertical strip, right along the horizontal strip, left to the elbow
