@@ -63,8 +63,12 @@ branches much closer to their estimate:
      - +5.5, -0.9
 
 The engine's configuration now holds the clock to M5 and M6. What is left over the 40 ps
-share after detailed routing is not known: the detailed routing that follows the first global
-route, still running when this was written, has its clock from M4.
+share after detailed routing is not known.
 Evening the branches out again on global-route parasitics has not been tried.
+
+The first run's detailed routing (clock from M4) was stopped in its third iteration
+(11,759 and 2,146 violations after the first two) in favour of detailed routing from the
+second global route (clock from M5), which had 12,050 violations after its first iteration
+and was still routing when this record was written.
 
 Not run: the routed extraction of this engine, its ECO, views and sign-off.
