@@ -84,9 +84,9 @@ top-clock-1).
 | static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | not analysed |
 | flat clock insertion | 600 ps at SS | | 664.3 ps (miss) | 655.5 ps (miss) |
 | flat clock skew | 100 ps at SS, reported at FF | | 182.5 ps (miss) | 59.4 ps at SS, 120.8 ps at FF |
-| spread inside an engine | 40 ps | 99.0 ps flat (miss) | | 33.0 ps flat at SS |
+| spread inside an engine | 40 ps | 99.0 ps flat (miss) | | 33.0 ps flat at SS at the tree stage; 38.4 ps at global route with the clock on M5 and M6 (engine-clock-3) |
 | published engine latency against flat | within 25 ps | | -5.3 ps | +5.1 ps |
-| SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 inside (engine-route-1) | | 17 of 19 inside against the latest branch (see K3) |
+| SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 inside (engine-route-1) | | banks against their own address registers: 4 of 16 outside at SS, 7 at FF (engine-clock-2, version 6) |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 | 27 of 30 | |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | |
 
