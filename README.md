@@ -35,7 +35,8 @@ tip engine 314 ps against its 280 ps share, and the skew at FF 120.8 ps, because
 are evened out at SS with small pads that speed up more at FF than the trunk does. On global-route
 parasitics the engine's spread grows to 65.1 ps (run engine-clock-3), because the gated trees
 in the bank channels, fed from the middle of the band, move 62 ps while the others move 5 to
-25 ps, so the branches must be evened out again after global routing. A review of the
+25 ps. Routed from M4, those nets left the M5 wire of the tree's estimate; with the engine's
+clock held to M5 and M6, as now configured, the spread at global route is 38.4 ps. A review of the
 structure by a reviewer with no part in it found eight faults (K1 to K8 in
 `doc/design_review.rst`), all open.
 
@@ -53,7 +54,7 @@ report, a review or a failing test.
 | reference model, encoder, test cases | done; 29 model self-tests pass |
 | RTL, `COPY_BYTES` = 8 | frozen at 893ede7, changed at 12f71fc for the `cmd_valid` port register |
 | testbenches (engine 6 runs, top 12 runs) | pass; the exact reset edges and the performance figures of the specification are checked |
-| mutants | engine 27 of 30, top 27 of 30 (`make mutants` at 12f71fc with the benches of 867512f) |
+| mutants | engine 27 of 30, top 27 of 30 (`make mutants` at 12f71fc with the benches of 867512f, and in CI at 717fdf9) |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
 | engine layout | new clock structure at the tree stage (engine-clock-2); not yet routed with it |
 | top layout | new trunk at the tree stage (top-clock-1); not yet routed with it |
