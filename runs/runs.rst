@@ -508,6 +508,16 @@ DRC counts are not available before routing.
      - n/a
      - n/a
      - engine passes (missed cmd_valid before 12f71fc); top 69 of 705 ports miss (AHB, out_ready, in_valid, scan)
+   * - engine-clock-4
+     - ``xhd_engine``
+     - a6cc2e5
+     - detailed routing and extraction, clock on M5 and M6
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - spread 38.0 ps at SS and FF on extracted wires (share 40); latest sink 320 ps (budget 300); published latency 303 ps
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.

@@ -21,8 +21,8 @@ This is the state at the commit that holds this file; the runs named in it are i
 
 The clock structure of both levels was redrawn from the floorplan (specification, section
 "Clock structure") and judged at the tree stage, with the flat measurement of both tree stages
-together (runs engine-clock-1, engine-clock-2 and top-clock-1, at e06ab2a). No layout with the
-new structure has been routed yet, so nothing in the current scripts is signed off. The last
+together (runs engine-clock-1, engine-clock-2 and top-clock-1, at e06ab2a). Only the engine has been routed with the
+new structure, without its ECO stage, so nothing in the current scripts is signed off. The last
 routed and signed-off layouts (engine-signoff-5: SIGNOFF PASS; top-signoff-12: SIGNOFF OPEN on
 the throughput goal alone, which the lock then stated for a copy width of 16) were built with
 the previous clock scripts and the RTL of 893ede7; their account is in
@@ -36,7 +36,10 @@ are evened out at SS with small pads that speed up more at FF than the trunk doe
 parasitics the engine's spread grows to 65.1 ps (run engine-clock-3), because the gated trees
 in the bank channels, fed from the middle of the band, move 62 ps while the others move 5 to
 25 ps. Routed from M4, those nets left the M5 wire of the tree's estimate; with the engine's
-clock held to M5 and M6, as now configured, the spread at global route is 38.4 ps. A review of the
+clock held to M5 and M6, as now configured, the spread at global route is 38.4 ps, and the
+routed and extracted engine spreads 38.0 ps at SS and FF, inside its 40 ps share (run
+engine-clock-4, against 91 ps for the signed-off engine of engine-signoff-5); its latest sink
+stays at 320 ps, 20 ps over the port-to-sink budget. A review of the
 structure by a reviewer with no part in it found eight faults (K1 to K8 in
 `doc/design_review.rst`), all open.
 
@@ -56,7 +59,7 @@ report, a review or a failing test.
 | testbenches (engine 6 runs, top 12 runs) | pass; the exact reset edges and the performance figures of the specification are checked |
 | mutants | engine 27 of 30, top 27 of 30 (`make mutants` at 12f71fc with the benches of 867512f, and in CI at 717fdf9) |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
-| engine layout | new clock structure at the tree stage (engine-clock-2); not yet routed with it |
+| engine layout | new clock structure routed and extracted with no router violation (engine-clock-4); ECO, views and sign-off not run |
 | top layout | new trunk at the tree stage (top-clock-1); not yet routed with it |
 | project measurements | at the tree stage (`make measure MEASURE_STAGE=cts`, top-clock-1); the routed figures below are of the layouts of 4b666b5 |
 
@@ -85,7 +88,7 @@ top-clock-1).
 | static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | not analysed |
 | flat clock insertion | 600 ps at SS | | 664.3 ps (miss) | 655.5 ps (miss) |
 | flat clock skew | 100 ps at SS, reported at FF | | 182.5 ps (miss) | 59.4 ps at SS, 120.8 ps at FF |
-| spread inside an engine | 40 ps | 99.0 ps flat (miss) | | 33.0 ps flat at SS at the tree stage; 38.4 ps at global route with the clock on M5 and M6 (engine-clock-3) |
+| spread inside an engine | 40 ps | 99.0 ps flat (miss) | | 38.0 ps at SS and FF, routed and extracted, engine alone (engine-clock-4); 33.0 ps flat at the tree stage |
 | published engine latency against flat | within 25 ps | | -5.3 ps | +5.1 ps |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 inside (engine-route-1) | | banks against their own address registers: 4 of 16 outside at SS, 7 at FF (engine-clock-2, version 6) |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 | 27 of 30 | |
@@ -94,8 +97,9 @@ top-clock-1).
 ## Open items
 
 Each measured miss is also in `signoff/pending`.
-- No layout has been routed with the current clock scripts, so neither level is signed off
-  at this commit, and `make signoff` from a clean checkout has never run to its end. It now
+- Neither level is signed off at this commit: the engine has been routed with the current
+  clock scripts but not taken through its ECO stage, views and sign-off, and the top has not
+  been routed with them, and `make signoff` from a clean checkout has never run to its end. It now
   runs its branches side by side within 15 threads, but its critical path is still about
   nine and three-quarter hours, longer than a working session, and the machine that holds
   a build can be replaced between sessions (it was, before this commit's runs).
