@@ -129,7 +129,10 @@ Each measured miss is also in `signoff/pending`.
 - Top IR (VDD 1.571% against 1.6% on the last routed layout; 0.86% in an earlier partial
   run on the same layout, not traced) and the engine's VSS (0.396% against 0.4%, at a BUFx24
   beside a symbol-table halo, not traced) have no margin.
-- Mutants: engine 17, 25, 28 and 103 and top 11, 21 and 23 survive. Top 21 releases engine 4's
+- Mutants: engine 17, 25, 28 and 103 and top 11, 21 and 23 survive. Engine 17, 25, 28 and
+  103 and top 11 look equivalent by a reading of the RTL, which is not a proof, and no formal
+  equivalence check of them has landed; top 23 is equivalent for its table's decision by an
+  enumeration of its inputs. Top 21 releases engine 4's
   reset one edge early, which no top port can show because the top's own reset holds its
   logic until later; the engine's bench catches the same change at the engine's ports.
 
