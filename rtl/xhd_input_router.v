@@ -23,10 +23,14 @@ module xhd_input_router (
   input  wire [5:0]   engine_in_ready
 );
 
-  // input skid, two entries taken straight from the pins
+  // Input buffer, two entries taken straight from the pins. A beat is
+  // written into a free entry. The older entry moves first when a lane
+  // takes its tag; otherwise the younger one moves past it if its tag
+  // differs, so a beat whose tag has no lane yet holds back only the beats
+  // of its own tag.
   reg  [1:0]   slot_valid;
-  reg          write_slot;
-  reg          read_slot;
+  reg          older_slot;
+  wire         write_slot = slot_valid[0];
   wire [533:0] slot_word;
   wire         accept = in_valid & in_ready;
 
@@ -51,37 +55,50 @@ module xhd_input_router (
     end
   endgenerate
 
-  wire [266:0] head = read_slot ? slot_word[533:267] : slot_word[266:0];
-  wire         head_valid = slot_valid[read_slot];
-  wire [3:0]   head_tag = head[259:256];
   wire [3:0]   slot0_tag = slot_word[259:256];
   wire [3:0]   slot1_tag = slot_word[267+259:267+256];
 
+  // the older entry (the only one when one is valid) and the younger
+  wire         head_slot = (slot_valid == 2'b11) ? older_slot : !slot_valid[0];
+  wire         head_valid = slot_valid != 2'b00;
+  wire         tail_valid = slot_valid == 2'b11;
+  wire [3:0]   head_tag = head_slot ? slot1_tag : slot0_tag;
+  wire [3:0]   tail_tag = head_slot ? slot0_tag : slot1_tag;
+
+  // lanes
+  wire [5:0]  lane_job_valid;
+  wire [23:0] lane_job_tag;
+  wire [5:0]  lane_free;
+  reg  [5:0]  head_match;
+  reg  [5:0]  tail_match;
+
+  always @* begin : route
+    integer e;
+    for (e = 0; e < 6; e = e + 1) begin
+      head_match[e] = head_valid & lane_job_valid[e] & lane_free[e] & (lane_job_tag[4*e +: 4] == head_tag);
+      tail_match[e] = tail_valid & lane_job_valid[e] & lane_free[e] & (lane_job_tag[4*e +: 4] == tail_tag);
+    end
+  end
+
+  wire        head_moves = head_match != 6'd0;
+  wire        tail_moves = !head_moves & (tail_tag != head_tag) & (tail_match != 6'd0);
+  wire [5:0]  move = head_moves ? head_match : (tail_moves ? tail_match : 6'd0);
+  wire        move_slot = head_slot ^ tail_moves;
+
   // head register, read by the lanes in the cycle after a move
+  wire [266:0] head = move_slot ? slot_word[533:267] : slot_word[266:0];
   wire         head_clock;
   reg  [266:0] head_word;
 
   xhd_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      ((slot_valid != 2'b00) | reset),
+    .enable      (head_valid | reset),
     .test_enable (scan_en),
     .gated_clk   (head_clock)
   );
 
   always @(posedge head_clock)
     head_word <= head;
-
-  // lanes
-  wire [5:0]  lane_job_valid;
-  wire [23:0] lane_job_tag;
-  wire [5:0]  lane_free;
-  reg  [5:0]  move;
-
-  always @* begin : route
-    integer e;
-    for (e = 0; e < 6; e = e + 1)
-      move[e] = head_valid & lane_job_valid[e] & lane_free[e] & (lane_job_tag[4*e +: 4] == head_tag);
-  end
 
   generate
     for (i = 0; i < 6; i = i + 1) begin : lane
@@ -108,22 +125,21 @@ module xhd_input_router (
     end
   endgenerate
 
-  // skid pointers and in_ready
-  wire       moved = (move != 6'd0);
+  // entries, order and in_ready
+  wire       moved = head_moves | tail_moves;
   wire [1:0] slot_fill = (accept ? (write_slot ? 2'b10 : 2'b01) : 2'b00);
-  wire [1:0] slot_drain = (moved ? (read_slot ? 2'b10 : 2'b01) : 2'b00);
+  wire [1:0] slot_drain = (moved ? (move_slot ? 2'b10 : 2'b01) : 2'b00);
   wire [1:0] slot_valid_next = (slot_valid | slot_fill) & ~slot_drain;
 
   always @(posedge clk) begin
     if (reset) begin
       slot_valid <= 2'b00;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
+      older_slot <= 1'b0;
     end
     else begin
       slot_valid <= slot_valid_next;
-      write_slot <= write_slot ^ accept;
-      read_slot <= read_slot ^ moved;
+      if (accept)
+        older_slot <= !write_slot;
     end
   end
 

@@ -125,7 +125,7 @@ module xhd_match_decoder (
   wire        chunk_full = chunk_sum[17:16] != 2'd0;
   wire        failed = item_error || far || overrun;
   wire        deliver = take && !failed;
-  wire [16:0] produced_sum = {1'b0, produced} + bytes;
+  wire [17:0] produced_sum = {2'd0, produced} + {1'b0, bytes};
 
   wire        end_push = state == FINISH && slot_level != 3'd4;
 
@@ -213,7 +213,7 @@ module xhd_match_decoder (
     end
     else if (deliver) begin
       remaining <= remaining - {7'd0, bytes};
-      produced <= produced_sum[16] ? 16'hffff : produced_sum[15:0];
+      produced <= produced_sum[17:16] != 2'd0 ? 16'hffff : produced_sum[15:0];
     end
   end
 
