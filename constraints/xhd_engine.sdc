@@ -36,11 +36,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The fakerams have one typical view only, so their own delays get twice the margin.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+# SRAM margin, the same file at both levels
+# The flow reads a copy of this file from its results, so it names the folder.
+if {[info exists ::env(XHD_CONSTRAINTS_DIR)]} {
+  source [file join $::env(XHD_CONSTRAINTS_DIR) sram_derates.sdc]
+} else {
+  source [file join [file dirname [info script]] sram_derates.sdc]
+}
 
 # drivers and loads
 # The abstract views are written with clk undriven, because write_timing_model would

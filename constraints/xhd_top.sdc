@@ -42,6 +42,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# SRAM margin, the same file at both levels
+# The flow reads a copy of this file from its results, so it names the folder.
+if {[info exists ::env(XHD_CONSTRAINTS_DIR)]} {
+  source [file join $::env(XHD_CONSTRAINTS_DIR) sram_derates.sdc]
+} else {
+  source [file join [file dirname [info script]] sram_derates.sdc]
+}
+
 # engine clock pins before the tree
 # Engine views written after the engine's own tree contain its port-to-sink latency in
 # every arc. Until the top's tree brings each engine pin forward by that latency, ideal

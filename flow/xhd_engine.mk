@@ -46,8 +46,10 @@ engine-route:
 # build/xhd_engine/stamps after editing one.
 ENGINE_STAGE = $(or $(PYTHON),python3) $(ENGINE_REPO)/flow/scripts/stage.py
 ENGINE_STAMPS = $(ENGINE_WORK)/stamps
-ENGINE_SOURCES = $(ENGINE_REPO)/rtl $(ENGINE_REPO)/flow/xhd_engine \
-	$(ENGINE_REPO)/constraints/xhd_engine.sdc $(ENGINE_REPO)/flow/scripts/scan_swap.tcl \
+ENGINE_SOURCES = $(ENGINE_REPO)/flow/xhd_engine \
+	$(shell MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(ENGINE_REPO)/flow/scripts/engine_files.mk) \
+	$(ENGINE_REPO)/constraints/xhd_engine.sdc $(ENGINE_REPO)/constraints/sram_derates.sdc \
+	$(ENGINE_REPO)/flow/scripts/scan_swap.tcl \
 	$(ENGINE_REPO)/flow/scripts/engine_scan_chains.tcl
 
 engine-final:

@@ -33,7 +33,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(XHD_ROOT) -f $(FLOW_HOME)/Makefile 
 TOP_STAGE = $(or $(PYTHON),python3) $(XHD_ROOT)/flow/scripts/stage.py
 TOP_STAMPS = $(TOP_BUILD)/stamps
 TOP_CONFIG = $(XHD_ROOT)/flow/xhd_top/config.mk
-TOP_SDC_FILE = $(XHD_ROOT)/constraints/xhd_top.sdc
+TOP_SDC_FILE = $(XHD_ROOT)/constraints/xhd_top.sdc $(XHD_ROOT)/constraints/sram_derates.sdc
 TOP_ENGINE_VIEWS = $(ENGINE_VIEWS)/xhd_engine.lef $(ENGINE_VIEWS)/xhd_engine_slow.lib \
 	$(ENGINE_VIEWS)/xhd_engine_fast.lib $(ENGINE_VIEWS)/xhd_engine_latency.txt
 TOP_HOOK = $(XHD_ROOT)/flow/xhd_top

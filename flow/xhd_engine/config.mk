@@ -7,10 +7,14 @@ export DESIGN_NICKNAME = xhd_engine
 export NUM_CORES ?= 8
 
 # design
-# Every RTL file is read, and synthesis keeps what xhd_engine instantiates.
+# The engine's own modules, so that a change to the top's RTL leaves the engine's stamps alone
 ENGINE_RTL_DIR ?= $(ENGINE_REPO_DIR)/rtl
-export VERILOG_FILES = $(sort $(wildcard $(ENGINE_RTL_DIR)/xhd_*.v))
+ENGINE_MODULES = xhd_engine xhd_input_buffer xhd_table_builder xhd_huffman_decoder xhd_match_decoder \
+                 xhd_copy_unit xhd_bank_channel xhd_line_assembly xhd_job_queue xhd_reset_sync \
+                 xhd_clock_gate xhd_sram_256x128 xhd_sram_256x32
+export VERILOG_FILES = $(foreach module,$(ENGINE_MODULES),$(ENGINE_RTL_DIR)/$(module).v)
 export SDC_FILE = $(ENGINE_REPO_DIR)/constraints/xhd_engine.sdc
+export XHD_CONSTRAINTS_DIR = $(ENGINE_REPO_DIR)/constraints
 export ENGINE_SDC_FILE = $(SDC_FILE)
 
 # kit

@@ -27,6 +27,7 @@ TOP_FILES = xhd_top.v xhd_core_reset.v xhd_ahb_regs.v xhd_async_fifo.v xhd_dispa
             xhd_reset_sync.v xhd_clock_gate.v
 export VERILOG_FILES = $(addprefix $(TOP_RTL_DIR)/,$(TOP_FILES))
 export SDC_FILE = $(XHD_ROOT)/constraints/xhd_top.sdc
+export XHD_CONSTRAINTS_DIR = $(XHD_ROOT)/constraints
 
 # synthesis
 export CORNER = WC
