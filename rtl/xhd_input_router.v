@@ -80,13 +80,16 @@ module xhd_input_router (
     end
   end
 
+  // A younger beat of the head's tag matches exactly when the head does, so it never
+  // moves first. The head register takes the younger entry whenever the head stays.
   wire        head_moves = head_match != 6'd0;
-  wire        tail_moves = !head_moves & (tail_tag != head_tag) & (tail_match != 6'd0);
-  wire [5:0]  move = head_moves ? head_match : (tail_moves ? tail_match : 6'd0);
+  wire        tail_moves = !head_moves & (tail_match != 6'd0);
+  wire [5:0]  move = head_moves ? head_match : tail_match;
   wire        move_slot = head_slot ^ tail_moves;
+  wire        word_slot = head_slot ^ !head_moves;
 
   // head register, read by the lanes in the cycle after a move
-  wire [266:0] head = move_slot ? slot_word[533:267] : slot_word[266:0];
+  wire [266:0] head = word_slot ? slot_word[533:267] : slot_word[266:0];
   wire         head_clock;
   reg  [266:0] head_word;
 
