@@ -44,7 +44,8 @@
       "+test=errors",
       "+test=two_jobs",
       "+test=stalls",
-      "+test=reset"
+      "+test=reset",
+      "+test=long_match"
     ]
   },
   "spec": "doc/specification.rst",

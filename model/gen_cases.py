@@ -731,6 +731,54 @@ def build_rates():
     return cases
 
 
+# long matches
+
+def history_tokens(rng, size):
+    """Literals and matches of up to 3,000 bytes at offsets 1 to 300, size bytes in all."""
+    tokens = literals(random_bytes(rng, 300))
+    produced = 300
+    while produced < size:
+        count = min(rng.randint(0, 8), size - produced)
+        tokens += literals(random_bytes(rng, count))
+        produced += count
+        length = min(rng.randint(3, 3000), size - produced)
+        if length >= 3:
+            tokens.append(match(length, rng.randint(1, 300)))
+            produced += length
+        elif length > 0:
+            tokens += literals(random_bytes(rng, length))
+            produced += length
+    return tokens
+
+
+def build_long_match():
+    """A match of 65,537 or 65,538 bytes after at least 65,533 bytes of history, then a literal,
+    a 100-byte match that reaches back past the start of the long match, and a literal. The job
+    position counts on past 131,072 bytes, so the offset check must not wrap there."""
+    cases = CaseSet("long_match")
+    rng = random.Random(606)
+    shapes = [
+        (70000, 65537, 300),
+        (65533, 65538, 300),
+        (65534, 65537, 300),
+        (65534, 65538, 300),
+        (65535, 65537, 300),
+        (65535, 65538, 300),
+        (140000, 65538, 65535),
+        (72320, 65538, 300),
+    ]
+    for before, length, distance in shapes:
+        tokens = history_tokens(rng, before)
+        tokens += [match(length, rng.randint(1, 300)), literal(rng.randrange(256)),
+                   match(100, distance), literal(rng.randrange(256))]
+        size = before + length + 102
+        assert sum(token_bytes(t) for t in tokens) == size
+        job = encode_job(tokens=tokens)
+        cases.add("%d bytes, a %d-byte match, a literal, a 100-byte match at offset %d, a literal"
+                  % (before, length, distance), job.frames, size)
+    return cases
+
+
 # workload
 
 WORKLOAD_SIZES = [
@@ -757,6 +805,7 @@ BUILDERS = {
     "errors": build_errors,
     "drops": build_drops,
     "rates": build_rates,
+    "long_match": build_long_match,
     "workload": lambda: build_workload("workload", WORKLOAD_SIZES, 1000),
     "workload_engine": lambda: build_workload("workload_engine", ENGINE_SIZES, 2000),
 }

@@ -359,8 +359,8 @@ module xhd_engine_tb;
 
     if (out_last) begin
       if (out_position != job_count[job])
-        fail($sformatf("slot %0d job %0d: last beat after %0d bytes, expected %0d",
-                       slot, job, out_position, job_count[job]));
+        fail($sformatf("slot %0d job %0d: last beat after %0d bytes with out_status %0d, expected %0d bytes with %0d",
+                       slot, job, out_position, out_status, job_count[job], job_status[job]));
       if (out_status !== job_status[job][2:0])
         fail($sformatf("slot %0d job %0d: out_status %0d, expected %0d", slot, job, out_status, job_status[job]));
       slot_last_beat[slot] = cycle;
@@ -694,6 +694,17 @@ module xhd_engine_tb;
     feed_frame_gap = 0;
   endtask
 
+  // matches of 65,537 and 65,538 bytes after 65,533 bytes or more, each followed by a match
+  // that reaches back past the long match's start
+  task automatic long_match_run();
+    int first;
+    int count;
+    load_set("long_match", first, count);
+    watchdog_cycles = 600000;
+    release_reset();
+    run_jobs(first, count);
+  endtask
+
   task automatic stalls_run();
     int first;
     int count;
@@ -918,6 +929,7 @@ module xhd_engine_tb;
       "two_jobs": two_jobs_run();
       "stalls": stalls_run();
       "reset": reset_run();
+      "long_match": long_match_run();
       default: fail({"unknown test ", test});
     endcase
 

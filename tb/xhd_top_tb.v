@@ -8,6 +8,7 @@ module xhd_top_tb;
   localparam integer OUT_LIMIT = 1 << 24;
   localparam integer SLOT_LIMIT = 2048;
   localparam integer PROGRESS_LIMIT = 60000;
+  localparam integer BLOCKED_LIMIT = 200;
 
   localparam [11:0] ID_ADDRESS = 12'h000;
   localparam [11:0] STATUS_ADDRESS = 12'h004;
@@ -200,6 +201,8 @@ module xhd_top_tb;
   reg core_seen3 = 1'b1;
   int exit_offer_slot = -1;
   longint exit_offer_cycle = -1;
+  int lone_offer_slot = -1;
+  longint lone_offer_cycle = -1;
 
   // settings
   bit newest_first = 0;
@@ -207,6 +210,9 @@ module xhd_top_tb;
   bit early_offer = 0;
   bit check_in_ready = 1;
   int held_cycles = 0;
+  bit check_blocked = 0;
+  int blocked_cycles = 0;
+  int blocked_most = 0;
   int reordered = 0;
   int tight_offers = 0;
   reg [15:0] hold_tags = 0;
@@ -518,8 +524,8 @@ module xhd_top_tb;
 
     if (out_last) begin
       if (slot_out_position[slot] != job_count[job])
-        fail($sformatf("tag %0d job %0d: last beat after %0d bytes, expected %0d",
-                       out_tag, job, slot_out_position[slot], job_count[job]));
+        fail($sformatf("tag %0d job %0d: last beat after %0d bytes with out_error %0d, expected %0d bytes with status %0d",
+                       out_tag, job, slot_out_position[slot], out_error, job_count[job], job_status[job]));
       if (out_error !== (job_status[job] != 0))
         fail($sformatf("tag %0d job %0d: out_error %0d, expected status %0d", out_tag, job, out_error, job_status[job]));
       slot_last_beat[slot] = cycle;
@@ -553,6 +559,17 @@ module xhd_top_tb;
       held_cycles++;
     if (offer && offer_keeps_rule && check_in_ready && !in_ready)
       fail($sformatf("in_ready low for a beat of tag %0d offered by the in_room rule", in_tag));
+
+    // a beat waiting without room may hold in_ready low for a cycle, never for good
+    if (offer && offer_keeps_rule && !in_ready)
+      blocked_cycles++;
+    else
+      blocked_cycles = 0;
+    if (check_blocked && blocked_cycles > blocked_most)
+      blocked_most = blocked_cycles;
+    if (check_blocked && blocked_cycles > BLOCKED_LIMIT)
+      fail($sformatf("port blocked: in_ready low for %0d cycles with a beat of tag %0d offered by the in_room rule",
+                     blocked_cycles, in_tag));
 
     shown = 0;
     for (t = 0; t < 16; t++) begin
@@ -595,6 +612,8 @@ module xhd_top_tb;
         offer = 0;
         out_wait = 0;
         in_valid <= 1'b0;
+        lone_offer_slot = -1;
+        lone_offer_cycle = -1;
       end
       idle_cycles = 0;
     end
@@ -611,6 +630,10 @@ module xhd_top_tb;
             fail("the beat offered as the core domain left reset was not taken in the first cycle");
           ignore_room[in_tag] = 1'b0;
           exit_offer_cycle = -1;
+        end
+        if (lone_offer_cycle >= 0) begin
+          ignore_room[in_tag] = 1'b0;
+          lone_offer_cycle = -1;
         end
         beat_taken();
         offer = 0;
@@ -633,6 +656,11 @@ module xhd_top_tb;
         present_beat(exit_offer_slot);
         exit_offer_cycle = cycle;
         exit_offer_slot = -1;
+      end
+      if (lone_offer_slot >= 0 && !offer) begin
+        present_beat(lone_offer_slot);
+        lone_offer_cycle = cycle;
+        lone_offer_slot = -1;
       end
       if (!offer && ($urandom % 100) < station_percent)
         choose_beat();
@@ -1328,6 +1356,16 @@ module xhd_top_tb;
     run_software();
   endtask
 
+  // a 65,538-byte match after 72,320 bytes, then a match reaching back past its start
+  task automatic long_match_job();
+    int job;
+    job = find_job(2, 0, 137960, 137960, 1);
+    if (job < 0)
+      fail("no 137960-byte job in the long_match set");
+    void'(add_slot(job, -1));
+    run_software();
+  endtask
+
   // runs
 
   task automatic workload_run();
@@ -1533,6 +1571,53 @@ module xhd_top_tb;
     hold_tags = 16'h0000;
   endtask
 
+  // A beat of tag 15 is taken in the first cycle after a core reset, before its job is posted.
+  // Six jobs then take the six engines and send their frames by the room rule, and tag 15's job
+  // is posted while every engine still expects frames, so it waits in the queue.
+  task automatic exit_beat_first();
+    int job;
+    int late;
+    int first [0:5];
+    int s;
+    job = find_job(0, 0, 16384, 16384, 1);
+    late = find_job(0, 0, 4096, 4096, 1);
+    if (job < 0 || late < 0)
+      fail("no 16384-byte or 4096-byte job in the workload set");
+    next_hclk();
+    rst_n = 1'b0;
+    hclk_cycles(5);
+    rst_n = 1'b1;
+    late = add_slot(late, 15);
+    void'(post_list.pop_front());
+    slot_state[late] = POSTED;
+    slot_post[late] = cycle;
+    tag_slot[15] = late;
+    tag_take[15] = -1000;
+    ignore_room[15] = 1'b1;
+    exit_offer_slot = late;
+    wait_core();
+    if (exit_offer_slot >= 0 || exit_offer_cycle >= 0)
+      fail("no beat was taken in the first cycle after the reset");
+
+    check_in_ready = 0;
+    check_blocked = 1;
+    for (s = 0; s < 6; s++) begin
+      first[s] = add_slot(job, s);
+      void'(post_list.pop_front());
+      post_job(first[s], s);
+    end
+    for (s = 0; s < 6; s++)
+      if (slot_final[first[s]] >= 0)
+        fail("a job's final frame was taken before tag 15 was posted");
+    post_job(late, 15);
+    run_software();
+    check_blocked = 0;
+    check_in_ready = 1;
+    $display("core_reset: a beat taken at the reset's end waited while six jobs passed it, in_ready low for at most %0d cycles",
+             blocked_most);
+    check_quiet();
+  endtask
+
   // rst_n alone, twice in mid-traffic, the first time with out_ready held low
   task automatic core_reset_run();
     int k;
@@ -1611,6 +1696,7 @@ module xhd_top_tb;
     // enough for the hold and after a pulse between two clk edges
     core_release_edges(5, find_job(1, 0, 1, 200, 1));
     core_release_edges(0, find_job(1, 0, 1, 200, 1));
+    exit_beat_first();
 
     // test_mode takes rst_n around both synchronizers
     test_mode = 1'b1;
@@ -1905,6 +1991,44 @@ module xhd_top_tb;
       fail("no beat waited in the port");
     $display("no_room: beats waited %0d cycles", held_cycles);
     check_quiet();
+    ignore_room = 16'h0000;
+    queued_beat_first();
+  endtask
+
+  // Six jobs hold the six engines with their frames withheld, and a seventh waits in the queue.
+  // One beat of the seventh is taken without room, then the six jobs' frames pass it by the
+  // room rule, so their engines free and the seventh is dispatched.
+  task automatic queued_beat_first();
+    int job;
+    int late;
+    int s;
+    job = find_job(0, 0, 16384, 16384, 1);
+    late = find_job(0, 0, 4096, 4096, 1);
+    if (job < 0 || late < 0)
+      fail("no 16384-byte or 4096-byte job in the workload set");
+    for (s = 0; s < 6; s++)
+      post_held(job, s);
+    late = add_slot(late, 9);
+    void'(post_list.pop_front());
+    post_job(late, 9);
+    hclk_cycles(30);
+    set_read(0, STATUS_ADDRESS, 32'h3F0001F1, 32'h3F000010);
+    ahb_sequence(1);
+    if (in_room !== 16'h003F)
+      fail($sformatf("in_room %04h with six jobs dispatched and one queued, expected 003f", in_room));
+
+    ignore_room[9] = 1'b1;
+    lone_offer_slot = late;
+    hclk_cycles(4);
+    if (lone_offer_slot >= 0 || lone_offer_cycle >= 0)
+      fail("the beat of the queued job was not taken");
+    check_blocked = 1;
+    hold_tags = 16'h0000;
+    run_software();
+    check_blocked = 0;
+    $display("no_room: a beat waited without room while six jobs passed it, in_ready low for at most %0d cycles",
+             blocked_most);
+    check_quiet();
   endtask
 
   // Six jobs on the six engines with the output port held until every engine has lines
@@ -2012,7 +2136,7 @@ module xhd_top_tb;
 
     case (test)
       "workload": names = '{"workload"};
-      "formats": names = '{"formats", "rates"};
+      "formats": names = '{"formats", "rates", "long_match"};
       "errors": names = '{"errors", "drops"};
       "registers": names = '{"formats"};
       "backpressure": names = '{"formats"};
@@ -2031,6 +2155,7 @@ module xhd_top_tb;
         start();
         match_rates();
         rotate_jobs(0, 0, 0, 2000, 4000, 4000, 2, 6);
+        long_match_job();
         poll_completions = 1;
         out_ready_percent = 90;
         sets_run(20000, 1 << 30);

@@ -141,6 +141,45 @@ class RoundTrip(unittest.TestCase):
         self.assertEqual(tokens_size(tokens), 100000)
 
 
+def expand(tokens):
+    """Job output written byte by byte from the tokens, without the model."""
+    output = bytearray()
+    for token in tokens:
+        if token[0] == "L":
+            output.append(token[1])
+        else:
+            for _ in range(token[1]):
+                output.append(output[-token[2]])
+    return bytes(output)
+
+
+class LongMatch(unittest.TestCase):
+    # A match that reaches back past the start of a 65,537- or 65,538-byte match is legal once
+    # the job holds that many bytes; a position kept in 17 bits wraps there.
+    def job(self, before, length, distance, seed):
+        rng = random.Random(seed)
+        tokens = [literal(rng.randrange(256)) for _ in range(300)]
+        produced = 300
+        while produced < before:
+            step = min(rng.randint(3, 3000), before - produced)
+            tokens.append(match(step, rng.randint(1, 300)) if step >= 3 else literal(1))
+            produced += step if step >= 3 else 1
+        tokens += [match(length, rng.randint(1, 300)), literal(9), match(100, distance),
+                   literal(10)]
+        return tokens
+
+    def test_history_and_length_past_131072(self):
+        for before, length, distance in ((65533, 65538, 300), (65534, 65538, 300),
+                                         (65535, 65537, 300), (65535, 65538, 65535),
+                                         (70000, 65537, 300)):
+            with self.subTest(before=before, length=length):
+                tokens = self.job(before, length, distance, before + length)
+                size = tokens_size(tokens)
+                result = decode_job(encode_job(tokens=tokens).frames, size)
+                self.assertEqual((result.status, result.count), (OK, size))
+                self.assertEqual(bytes(result.output), expand(tokens))
+
+
 class Lengths(unittest.TestCase):
     def test_limited_to_15(self):
         fibonacci = [1, 1]
@@ -273,7 +312,8 @@ class TopRules(unittest.TestCase):
 class CaseFiles(unittest.TestCase):
     def test_cases_agree_with_model(self):
         directory = os.path.join(ROOT, "tests", "cases")
-        for name in ("formats", "errors", "drops", "workload", "workload_engine"):
+        for name in ("formats", "errors", "drops", "workload", "workload_engine",
+                     "long_match"):
             with self.subTest(case=name):
                 self.assertTrue(os.path.exists(os.path.join(directory, name + ".jobs.hex")))
                 jobs = load_case(directory, name)
