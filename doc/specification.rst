@@ -177,6 +177,18 @@ engine pin's arrival plus its published latency equals the arrival at the top's 
 clock pins hang on each engine's register tree and arrive 0 to 15 ps before their neighbouring
 flops, which limits the hold buffers at SRAM inputs.
 
+Timing corners and margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% derates on cells and wires, 35 ps
+of setup and 8 ps of hold uncertainty. The kit's SRAM macros have a typical view only (0.7 V,
+25 C), which every corner loads. Their arcs are derated by 10% early and late, at both levels
+and in flat timing, from one constraints file (``constraints/sram_derates.sdc``). That is the
+least margin for an instance with a typical view only, not a scaling to SS or FF, since the
+kit's own cells are about 1.45 times slower at SS than at TT (``DFFHQNx1`` clock to output
+46.9 ps at TT, 68.9 ps at SS, 33.8 ps at FF). Every SS and FF slack of a path through an SRAM
+arc, and every flat or block slack whose worst paths may include one, is therefore an estimate.
+
 Clock structure
 ~~~~~~~~~~~~~~~
 

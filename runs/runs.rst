@@ -8,6 +8,12 @@ where marked. Sign-off runs give sign-off's own figures. Hold is at FF with 8 ps
 the global router's total, in gcell units, from a trial global route of the placed database.
 DRC counts are not available before routing.
 
+Every SS and FF slack in this table and in the run records is an estimate wherever its paths
+can pass through an SRAM arc, since the kit's SRAMs have a typical view only, which every
+corner loads with a 10% derate (specification, section "Timing corners and margins"). Flat
+figures of runs before commit c4292c3 gave the SRAM arcs only the general 5%, less than the
+engine's own sign-off did.
+
 .. list-table::
    :header-rows: 1
 
