@@ -17,15 +17,25 @@ Clocks and resets
      - Description
    * - ``clk``
      - Core clock, 900 MHz (1.111 ns) in the functional mode and 100 MHz in scan shift. The
-       stream ports and all job processing run on it.
+       stream ports and all job processing run on it. The rules of this chapter hold at any
+       frequency up to 900 MHz.
    * - ``hclk``
      - AHB-Lite fabric clock, 400 MHz (2.5 ns), asynchronous to ``clk``. The registers, the
-       interrupt and the AHB port run on it.
+       interrupt and the AHB port run on it. The rules of this chapter hold at any frequency up
+       to 400 MHz.
    * - ``rst_n``
      - Core reset, active low, asserted asynchronously and released through a synchronizer.
    * - ``hresetn``
      - Fabric reset, active low. The AHB system releases it on an ``hclk`` edge, and it is used
        directly as the synchronous reset of the ``hclk`` domain.
+
+The queues cross between the clocks as Gray-coded pointers and every other signal through a
+two-flop synchronizer, so no rule assumes a ratio between the clocks. Either clock may stop
+while the other runs, and jobs and records wait until it runs again. The one exception is a
+reset that begins before the hold of the last one has ended (see below). It relies on
+``hclk`` running, with a cycle of at most 3.5 ``clk`` cycles, until that hold has ended,
+because the core domain's wait of 16 ``clk`` edges must outlast a hold that is still seen from
+the last reset.
 
 The core domain is held in reset while either ``rst_n`` or ``hresetn`` is asserted, and after
 both are released until the edge given below. A core reset drops every job: both queues are
@@ -38,9 +48,13 @@ Both sides of both queues must reset together, so the reset is passed between th
 in both directions. The ``hclk`` side sees the core domain's reset and holds its own side of the
 queues in reset. This hold is what ``STATUS.CORE_RESET`` shows, and while it is set every
 ``JOB_SUBMIT`` write gets an ERROR response. The core domain leaves reset only after it has seen
-the hold for a while, and the hold ends shortly after that. The table gives the edge of each
-step. Edges are rising edges, and a count of edges at which a condition holds starts again
-whenever the condition lapses.
+the hold for a while, and the hold ends shortly after that. The ``hclk`` side of both queues
+is emptied, every tag freed and ``irq`` cleared at the first ``hclk`` edge at which ``hresetn``
+is low. For a reset of ``rst_n`` alone the queues are emptied and the tags freed at the first
+``hclk`` edge after the hold is set, so a ``COMPLETION`` read sampled at that edge still returns
+a record, and ``irq`` falls one edge later. The table gives the edge of each step. Edges are
+rising edges, and a count of edges at which a condition holds starts again whenever the
+condition lapses.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +64,8 @@ whenever the condition lapses.
    * - The core domain enters reset. ``in_ready``, ``in_room`` and ``out_valid`` are 0 from this
        edge on.
      - The first ``clk`` edge after ``rst_n`` or ``hresetn`` falls, also for a pulse that no edge
-       sees low.
+       sees low. In test mode ``rst_n`` and ``hresetn`` act only at ``clk`` edges that see them
+       low.
    * - The hold is set.
      - The first ``hclk`` edge at which ``hresetn`` is low, or the third ``hclk`` edge after the
        core domain enters reset, whichever comes first.
@@ -69,6 +84,13 @@ edge at which ``rst_n`` and ``hresetn`` are both high. At the functional clocks 
 the case when ``hresetn`` is low at two or more ``hclk`` edges, or when ``rst_n`` alone is low
 for at least four ``hclk`` cycles and three ``clk`` cycles (13.3 ns). A shorter pulse of
 ``rst_n`` ends at the 16th ``clk`` edge at which the hold is seen, which comes later.
+
+A reset that begins after the core domain has left the last one but before the hold has ended
+follows the table from its own fall. The hold of the last reset still ends at the third
+``hclk`` edge after the core domain left reset, unless that edge is also the third after the
+core domain enters reset again, in which case the hold stays set throughout. Otherwise the hold
+is set again at that later edge, at least one ``hclk`` cycle after it ended, and a
+``JOB_SUBMIT`` accepted in between is dropped with the other jobs.
 
 An AHB read returns the hold as it stood before the edge that samples its address phase, while
 a ``JOB_SUBMIT`` write is decided on the hold as it stands after that edge. So a ``JOB_SUBMIT``
@@ -112,7 +134,8 @@ states except for ``JOB_SUBMIT`` writes, which take one. A transfer whose ``ahb_
 or whose address is not a multiple of 4 gets the two-cycle ERROR response and has no effect.
 IDLE and BUSY transfers get OKAY and have no effect. ``ahb_hburst`` and ``ahb_hprot`` are
 ignored. Unmapped addresses read 0 and ignore writes. A write to a read-only register gets OKAY
-and has no effect, so a write to ``COMPLETION`` removes nothing.
+and has no effect, so a write to ``COMPLETION`` removes nothing. Bits outside the fields read 0
+and are ignored when written.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +219,13 @@ A read of ``COMPLETION`` returns the oldest record with ``VALID`` = 1 and remove
 queue. When the queue is empty in the cycle of the read's address phase, the read returns 0 and
 removes nothing. A record that arrives in that cycle stays for the next read. Records appear in
 the order in which the jobs' last beats left the output stream.
+
+A job's record is queued at the ``clk`` edge after the one that takes its last beat, and a read
+whose address phase is sampled at the fourth ``hclk`` edge after that queuing edge, or later,
+returns it once the older records have been read. With the crossing's extra edge it is the
+fifth. At the functional clocks at most one ``hclk`` edge falls between the two ``clk`` edges,
+so a read sampled at the sixth ``hclk`` edge after the edge that takes the last beat, or later,
+always finds the record.
 
 Interrupt
 ~~~~~~~~~
@@ -281,18 +311,31 @@ Each engine's input passes through one 256-bit beat register in the top. ``in_ro
 when tag T has been handed to an engine, its job is the one whose frames that engine takes
 now, more of its frames are expected, and the engine's beat register is free. Once 1, it stays
 1 until a beat of tag T is taken. A tag that is queued but not yet handed to an engine has no
-room, and a tag's room ends with its final frame.
+room, and a tag's room ends with its final frame. ``in_room[T]`` rises at the second ``clk``
+edge after dispatch hands tag T to an engine whose beat register is free, and otherwise at the
+first ``clk`` edge after that beat register frees.
 
 The station chooses its beats from ``in_room``. Both sides register their signals, so the bit
-lags a taken beat. When a beat of tag T is taken in cycle N, ``in_room[T]`` is stale in cycles
-N+1 and N+2. The station offers no further beat of tag T before cycle N+3, and offers one in a
+lags a taken beat. When a beat of tag T is taken in cycle N, ``in_room[T]`` is stale in cycle
+N+1. The station offers no further beat of tag T before cycle N+3, and offers one in a
 cycle only if ``in_room[T]`` was 1 in the cycle before. Beats of other tags may be offered in
 every cycle. A station that keeps this rule never sees ``in_ready`` fall, and one slow job or
 an undispatched tag never blocks the port.
 
-A beat offered without room is not lost. It waits in the port until its engine's beat register
-frees (or, for an undispatched tag, until the tag is handed to an engine), and ``in_ready``
-falls once the two-entry input buffer is full, which blocks every other tag meanwhile.
+A beat offered without room is not lost. It waits in the two-entry input buffer until its
+engine's beat register frees, or for a tag without an accepted job, until the tag is handed to
+an engine. At most one such beat may wait at a time. This includes a beat for a tag without an
+accepted job and the beat offered in the first cycle after a reset, which has no room. The
+waiting beat holds back only the later beats of its own tag, because a beat of another tag
+moves past it. Meanwhile ``in_ready`` is 0 in the cycle after each beat that the port takes, so
+the port takes at most one beat every second cycle. The station may offer another beat without
+room only once the waiting one has left the buffer. It sees this as ``in_room`` of that tag
+being 1 in cycle N+2 or later, N being the cycle that took the beat, or, for the last beat of a
+job's input, as that job's last output beat. If a second beat without room is taken while one
+waits, both entries are full and ``in_ready`` stays 0, which blocks every tag until one of the
+two can move. That never happens when both wait for engines that are held by jobs whose frames
+are behind them. The station's rule above is unchanged, and a station that keeps it is not
+affected.
 
 Output stream
 -------------
@@ -335,9 +378,11 @@ Engine partition
 ----------------
 
 ``xhd_engine`` has the ports below. Each is driven by or captured in a flop next to its pin.
-While the engine is in reset, ``cmd_ready``, ``in_ready`` and ``out_valid`` are 0. ``rst_n``
-passes two synchronizer flops, so the engine leaves reset at the third rising edge of ``clk``
-at which ``rst_n`` is high, and ``cmd_ready`` and ``in_ready`` rise at that edge.
+While the engine is in reset, ``cmd_ready``, ``in_ready`` and ``out_valid`` are 0. The engine
+enters reset at the first ``clk`` edge after ``rst_n`` falls, also for a pulse that no edge sees
+low (in test mode only at an edge that sees it low). ``rst_n`` passes two synchronizer flops,
+so the engine leaves reset at the third rising edge of ``clk`` at which ``rst_n`` is high (the
+first in test mode), and ``cmd_ready`` and ``in_ready`` rise at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +419,11 @@ at which ``rst_n`` is high, and ``cmd_ready`` and ``in_ready`` rise at that edge
      - out
      - Tag, last beat of the job, and the job's status on its last beat (0 on the others).
 
-The engine holds at most two jobs. ``cmd_ready`` is 1 when it holds none, or holds one whose
-final frame has been taken. The input transfers of the second job follow the first job's final
-frame, and its first table is built while the first job's last chunk decodes. The engine sends
-a job's last beat only after the job's final frame has been taken.
+The engine holds at most two jobs that are still being decoded. A job whose decoding has ended
+no longer counts, though its last beats may still wait at ``out``. ``cmd_ready`` is 1 only
+when the engine holds none, or holds one whose final frame has been taken. It rises at most
+four cycles after that becomes true, or after the command is taken if the job's final frame was
+taken before it, and it is 0 for one cycle when a job's decoding ends. The input transfers of
+the second job follow the first job's final frame, and its first table is built while the first
+job's last chunk decodes. A job's input transfers may begin before its command is taken. The
+engine sends a job's last beat only after the job's final frame has been taken.

@@ -35,8 +35,9 @@ bind the reference model and the RTL alike.
 - The bit buffer starts with the words at bytes 256 and 258 of the frame, and the read
   position starts at byte 260. A refill follows each step that consumes bits (a code, or a
   match's offset bits). A match therefore takes its code, a refill, the extra length bytes at
-  the read position, its offset bits and another refill, in that order. A match whose offset
-  and length are both wrong is reported as DISTANCE.
+  the read position, its offset bits and another refill, in that order. A 16-bit length below
+  15 is reported as LENGTH whatever the offset. A match whose offset reaches before the job and
+  that also runs past the output size is reported as DISTANCE.
 - A chunk ends at the first symbol boundary at or after 65,536 bytes of its output, so a match
   may run past that point. The rest of the frame (the end symbol and padding) is discarded.
 - A job ends when its stated output size is reached. Offsets reach up to 65,535 bytes back,
@@ -115,15 +116,17 @@ the job's last beat leaves the output port.
 Performance
 -----------
 
-The figures below hold for one job on an idle engine, with its input offered in every cycle
-and ``out_ready`` held high, at ``COPY_BYTES`` = 8. They are measured at the engine's ports on
-the jobs of ``tests/cases/rates``, which ``model/gen_cases.py`` writes, by the engine
-testbench's run ``+test=formats`` ahead of its other jobs, and the run fails when a figure
-passes its limit. Cycles are counted between the ``clk`` edges that take the two transfers, and
-a rate is the bytes after the first beat of its stretch over the cycles to the stretch's last
-beat. The top testbench's run ``+test=formats`` sends the match at offset 304 through each of
-the six engines in turn, alone on the output port, and holds it to the same limit at the top's
-ports, where 8 bytes a cycle is one 32-byte beat every four cycles.
+The figures below are stated for ``COPY_BYTES`` = 8, the width the engine is built at, and at
+the engine's ports, and the testbenches run at that width only. They hold for one job on an
+idle engine, with its input offered in every cycle and ``out_ready`` held high. They are
+measured on the jobs of ``tests/cases/rates``, which ``model/gen_cases.py`` writes, by the
+engine testbench's run ``+test=formats`` ahead of its other jobs, and the run fails when a
+figure passes its limit. Cycles are counted between the ``clk`` edges that take the two
+transfers, and a rate is the bytes after the first beat of its stretch over the cycles to the
+stretch's last beat. Of these figures only the match at offset 304 is also held at the top's
+ports. The top testbench's run ``+test=formats`` sends it through each of the six engines in
+turn, alone on the output port, and holds it to the same limit there, where 8 bytes a cycle is
+one 32-byte beat every four cycles.
 
 .. list-table::
    :header-rows: 1
