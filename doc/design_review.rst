@@ -153,7 +153,8 @@ Second review
      - A station with registered outputs sends a second beat of a tag in the cycle after the
        first, while ``in_room`` still shows room, and blocks the port behind a stalled engine.
      - The interface states how long ``in_room`` lags a taken beat, and the station waits for
-       it.
+       it. One beat taken without room waits while beats of other tags pass it, at half the
+       port's rate; a second one blocks the port.
      - top ``+test=room_timing``, top ``+test=no_room``
    * - S5
      - serious
@@ -162,6 +163,42 @@ Second review
      - A table error is kept with its symbol table and acted on only when decoding switches to
        that table.
      - engine ``+test=errors``, engine ``+test=two_jobs``
+
+Faults found after layout
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - A job's history counted up to 65,535 plus a match of 65,537 or 65,538 bytes reaches
+       131,072. The 17-bit sum wraps, the history restarts at 0 to 2, and the next match with
+       a larger offset ends the job with DISTANCE (135,538 of 135,639 bytes).
+     - The sum is 18 bits wide and saturates on its two top bits (commit 93aff59).
+     - engine ``+test=long_match``, top ``+test=formats``
+   * - F2
+     - serious
+     - After a reset, a beat of tag 15 is taken in the first cycle, without room. Six jobs then
+       take the six engines, and their first beat goes behind it. The input buffer moved only
+       its older entry, so ``in_ready`` fell for good and no job ended. The same happens
+       without a reset for a beat of a queued job.
+     - A younger beat of another tag moves past a waiting one (commits 93aff59 and a2e519f).
+       The interface states that one beat without room may wait at a time.
+     - top ``+test=core_reset``, top ``+test=no_room``
+   * - F3
+     - moderate
+     - Flat timing gave the typical-only SRAM arcs 5% of derate where the engine's own
+       sign-off gave them 10% (229 against 240 ps clock to output).
+     - One constraints file sets the SRAM derates for both levels, and slacks through SRAM
+       arcs are stated as estimates (specification, section "Timing corners and margins").
+     - flat timing of ``make measure`` (not yet run on a layout with the fix)
 
 Review of the layout changes
 ----------------------------
