@@ -524,6 +524,16 @@ engine's own sign-off did.
      - 0
      - 0 (router)
      - spread 38.0 ps at SS and FF on extracted wires (share 40); latest sink 320 ps (budget 300); published latency 303 ps
+   * - top-router-1
+     - ``xhd_top``
+     - 5a603f7
+     - detailed placement, stand-in engine views of a placed engine
+     - +0.7
+     - 0.0
+     - not reported
+     - n/a
+     - n/a
+     - 321,798 um2; the input buffer's new select +58.0 ps
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.
