@@ -534,6 +534,16 @@ engine's own sign-off did.
      - n/a
      - n/a
      - 321,798 um2; the input buffer's new select +58.0 ps
+   * - engine-build-1
+     - ``xhd_engine``
+     - c4292c3, moved to 8cbadf0 (same engine inputs)
+     - detailed routing (0 violations), ECO stage not ended
+     - -28.1
+     - -99.3
+     - +1.6
+     - 0
+     - 0 (router)
+     - 54.0% utilization, 39,248 cells; +1.4 ps setup and +9.3 ps hold at global route
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.

@@ -19,43 +19,57 @@ them.
 
 This is the state at the commit that holds this file; the runs named in it are in `runs/`.
 
-The clock structure of both levels was redrawn from the floorplan (specification, section
-"Clock structure") and judged at the tree stage, with the flat measurement of both tree stages
-together (runs engine-clock-1, engine-clock-2 and top-clock-1, at e06ab2a). Only the engine has been routed with the
-new structure, without its ECO stage, so nothing in the current scripts is signed off. The last
-routed and signed-off layouts (engine-signoff-5: SIGNOFF PASS; top-signoff-12: SIGNOFF OPEN on
-the throughput goal alone, which the lock then stated for a copy width of 16) were built with
-the previous clock scripts and the RTL of 893ede7; their account is in
+Two faults of the laid-out design were mended in the RTL (see the freeze line below), and the
+SRAM margin of flat timing now equals the engine's own (one constraints file,
+`constraints/sram_derates.sdc`, read at both levels). The engine was built again from a clean
+clone with its repair, by `make signoff` (run engine-build-1): it routed with no violation, at -28.1 ps of setup
+at SS before its ECO stage, whose repair met those four endpoints on its estimate, but that
+stage had not ended when this commit was made, so its views and sign-off have not run. The top has not
+been built with them, since its branch of `make signoff` starts only after the engine's views,
+later than this commit; its placement with stand-in engine views shows the input buffer's new
+select 58 ps clear of the worst path (run top-router-1). So neither level is signed off at
+this commit, and the last routed and signed-off layouts (engine-signoff-5: SIGNOFF PASS;
+top-signoff-12: SIGNOFF OPEN on a throughput goal that the lock then stated for a copy width
+of 16) are of the RTL of 893ede7 and the previous clock scripts; their account is in
 `runs/layout-4b666b5.rst`, and the machine that held them has since been replaced.
 
-At the tree stage the engine's flops and SRAMs now spread 33 ps at SS and 31 ps at FF, against
-95 and 112 ps with the stock tree, and the flat skew over the whole domain is 59.4 ps at SS
-(182.5 ps on the last routed layout). Flat insertion is 655.5 ps against 600, the trunk to the
-tip engine 314 ps against its 280 ps share, and the skew at FF 120.8 ps, because the branches
-are evened out at SS with small pads that speed up more at FF than the trunk does. On global-route
-parasitics the engine's spread grows to 65.1 ps (run engine-clock-3), because the gated trees
-in the bank channels, fed from the middle of the band, move 62 ps while the others move 5 to
-25 ps. Routed from M4, those nets left the M5 wire of the tree's estimate; with the engine's
-clock held to M5 and M6, as now configured, the spread at global route is 38.4 ps, and the
-routed and extracted engine spreads 38.0 ps at SS and FF, inside its 40 ps share (run
-engine-clock-4, against 91 ps for the signed-off engine of engine-signoff-5); its latest sink
-stays at 320 ps, 20 ps over the port-to-sink budget. A review of the
-structure by a reviewer with no part in it found eight faults (K1 to K8 in
-`doc/design_review.rst`), all open.
+Every SS and FF slack below whose paths can pass through an SRAM arc is an estimate, because
+the kit's SRAMs have a typical view only, derated by 10% at every corner (specification,
+section "Timing corners and margins").
 
-RTL freeze: the RTL was frozen at commit 893ede7 and changed once since, at commit 12f71fc,
-for a review finding: the engine's `cmd_valid` enabled some 62 capture registers of the job
-queue through an AND2 and a buffer, where every engine port must be captured in a flop beside
-its pin. The command register now loads whenever `cmd_ready` is 1, so `cmd_valid` reaches two
-flops; both benches give the same figures as before (14.93 and 2.585 bytes a cycle). The
-engine's floorplan and scan check now checks every port's register cone and misses `cmd_valid`
-on the earlier RTL's netlist (39 register pins). Later RTL changes need a reason from a
-report, a review or a failing test.
+The clock structure of both levels was redrawn from the floorplan (specification, section
+"Clock structure") and judged at the tree stage, with the flat measurement of both tree stages
+together (runs engine-clock-1, engine-clock-2 and top-clock-1, at e06ab2a). At the tree stage
+the engine's flops and SRAMs spread 33 ps at SS and 31 ps at FF, against 95 and 112 ps with
+the stock tree, and the flat skew over the whole domain is 59.4 ps at SS (182.5 ps on the last
+routed layout). Flat insertion is 655.5 ps against 600, the trunk to the tip engine 314 ps
+against its 280 ps share, and the skew at FF 120.8 ps, because the branches are evened out at
+SS with small pads that speed up more at FF than the trunk does. With the engine's clock held
+to M5 and M6, the routed and extracted engine spreads 38.0 ps at SS and FF, inside its 40 ps
+share (run engine-clock-4, against 91 ps for engine-signoff-5); its latest sink stays at
+320 ps, 20 ps over the port-to-sink budget. A review of the structure by a reviewer with no
+part in it found eight faults (K1 to K8 in `doc/design_review.rst`), all open.
+
+RTL freeze: the RTL was frozen at commit 893ede7 and changed since for a review finding and for
+two failing cases, each change with a test that fails before it.
+- 12f71fc: the engine's `cmd_valid` enabled some 62 capture registers of the job queue through
+  an AND2 and a buffer, where every engine port must be captured in a flop beside its pin. The
+  command register now loads whenever `cmd_ready` is 1 (the port-register check of the engine's
+  floorplan and scan check misses `cmd_valid` on the earlier netlist).
+- 93aff59 and a2e519f: a match of 65,537 or 65,538 bytes, once the job's history counted to
+  65,535 plus its length reached 131,072 bytes, ended the job with DISTANCE (engine run
+  `long_match`, top run `formats`); and a beat taken without room for a tag that no lane holds,
+  such as one offered in the first cycle after a reset, stopped the input port for good once
+  the six engines' first beats queued behind it (top runs `core_reset` and `no_room`). The
+  match decoder's history sum is one bit wider, and the input buffer lets a beat pass an older
+  one of another tag (design review, F1 and F2).
+
+Later RTL changes need a reason from a report, a review or a failing test.
 
 | item | state |
 |---|---|
 | reference model, encoder, test cases | done; 29 model self-tests pass |
-| RTL, `COPY_BYTES` = 8 | frozen at 893ede7, changed at 12f71fc for the `cmd_valid` port register |
+| RTL, `COPY_BYTES` = 8 | frozen at 893ede7, changed at 12f71fc, 93aff59 and a2e519f (above) |
 | testbenches (engine 6 runs, top 12 runs) | pass; the exact reset edges and the performance figures of the specification are checked |
 | mutants | engine 27 of 30, top 27 of 30 (`make mutants` at 12f71fc with the benches of 867512f, and in CI at 717fdf9) |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
@@ -72,10 +86,10 @@ MEASURE_STAGE=flow` on them), built with the previous clock scripts; the column 
 holds the current scripts' figures on placement estimates (runs engine-clock-2 and
 top-clock-1).
 
-| target | limit | last routed, engine | last routed, top | tree stage, current scripts |
+| target | limit | last routed, engine | last routed, top | current scripts, tree stage unless marked |
 |---|---|---|---|---|
-| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +8.8 ps after the tree's repair |
-| hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +5.7 ps after the tree's repair |
+| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +8.8 ps after the tree's repair; -28.1 ps routed before the ECO stage (engine-build-1, current RTL) |
+| hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +5.7 ps after the tree's repair; +1.6 ps routed before the ECO stage (engine-build-1) |
 | flat timing, both levels | not negative | | setup +8.0 ps, hold -8.8 ps (miss) | setup +0.1 ps, hold -10.7 ps (miss) |
 | sustained throughput per engine | 2.0 bytes a cycle at a copy width of 8 | 2.724 | 2.585 (slowest engine) | same RTL behaviour (`make bench`) |
 | sustained throughput, six engines | 12 bytes a cycle at a copy width of 8 | | 14.93 | same |
@@ -97,12 +111,20 @@ top-clock-1).
 ## Open items
 
 Each measured miss is also in `signoff/pending`.
-- Neither level is signed off at this commit: the engine has been routed with the current
-  clock scripts but not taken through its ECO stage, views and sign-off, and the top has not
-  been routed with them, and `make signoff` from a clean checkout has never run to its end. It now
-  runs its branches side by side within 15 threads, but its critical path is still about
-  nine and three-quarter hours, longer than a working session, and the machine that holds
-  a build can be replaced between sessions (it was, before this commit's runs).
+- Neither level is signed off at this commit. The engine with the RTL repairs was built by
+  `make signoff` from a clean clone (run engine-build-1), but its ECO stage, views and
+  sign-off had not run when this commit was made. The top has not been
+  laid out with the repairs, and `make signoff` has never run to its end: its critical path
+  is about nine and three-quarter hours, longer than a working session, and the machine that
+  holds a build has been replaced between sessions twice, so no stage of an earlier session
+  carried over.
+- Flat timing with the SRAM margin of the engine's own sign-off has not been run on any
+  layout; the flat figures below gave the SRAM arcs 5%.
+- A reading of the reset logic, not reproduced in simulation, finds that a reset starting
+  before the last one's hold has ended relies on `hclk` running with a cycle of at most 3.5
+  `clk` cycles until that hold ends (interface, section "Clocks and resets"). With a slower or
+  stopped `hclk` a `JOB_SUBMIT` accepted in a short gap in the hold could be dispatched and
+  the queue pointers left wrong. No test covers it.
 - `make views`, its checks and `make clock-report` have run only on stand-ins (the engine's
   tree stage and the placed top), where every check passed and `make views-selftest` refused
   all 13 bad inputs; not on routed databases.
