@@ -120,7 +120,14 @@ views-check-gds-%:
 views-check-lef-%:
 	$(call views_run,$(VIEWS_CHECKS)/lef_$*,VIEWS_CHECK=lef_$* VIEWS_LEVEL=$* \
 	  VIEWS_LEF=$(call views_file,$(VIEWS_LEF),$*) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_DB=$(call views_db,$*) \
-	  VIEWS_TOP_DB=$(if $(call views_engine,$*),$(VIEWS_TOP_DB)) $(VIEWS_OPENROAD) $(VIEWS_DIR)/check_lef.tcl,check)
+	  $(VIEWS_OPENROAD) $(VIEWS_DIR)/check_lef.tcl,check)
+
+# The engine's abstract against the engine that the top's database holds. It belongs to the
+# top's views, because the engine's views are built before the top exists.
+views-check-lef-engine-in-xhd_top:
+	$(call views_run,$(VIEWS_CHECKS)/lef_engine_in_xhd_top,VIEWS_CHECK=lef_engine_in_xhd_top VIEWS_LEVEL=xhd_engine \
+	  VIEWS_LEF=$(call views_file,$(VIEWS_LEF),xhd_engine) VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) \
+	  VIEWS_DB=$(call views_db,xhd_engine) VIEWS_TOP_DB=$(VIEWS_TOP_DB) $(VIEWS_OPENROAD) $(VIEWS_DIR)/check_lef.tcl,check)
 
 views_netlist_env = VIEWS_LEVEL=$(1) VIEWS_DB=$(call views_db,$(1)) VIEWS_LEFS="$(call views_lefs,$(1))"
 
@@ -155,7 +162,8 @@ views-check-liberty: $(MEASURE_SEQ)
 
 views_checks = views-check-gds-$(1) views-check-lef-$(1) views-check-netlist-$(1) views-check-physical-$(1) \
   $(foreach corner,$(VIEWS_CORNERS),views-check-spef-$(1)-$(corner)) \
-  $(foreach mode,$(VIEWS_MODES),views-check-sdc-$(1)-$(mode)) $(if $(call views_engine,$(1)),views-check-liberty)
+  $(foreach mode,$(VIEWS_MODES),views-check-sdc-$(1)-$(mode)) \
+  $(if $(call views_engine,$(1)),views-check-liberty,views-check-lef-engine-in-xhd_top)
 views_steps = views-copy-$(1) views-netlist-$(1) $(if $(call views_engine,$(1)),,views-abstract-$(1)) \
   $(foreach mode,$(VIEWS_MODES),views-sdc-$(1)-$(mode))
 
