@@ -537,13 +537,13 @@ engine's own sign-off did.
    * - engine-build-1
      - ``xhd_engine``
      - c4292c3, moved to 8cbadf0 (same engine inputs)
-     - detailed routing (0 violations), ECO stage not ended
-     - -28.1
-     - -99.3
-     - +1.6
+     - sign-off after the ECO stage: SIGNOFF FAIL on slew (6 pins, pending) and the record
+     - +6.3
+     - 0.0
+     - +4.1
      - 0
      - 0 (router)
-     - 54.0% utilization, 39,248 cells; +1.4 ps setup and +9.3 ps hold at global route
+     - 54.0% utilization; IR 0.325%; spread 44.0 ps SS, 49.0 ps FF; latest flop 313 ps; -28.1 ps before the ECO stage
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.

@@ -22,9 +22,12 @@ This is the state at the commit that holds this file; the runs named in it are i
 Two faults of the laid-out design were mended in the RTL (see the freeze line below), and the
 SRAM margin of flat timing now equals the engine's own (one constraints file,
 `constraints/sram_derates.sdc`, read at both levels). The engine was built again from a clean
-clone with its repair, by `make signoff` (run engine-build-1): it routed with no violation, at -28.1 ps of setup
-at SS before its ECO stage, whose repair met those four endpoints on its estimate, but that
-stage had not ended when this commit was made, so its views and sign-off have not run. The top has not
+clone with its repair, by `make signoff` (run engine-build-1): it routed with no violation and, after
+its ECO stage, sign-off gave setup +6.3 ps at SS, hold +4.1 ps at FF, IR drop 0.325%, DRC and
+LVS clean, but SIGNOFF FAIL on six pins over the slew limit (347 ps against 320, now pending)
+and on the record of figures (now updated); the whole run was not repeated. Its flops and
+SRAMs spread 44.0 ps at SS and 49.0 ps at FF, over the 40 ps share, and its latest flop is at
+313 ps, over the 300 ps budget. The top has not
 been built with them, since its branch of `make signoff` starts only after the engine's views,
 later than this commit; its placement with stand-in engine views shows the input buffer's new
 select 58 ps clear of the worst path (run top-router-1). So neither level is signed off at
@@ -88,21 +91,21 @@ top-clock-1).
 
 | target | limit | last routed, engine | last routed, top | current scripts, tree stage unless marked |
 |---|---|---|---|---|
-| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +8.8 ps after the tree's repair; -28.1 ps routed before the ECO stage (engine-build-1, current RTL) |
-| hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +5.7 ps after the tree's repair; +1.6 ps routed before the ECO stage (engine-build-1) |
+| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +6.3 ps, routed, sign-off (engine-build-1) |
+| hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +4.1 ps, routed, sign-off (engine-build-1) |
 | flat timing, both levels | not negative | | setup +8.0 ps, hold -8.8 ps (miss) | setup +0.1 ps, hold -10.7 ps (miss) |
 | sustained throughput per engine | 2.0 bytes a cycle at a copy width of 8 | 2.724 | 2.585 (slowest engine) | same RTL behaviour (`make bench`) |
 | sustained throughput, six engines | 12 bytes a cycle at a copy width of 8 | | 14.93 | same |
 | outline | 55,000 um2 engine, 710,000 um2 top | 52,900 um2 | 684,374 um2 | unchanged |
-| partition utilization | at least 52% | 54.1% | | 53.0% at global placement |
+| partition utilization | at least 52% | 54.1% | | 54.0%, routed (engine-build-1) |
 | channels between partitions | at most 12 um | | 10.04 um | unchanged floorplan |
 | SLVT share of cells | at most 32% | 22.2% | 3.6% | not measured |
 | hold-buffer area | under 10% of cell area | 6.2% | 5.2% | not measured |
-| router and DRC violations | 0 | 0 | 0 | not routed |
-| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | not analysed |
+| router and DRC violations | 0 | 0 | 0 | engine 0 and 0 (engine-build-1); top not routed |
+| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | engine 0.325%, sign-off's worst rail (engine-build-1) |
 | flat clock insertion | 600 ps at SS | | 664.3 ps (miss) | 655.5 ps (miss) |
 | flat clock skew | 100 ps at SS, reported at FF | | 182.5 ps (miss) | 59.4 ps at SS, 120.8 ps at FF |
-| spread inside an engine | 40 ps | 99.0 ps flat (miss) | | 38.0 ps at SS and FF, routed and extracted, engine alone (engine-clock-4); 33.0 ps flat at the tree stage |
+| spread inside an engine | 40 ps | 99.0 ps flat (miss) | | engine alone, routed with its ECO stage: 44.0 ps at SS, 49.0 ps at FF (miss, engine-build-1); 38.0 ps before that stage in engine-clock-4 |
 | published engine latency against flat | within 25 ps | | -5.3 ps | +5.1 ps |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 inside (engine-route-1) | | banks against their own address registers: 4 of 16 outside at SS, 7 at FF (engine-clock-2, version 6) |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 | 27 of 30 | |
@@ -111,9 +114,11 @@ top-clock-1).
 ## Open items
 
 Each measured miss is also in `signoff/pending`.
-- Neither level is signed off at this commit. The engine with the RTL repairs was built by
-  `make signoff` from a clean clone (run engine-build-1), but its ECO stage, views and
-  sign-off had not run when this commit was made. The top has not been
+- Neither level is signed off at this commit. The engine with its RTL repair was built by
+  `make signoff` from a clean clone (run engine-build-1) and fails sign-off only on six pins
+  over the slew limit (pending; the ECO stage repairs timing but not slew on routed wires) and
+  on the record of figures, since updated; its clock spread (44.0 ps SS, 49.0 ps FF) and
+  latest flop (313 ps) miss their shares. The top has not been
   laid out with the repairs, and `make signoff` has never run to its end: its critical path
   is about nine and three-quarter hours, longer than a working session, and the machine that
   holds a build has been replaced between sessions twice, so no stage of an earlier session
