@@ -91,6 +91,8 @@ comes 7 ps earlier and the earliest SRAM 13 ps earlier. The cause was not traced
 Not run
 -------
 
-The top's branch reached its placement with these engine views and was stopped before its tree,
-because the working session ended before its routing could finish. The engine's full sign-off
+The top's branch placed the top with these engine views (``3_placed_timing.txt``: slow setup
+worst +1.3 ps, on the dispatch path into the job queue; the input buffer's select +52.2 ps) and
+was stopped during its tree stage, because the working session ended before its routing could
+finish. The engine's full sign-off
 was not repeated with the pending row and the new record.
