@@ -74,7 +74,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | reference model, encoder, test cases | done; 29 model self-tests pass |
 | RTL, `COPY_BYTES` = 8 | frozen at 893ede7, changed at 12f71fc, 93aff59 and a2e519f (above) |
 | testbenches (engine 6 runs, top 12 runs) | pass; the exact reset edges and the performance figures of the specification are checked |
-| mutants | engine 27 of 30, top 27 of 30 (`make mutants` at 12f71fc with the benches of 867512f, and in CI at 717fdf9) |
+| mutants | engine 27 of 30, top 27 of 30 (CI trials at c4292c3 and 5a603f7) |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
 | engine layout | new clock structure routed and extracted with no router violation (engine-clock-4); ECO, views and sign-off not run |
 | top layout | new trunk at the tree stage (top-clock-1); not yet routed with it |
@@ -156,12 +156,16 @@ Each measured miss is also in `signoff/pending`.
 - Top IR (VDD 1.571% against 1.6% on the last routed layout; 0.86% in an earlier partial
   run on the same layout, not traced) and the engine's VSS (0.396% against 0.4%, at a BUFx24
   beside a symbol-table halo, not traced) have no margin.
-- Mutants: engine 17, 25, 28 and 103 and top 11, 21 and 23 survive. Engine 17, 25, 28 and
-  103 and top 11 look equivalent by a reading of the RTL, which is not a proof, and no formal
-  equivalence check of them has landed; top 23 is equivalent for its table's decision by an
-  enumeration of its inputs. Top 21 releases engine 4's
-  reset one edge early, which no top port can show because the top's own reset holds its
-  logic until later; the engine's bench catches the same change at the engine's ports.
+- Mutants (CI at 5a603f7): engine 27 of 30 and top 27 of 30. Engine 17, 25 and 28 (and 103
+  of the control draw) survive and look equivalent by a reading of the RTL, which is not a
+  proof; no formal equivalence check of them has landed. With the input buffer's new RTL the
+  top's draw changed: top 10 sets bit 2 of the 8 that a lane gives as the count of a full
+  transfer to an engine (12 for 8), which changes nothing at the top's ports in the top's
+  bench, although the interface allows only 1 to 8; no test checks the count at the engines'
+  ports. Top 23 is equivalent for its table's decision by an enumeration of its
+  inputs. Top 21 releases engine 4's reset one edge early, which no top port can show because
+  the top's own reset holds its logic until later; the engine's bench catches the same change
+  at the engine's ports. Top 106 of the control draw also survives.
 
 ## Tools
 
