@@ -6,7 +6,7 @@ export TMPDIR := /tmp
 
 .PHONY: all test check check-branch flow-check model-test cases cases-check bench bench-engine bench-top \
 	mutants mutants-engine mutants-top coverage coverage-engine coverage-top early early-engine early-top ci-flow signoff signoff-build clean \
-	stage-test
+	stage-test bench-engine-ports bench-engine-ports-selftest formal-mutants formal-selftest
 
 all: test
 
@@ -32,6 +32,23 @@ bench-engine:
 
 bench-top:
 	signoff run signoff/xhd_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff/xhd_top.bench
+
+# the top's runs with each engine held to the rules of its own ports, which the top's
+# testbench cannot see
+bench-engine-ports:
+	bash tests/bench/engine_ports.sh
+
+bench-engine-ports-selftest:
+	bash tests/bench/engine_ports.sh --patch tests/formal/mutants/top-10.patch \
+		--out build/engine_ports_selftest +test=workload | tee build/engine_ports_selftest.log; \
+	grep -q "u_port_check.*in_count 12" build/engine_ports_selftest.log
+
+# equivalence of the surviving mutants, and the same harness on mutants that the benches catch
+formal-mutants:
+	$(PYTHON) tests/formal/prove.py --set survivors
+
+formal-selftest:
+	$(PYTHON) tests/formal/prove.py --set selftest
 
 mutants: mutants-engine mutants-top
 
@@ -85,7 +102,7 @@ stage-test:
 	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash tests/flow/eco_slew_test.tcl
 	bash tests/flow/clock_shares_test.sh
 
-check: model-test cases-check stage-test bench
+check: model-test cases-check stage-test bench bench-engine-ports
 
 # The testbench branch and the flow branch run side by side as two serial makes, because
 # the flow's own Makefile is not safe under a parallel make.

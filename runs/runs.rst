@@ -518,6 +518,16 @@ DRC counts are not available before routing.
      - 0
      - 0 (router)
      - spread 38.0 ps at SS and FF on extracted wires (share 40); latest sink 320 ps (budget 300); published latency 303 ps
+   * - formal-mutants-1
+     - both
+     - b28b706
+     - formal equivalence of the surviving mutants, engine port check in the top's runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top 10, 23, 106 and engine 17, 103 equivalent, engine 25 for landed bytes; top 21 and engine 28 undecided; port check fails on top 10, 21, 106
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.

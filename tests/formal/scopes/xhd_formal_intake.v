@@ -1,0 +1,115 @@
+module xhd_formal_intake (
+  input  wire         clk,
+  input  wire         reset,
+  input  wire         scan_en,
+
+  input  wire         assign_valid,
+  input  wire [3:0]   assign_tag,
+  input  wire [8:0]   assign_frames,
+  output wire         job_valid,
+  output wire [3:0]   job_tag,
+  output wire         beat_free,
+
+  input  wire         take,
+  input  wire [255:0] load_data,
+  input  wire [5:0]   load_count,
+  input  wire         load_last,
+
+  input  wire         buffer_job_valid,
+  input  wire [8:0]   buffer_job_frames,
+  output wire         buffer_job_done,
+  input  wire         port_job_valid,
+  input  wire [8:0]   port_job_frames,
+  output wire         port_job_done,
+  input  wire [8:0]   free_pointer,
+  output wire [8:0]   write_pointer,
+  input  wire         frame_pop,
+  output wire         head_present,
+  output wire [2:0]   head_sequence,
+  output wire [8:0]   head_start,
+  output wire [8:0]   head_last,
+  output wire [1:0]   head_bytes,
+  output wire         head_complete,
+  output wire         head_final,
+  input  wire [2:0]   build_sequence,
+  output wire         build_present,
+  output wire [8:0]   build_start,
+  output wire [8:0]   build_last,
+  output wire [1:0]   build_bytes,
+  output wire         build_complete,
+  input  wire         fill_request,
+  input  wire [7:0]   fill_address,
+  output wire         fill_grant,
+  input  wire         build_request,
+  input  wire [7:0]   build_address,
+  output wire         build_grant,
+  output wire [31:0]  ring_data
+);
+
+  wire        in_valid;
+  wire        in_ready;
+  wire [63:0] in_data;
+  wire [3:0]  in_count;
+  wire        in_last;
+
+  xhd_input_lane u_lane (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .assign_valid    (assign_valid),
+    .assign_tag      (assign_tag),
+    .assign_frames   (assign_frames),
+    .job_valid       (job_valid),
+    .job_tag         (job_tag),
+    .beat_free       (beat_free),
+    .take            (take),
+    .load_data       (load_data),
+    .load_count      (load_count),
+    .load_last       (load_last),
+    .engine_in_valid (in_valid),
+    .engine_in_data  (in_data),
+    .engine_in_count (in_count),
+    .engine_in_last  (in_last),
+    .engine_in_ready (in_ready)
+  );
+
+  xhd_input_buffer u_buffer (
+    .clk             (clk),
+    .reset           (reset),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .in_data         (in_data),
+    .in_count        (in_count),
+    .in_last         (in_last),
+    .job_valid       (buffer_job_valid),
+    .job_frames      (buffer_job_frames),
+    .job_done        (buffer_job_done),
+    .port_job_valid  (port_job_valid),
+    .port_job_frames (port_job_frames),
+    .port_job_done   (port_job_done),
+    .free_pointer    (free_pointer),
+    .write_pointer   (write_pointer),
+    .frame_pop       (frame_pop),
+    .head_present    (head_present),
+    .head_sequence   (head_sequence),
+    .head_start      (head_start),
+    .head_last       (head_last),
+    .head_bytes      (head_bytes),
+    .head_complete   (head_complete),
+    .head_final      (head_final),
+    .build_sequence  (build_sequence),
+    .build_present   (build_present),
+    .build_start     (build_start),
+    .build_last      (build_last),
+    .build_bytes     (build_bytes),
+    .build_complete  (build_complete),
+    .fill_request    (fill_request),
+    .fill_address    (fill_address),
+    .fill_grant      (fill_grant),
+    .build_request   (build_request),
+    .build_address   (build_address),
+    .build_grant     (build_grant),
+    .ring_data       (ring_data)
+  );
+
+endmodule

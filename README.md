@@ -129,18 +129,19 @@ Each measured miss is also in `signoff/pending`.
 - Top IR (VDD 1.571% against 1.6% on the last routed layout; 0.86% in an earlier partial
   run on the same layout, not traced) and the engine's VSS (0.396% against 0.4%, at a BUFx24
   beside a symbol-table halo, not traced) have no margin.
-- Mutants: engine 17, 25, 28 and 103 and top 11, 21 and 23 survive. Engine 17, 25, 28 and
-  103 and top 11 look equivalent by a reading of the RTL, which is not a proof, and no formal
-  equivalence check of them has landed; top 23 is equivalent for its table's decision by an
-  enumeration of its inputs. Top 21 releases engine 4's
-  reset one edge early, which no top port can show because the top's own reset holds its
-  logic until later; the engine's bench catches the same change at the engine's ports.
+- Mutants: engine 17, 25, 28 and 103 and top 10, 21, 23 and 106 survive. A formal check
+  (`make formal-mutants`, run formal-mutants-1) proves top 10, 23 and 106 and engine 17 and
+  103 equivalent, and engine 25 for every byte that the copy unit lands; top 21 and engine 28
+  are undecided, and the target fails on them. The engines' own port check in
+  `make bench-engine-ports` fails on top 10, 21 and 106, but the top's sign-off bench cannot
+  hold it, so the mutants score does not count it.
 
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off, used as installed),
 OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Yosys, Verilator,
-Icarus Verilog, KLayout and Python 3 with its standard library only. Nothing else is
+Icarus Verilog, KLayout and Python 3 with its standard library only, and for the formal
+mutant checks alone SBY with yices and ABC as the machine has them. Nothing else is
 installed.
 
 ## Commands
@@ -148,8 +149,10 @@ installed.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run`): model self-tests, a regeneration check of `tests/cases/`, both testbenches, mutants and coverage under `signoff run --only`, beside the engine flow through global placement with scan stitching and its floorplan and scan check, engine views of that placement, top synthesis, and `signoff run --early` at both levels |
-| `make check` | model self-tests, case regeneration check, the flow-stage test (`tests/flow/stage_test.sh`), the repair stage's guard tests (`tests/flow/eco_report_test.tcl`, `eco_hold_test.py`, `eco_held_test.tcl`, `eco_route_make_test.sh`), the swap's footprint guard test (`tests/flow/eco_swap_test.tcl`), the slew repeaters' test, the clock-share check's test and both testbenches |
+| `make check` | model self-tests, case regeneration check, the flow-stage test (`tests/flow/stage_test.sh`), the repair stage's guard tests (`tests/flow/eco_report_test.tcl`, `eco_hold_test.py`, `eco_held_test.tcl`, `eco_route_make_test.sh`), the swap's footprint guard test (`tests/flow/eco_swap_test.tcl`), the slew repeaters' test, the clock-share check's test, both testbenches and the engine port check |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
+| `make bench-engine-ports` | the top's 12 runs with every engine held to the rules of its own ports (`tb/xhd_engine_ports.v`, bound into each `xhd_engine`); in `make check`; `make bench-engine-ports-selftest` runs it on top mutant 10, which it must fail |
+| `make formal-mutants`, `make formal-selftest` | equivalence of each surviving mutant with the RTL (`tests/formal/`, Yosys with `read_slang`, SBY with yices and ABC), failing on any that is not proved; the selftest puts four mutants that the benches catch through the same harnesses, each of which must end in a counterexample |
 | `make engine-final engine-eco engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views and abstract; after the extraction the latency and the timing view of each corner (slow, typical, fast) are six sessions of their own, run side by side on two threads each |
 | `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS |
 | `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before; `top-eco` swaps threshold-voltage twins on the routed database (`flow/xhd_top/eco_swap.tcl`, its swaps and what is left in `5_eco_swaps.txt` among the reports), then puts repeaters on the long wires still over the slew limit (`flow/xhd_top/eco_slew.tcl`, listed in `5_eco_slew.txt`), routes the nets that they split and swaps again (`5_eco_swaps_2.txt`) |
