@@ -544,6 +544,16 @@ engine's own sign-off did.
      - 0
      - 0 (router)
      - 54.0% utilization; IR 0.325%; spread 44.0 ps SS, 49.0 ps FF; latest flop 313 ps; -28.1 ps before the ECO stage
+   * - formal-mutants-1
+     - both
+     - b28b706
+     - formal equivalence of the surviving mutants, engine port check in the top's runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top 10, 23, 106 and engine 17, 103 equivalent, engine 25 for landed bytes; top 21 and engine 28 undecided; port check fails on top 10, 21, 106
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.
