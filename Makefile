@@ -119,7 +119,7 @@ check-branch: check
 
 # every stage in order, the engine's ECO included, since the top's stages after placement
 # restart from the saved database of the stage before
-SIGNOFF_BUILD = engine-final engine-eco engine-views top-synth top-floorplan top-place top-cts top-route top-eco top-final
+SIGNOFF_BUILD = engine-final engine-eco engine-slew engine-views top-synth top-floorplan top-place top-cts top-route top-eco top-final
 
 signoff-build:
 	for target in $(SIGNOFF_BUILD); do $(MAKE) $$target || exit 1; done
@@ -154,7 +154,7 @@ SIGNOFF_STEPS = signoff-engine-flow signoff-engine-views signoff-engine-run sign
 .PHONY: signoff-steps $(SIGNOFF_STEPS)
 
 signoff-engine-flow:
-	$(call step,$(STEP_MAKE) engine-final && $(STEP_MAKE) engine-eco)
+	$(call step,$(STEP_MAKE) engine-final && $(STEP_MAKE) engine-eco && $(STEP_MAKE) engine-slew)
 
 signoff-engine-views: signoff-engine-flow
 	$(call step,$(STEP_MAKE) engine-views)

@@ -15,8 +15,8 @@ ENGINE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DONT_USE_CELLS='$(ENGINE_DONT_USE)'
 ENGINE_OPENROAD = openroad -exit -no_init -no_splash
 
-.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-eco \
-        engine-final-run engine-eco-run engine-views-run \
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-eco engine-slew \
+        engine-final-run engine-eco-run engine-slew-run engine-views-run \
         engine-spef engine-latency engine-views engine-ci engine-timing engine-abstract \
         engine-check engine-check-ci engine-check-turned engine-picture engine-picture-routed engine-clean engine-clock-shares
 
@@ -65,7 +65,7 @@ engine-final-run:
 # every signal net routed again from its guide into a new 6_1_fill.odb, then the final
 # report and GDS again.
 engine-eco:
-	$(ENGINE_STAGE) engine-eco $(ENGINE_STAMPS)/eco -o $(ENGINE_WORK)/final.odb \
+	$(ENGINE_STAGE) engine-eco $(ENGINE_STAMPS)/eco -o $(ENGINE_WORK)/eco.odb \
 	  -i $(ENGINE_SOURCES) $(ENGINE_WORK)/routed.odb $(ENGINE_REPO)/flow/scripts/engine_eco.tcl \
 	  -- $(MAKE) --no-print-directory engine-eco-run
 
@@ -74,6 +74,42 @@ engine-eco-run:
 	ENGINE_ECO_HOLD_MARGIN=5 \
 	  $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_REPO)/flow/scripts/engine_eco.tcl RUN_LOG_NAME_STEM=engine_eco
 	$(ENGINE_ORFS) do-6_report do-gds
+	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_WORK)/eco.odb
+
+# Slew on the routed wires after the ECO stage (engine_slew.tcl): buffers on the nets whose
+# far loads are over the limit, those nets routed alone with every other net held
+# (eco_hold.py and eco_route.tcl of the top's ECO stage, with the top's pass settings), then
+# the final report and GDS again. With no pin over the limit the ECO's database is final.
+ENGINE_SLEW_ROUTE = TOP_ECO_ROUTE_PASSES=5 TOP_ECO_ROUTE_ITERATIONS=4 TOP_ECO_LAST_ITERATIONS=16 \
+	TOP_ECO_RELEASE_MARGIN=0.5 TOP_ECO_LAST_RELEASE_MARGIN=2.0 XHD_ROOT=$(ENGINE_REPO)
+
+engine-slew:
+	$(ENGINE_STAGE) engine-slew $(ENGINE_STAMPS)/slew -o $(ENGINE_WORK)/final.odb \
+	  -i $(ENGINE_SOURCES) $(ENGINE_WORK)/eco.odb $(ENGINE_REPO)/flow/scripts/engine_slew.tcl \
+	     $(addprefix $(ENGINE_REPO)/flow/xhd_top/,eco_slew_lib.tcl eco_hold.py eco_route.tcl eco_report.tcl eco_held.tcl) \
+	  -- $(MAKE) --no-print-directory engine-slew-run
+
+engine-slew-run:
+	cp $(ENGINE_WORK)/eco.odb $(ENGINE_RESULTS)/6_final.odb
+	rm -f $(ENGINE_RESULTS)/5_4_eco_edit.odb $(ENGINE_RESULTS)/5_4_eco_edit.def
+	XHD_ROOT=$(ENGINE_REPO) \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_REPO)/flow/scripts/engine_slew.tcl RUN_LOG_NAME_STEM=engine_slew
+	if [ -f $(ENGINE_RESULTS)/5_4_eco_edit.odb ]; then \
+	  RESULTS_DIR=$(ENGINE_RESULTS) $(or $(OPENROAD_EXE),openroad) -python -exit $(ENGINE_REPO)/flow/xhd_top/eco_hold.py \
+	    > $(ENGINE_WORK)/logs/asap7/xhd_engine/base/engine_slew_hold.log 2>&1 || exit 1; \
+	  rm -f $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/5_4_eco_pass*.odb; \
+	  pass=1; \
+	  while [ ! -f $(ENGINE_RESULTS)/5_route.odb ]; do \
+	    if [ $$pass -gt 1 ] && [ ! -f $(ENGINE_RESULTS)/5_4_eco_pass$$((pass - 1)).odb ]; then \
+	      echo "engine-slew: no database of pass $$((pass - 1))"; exit 1; \
+	    fi; \
+	    $(ENGINE_SLEW_ROUTE) ECO_ROUTE_PASS=$$pass $(ENGINE_ORFS) run \
+	      RUN_SCRIPT=$(ENGINE_REPO)/flow/xhd_top/eco_route.tcl RUN_LOG_NAME_STEM=engine_slew_route$$pass || exit 1; \
+	    pass=$$((pass + 1)); \
+	  done; \
+	  cp $(ENGINE_RESULTS)/5_route.odb $(ENGINE_RESULTS)/6_1_fill.odb && \
+	  $(ENGINE_ORFS) do-6_report do-gds || exit 1; \
+	fi
 	cp $(ENGINE_RESULTS)/6_final.odb $(ENGINE_WORK)/final.odb
 
 # final database to views: SPEF, latency file, timing views and abstract
