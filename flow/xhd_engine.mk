@@ -85,13 +85,15 @@ ENGINE_SLEW_ROUTE = TOP_ECO_ROUTE_PASSES=5 TOP_ECO_ROUTE_ITERATIONS=4 TOP_ECO_LA
 
 engine-slew:
 	$(ENGINE_STAGE) engine-slew $(ENGINE_STAMPS)/slew -o $(ENGINE_WORK)/final.odb \
-	  -i $(ENGINE_SOURCES) $(ENGINE_WORK)/eco.odb $(ENGINE_REPO)/flow/scripts/engine_slew.tcl \
+	  -i $(ENGINE_SOURCES) $(ENGINE_WORK)/eco.odb $(addprefix $(ENGINE_REPO)/flow/scripts/,engine_slew_extract.tcl engine_slew.tcl) \
 	     $(addprefix $(ENGINE_REPO)/flow/xhd_top/,eco_slew_lib.tcl eco_hold.py eco_route.tcl eco_report.tcl eco_held.tcl) \
 	  -- $(MAKE) --no-print-directory engine-slew-run
 
 engine-slew-run:
 	cp $(ENGINE_WORK)/eco.odb $(ENGINE_RESULTS)/6_final.odb
 	rm -f $(ENGINE_RESULTS)/5_4_eco_edit.odb $(ENGINE_RESULTS)/5_4_eco_edit.def
+	rm -f $(ENGINE_RESULTS)/engine_slew.spef
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_REPO)/flow/scripts/engine_slew_extract.tcl RUN_LOG_NAME_STEM=engine_slew_extract
 	XHD_ROOT=$(ENGINE_REPO) \
 	  $(ENGINE_ORFS) run RUN_SCRIPT=$(ENGINE_REPO)/flow/scripts/engine_slew.tcl RUN_LOG_NAME_STEM=engine_slew
 	if [ -f $(ENGINE_RESULTS)/5_4_eco_edit.odb ]; then \

@@ -7,14 +7,15 @@
 # 320 ps; the driver's own pin read 108 ps, so the wire's resistance made the slew and a
 # larger driver would not have removed it.
 #
-# The stage extracts the database, and where a data pin's slew is over the stage's limit
-# (below) at SS or FF, the pins over it on that net, and every load of the net at least half
-# as far from the driver as the nearest of them, get a buffer halfway between the driver and their centroid along an L-shaped path that is free of the
-# SRAMs. Cells that are not new stay where they are; only the nets that the buffers split
-# lose their wires. eco_hold.py and eco_route.tcl of the top's ECO stage then hold every
-# other net and route those alone. With no pin over the limit the stage writes nothing and
-# the database stays as it is. The buffers and the pins that they serve are listed in
-# engine_slew.txt among the reports.
+# The stage reads an extraction of the database (engine_slew_extract.tcl), and where a data
+# pin's slew is over the stage's limit (below) at SS or FF, the pins over it on that net,
+# and every load of the net at least half as far from the driver as the nearest of them,
+# get a buffer halfway between the driver and their centroid along an L-shaped path that is
+# free of the SRAMs. Cells that are not new stay where they are; only the nets that the
+# buffers split lose their wires. eco_hold.py and eco_route.tcl of the top's ECO stage then
+# hold every other net and route those alone. With no pin over the limit the stage writes
+# nothing and the database stays as it is. The buffers and the pins that they serve are
+# listed in engine_slew.txt among the reports.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -27,9 +28,7 @@ set ::clock_tree_built 1
 read_sdc $::env(ENGINE_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/engine_slew.spef
+# the extraction of engine_slew_extract.tcl, a session before this one
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/engine_slew.spef
 }
