@@ -117,8 +117,8 @@ check-branch: check
 	$(MAKE) mutants
 	$(MAKE) coverage
 
-# every stage in order, the engine's ECO included, since the top's stages after placement
-# restart from the saved database of the stage before
+# every stage in order, the engine's ECO and slew stages included, since the top's stages
+# after placement restart from the saved database of the stage before
 SIGNOFF_BUILD = engine-final engine-eco engine-slew engine-views top-synth top-floorplan top-place top-cts top-route top-eco top-final
 
 signoff-build:

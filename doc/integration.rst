@@ -26,9 +26,11 @@ Views
      - the mean clock arrival at the engine's flops from its ``clk`` pin, one line a corner
        (``slow`` and ``fast``, in ns)
    * - Engine netlist, SPEF, GDS
-     - ``make engine-final engine-eco``
+     - ``make engine-final engine-eco engine-slew``
      - ``6_final.v``, ``6_final.spef`` and ``6_final.gds`` of the routed engine after its ECO
-       stage (``scan_out`` gated by ``scan_en`` and buffered, hold repaired)
+       stage (``scan_out`` gated by ``scan_en`` and buffered, hold repaired) and its slew
+       stage (a buffer on each net whose far loads are over 300 ps on the routed wires, the
+       nets that it splits routed with every other net held)
    * - Top netlist, SPEF, GDS
      - ``make top-synth`` to ``make top-final`` (``build/xhd_top/``)
      - ``6_final.odb`` and ``6_final.gds`` of the routed top after its ECO and final

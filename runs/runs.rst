@@ -554,6 +554,26 @@ engine's own sign-off did.
      - n/a
      - n/a
      - top 10, 23, 106 and engine 17, 103 equivalent, engine 25 for landed bytes; top 21 and engine 28 undecided; port check fails on top 10, 21, 106
+   * - top-route-10
+     - ``xhd_top``
+     - 162b7ff (placement of engine-build-1's top branch, engine views of engine-build-1)
+     - tree stage; global route stopped, and three trials
+     - +0.1 (tree)
+     - 0 (tree)
+     - +4.9 (tree)
+     - 5,429 at the 35th extra iteration; 0 after 14 with the adjustments of 1ecd7f6
+     - not routed
+     - n/a
+   * - engine-slew-1
+     - ``xhd_engine``
+     - 360853f and 2d99ec6, on the ECO database of engine-build-1
+     - slew stage, views
+     - +6.24
+     - 0
+     - n/a
+     - n/a
+     - 0 (router)
+     - one BUFx6f for 12 loads; first try lost the router's patches (in-session extraction)
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.
