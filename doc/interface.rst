@@ -156,7 +156,10 @@ and are ignored when written.
      - 0x00000001
      - [0] ``CORE_RESET``, 1 while the core domain is in reset. [8:4] ``JOB_LEVEL``,
        descriptors waiting in the job queue (0 to 16). [16:12] ``DONE_LEVEL``, completion
-       records waiting (0 to 16). [29:24] ``ENGINE_BUSY``, one bit per engine that holds a job.
+       records waiting (0 to 16). [29:24] ``ENGINE_BUSY``, one bit per engine with a job
+       dispatched to it whose last output beat the engine has not yet handed to the output
+       merge (a longer span than the engine's two job slots below, which a job leaves when
+       its decoding ends).
    * - 0x008
      - ``IRQ_ENABLE``
      - RW
@@ -419,9 +422,10 @@ first in test mode), and ``cmd_ready`` and ``in_ready`` rise at that edge.
      - out
      - Tag, last beat of the job, and the job's status on its last beat (0 on the others).
 
-The engine holds at most two jobs that are still being decoded. A job whose decoding has ended
-no longer counts, though its last beats may still wait at ``out``. ``cmd_ready`` is 1 only
-when the engine holds none, or holds one whose final frame has been taken. It rises at most
+The engine's two job slots hold jobs that are still being decoded. A job whose decoding has
+ended leaves its slot, though its last beats may still wait at ``out``. ``cmd_ready`` is 1 only
+when both slots are free, or when one is free and the other's job has had its final frame
+taken. It rises at most
 four cycles after that becomes true, or after the command is taken if the job's final frame was
 taken before it, and it is 0 for one cycle when a job's decoding ends. The input transfers of
 the second job follow the first job's final frame, and its first table is built while the first
