@@ -98,6 +98,7 @@ stage-test:
 	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash tests/flow/eco_held_test.tcl
 	FLOW_HOME=$(FLOW_HOME) openroad -python -exit tests/flow/eco_hold_test.py
 	bash tests/flow/eco_route_make_test.sh
+	bash tests/flow/engine_slew_make_test.sh
 	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash tests/flow/eco_swap_test.tcl
 	FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -no_splash tests/flow/eco_slew_test.tcl
 	bash tests/flow/clock_shares_test.sh
