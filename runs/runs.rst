@@ -575,5 +575,16 @@ engine's own sign-off did.
      - 0 (router)
      - one BUFx6f for 12 loads; first try lost the router's patches (in-session extraction)
 
+   * - top-route-11
+     - ``xhd_top``
+     - 1ecd7f6 (tree database of top-route-10; engine views of engine-slew-1 from detailed routing on)
+     - detailed route; ECO stage started
+     - -36.8 (extracted, before the ECO stage)
+     - -103.2
+     - -0.6 at FF (extracted, before the ECO stage)
+     - 0 after 14 extra iterations
+     - 0 (router, eight iterations, 3 h 3 min)
+     - 766,021 um of wire
+
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.

@@ -11,7 +11,7 @@ with all ports on the two notch edges. The specification is in `doc/` (`specific
 
 The last routed top (run top-eco-slew-2, layout of commit 4b666b5): the six engines (grey) on
 the L, the top's logic in the strips along the notch, signal wires coloured by layer from M2
-(blue) to M7 (violet) and the clock in white. The routed engine of run engine-signoff-5 is in
+(blue) to M7 (violet) and the clock in white. The signed-off engine of run engine-slew-1 is in
 `doc/pictures/xhd_engine_routed.png`; `make top-picture` and `make engine-picture-routed` write
 them.
 
@@ -21,20 +21,32 @@ This is the state at the commit that holds this file; the runs named in it are i
 
 Two faults of the laid-out design were mended in the RTL (see the freeze line below), and the
 SRAM margin of flat timing now equals the engine's own (one constraints file,
-`constraints/sram_derates.sdc`, read at both levels). The engine was built again from a clean
-clone with its repair, by `make signoff` (run engine-build-1): it routed with no violation and, after
-its ECO stage, sign-off gave setup +6.3 ps at SS, hold +4.1 ps at FF, IR drop 0.325%, DRC and
-LVS clean, but SIGNOFF FAIL on six pins over the slew limit (347 ps against 320, now pending)
-and on the record of figures (now updated); the whole run was not repeated. Its flops and
-SRAMs spread 44.0 ps at SS and 49.0 ps at FF, over the 40 ps share, and its latest flop is at
-313 ps, over the 300 ps budget. The top has not
-been built with them, since its branch of `make signoff` starts only after the engine's views,
-later than this commit; its placement with stand-in engine views shows the input buffer's new
-select 58 ps clear of the worst path (run top-router-1). So neither level is signed off at
-this commit, and the last routed and signed-off layouts (engine-signoff-5: SIGNOFF PASS;
-top-signoff-12: SIGNOFF OPEN on a throughput goal that the lock then stated for a copy width
-of 16) are of the RTL of 893ede7 and the previous clock scripts; their account is in
-`runs/layout-4b666b5.rst`, and the machine that held them has since been replaced.
+`constraints/sram_derates.sdc`, read at both levels).
+
+The engine with these repairs is signed off. Its layout is that of run engine-build-1
+(`make signoff` from a clean clone, through the ECO stage) with the slew stage added since
+(run engine-slew-1: one buffer halfway along a 130 um wire whose six far loads were at
+347 ps against the 320 ps limit). `signoff run` on it ends in SIGNOFF PASS: setup +6.2 ps at
+SS, hold +4.1 ps (at SS; +6.5 ps at FF), static IR drop 0.325%, DRC (106 of 529 windows) and
+LVS clean, mutants 90%; its hand-off views, shift and four-state reset checks pass. Its flops
+and SRAMs spread 44.0 ps at SS and 49.0 ps at FF, over the 40 ps share of the project's
+clock budget, and its latest flop is at 313 ps, over the 300 ps budget (`make
+engine-clock-shares` fails; sign-off's own clock checks pass with skew 42.1 ps).
+
+The top is laid out again with the repairs up to detailed routing, and not yet through its
+ECO and final stages. Its tree stage on the engine views of engine-build-1 reads setup +0.1
+ps at SS and hold +4.9 ps at FF (run top-route-10). Global routing no longer converged with
+the current clock structure, whose tree nets route on M5 to M7 only, and converges after 14
+extra iterations with lower layer adjustments (commit 1ecd7f6); its repair ended at setup
++40.5 ps (aim 40 ps) and hold +5.0 ps. Detailed routing ended with no violation after eight
+iterations, in 3 hours 3 minutes (run top-route-11). On its own extraction the routed top
+reads setup -36.8 ps at SS on 5 endpoints and hold -0.6 ps at FF on 2, before the ECO
+stage's swaps and repeaters, which were running when this commit was made (pins up to 522 ps
+of slew among their first candidates). So the top is not signed off at this commit; its last
+routed and signed-off layout (top-signoff-12: SIGNOFF OPEN on a throughput goal that the
+lock states for a copy width of 16) is of the RTL of 893ede7 and the previous clock scripts,
+and its account is in `runs/layout-4b666b5.rst`. The top's columns of the table below are of
+that layout unless marked.
 
 Every SS and FF slack below whose paths can pass through an SRAM arc is an estimate, because
 the kit's SRAMs have a typical view only, derated by 10% at every corner (specification,
@@ -74,10 +86,10 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | reference model, encoder, test cases | done; 29 model self-tests pass |
 | RTL, `COPY_BYTES` = 8 | frozen at 893ede7, changed at 12f71fc, 93aff59 and a2e519f (above) |
 | testbenches (engine 6 runs, top 12 runs) | pass; the exact reset edges and the performance figures of the specification are checked |
-| mutants | engine 27 of 30, top 27 of 30 (CI trials at c4292c3 and 5a603f7) |
+| mutants | engine 27 of 30, top 27 of 30 (CI trials at c4292c3 and 5a603f7); engine 90% in sign-off (engine-slew-1) |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
-| engine layout | new clock structure routed and extracted with no router violation (engine-clock-4); ECO, views and sign-off not run |
-| top layout | new trunk at the tree stage (top-clock-1); not yet routed with it |
+| engine layout | routed with the repairs (engine-build-1), ECO and slew stages (engine-slew-1); SIGNOFF PASS; views, shift and reset checks pass; clock shares miss |
+| top layout | with the repairs and the new trunk: tree stage and global route converged (top-route-10, top-route-11), detailed routing with no violation; ECO, final stage and sign-off not run |
 | project measurements | at the tree stage (`make measure MEASURE_STAGE=cts`, top-clock-1); the routed figures below are of the layouts of 4b666b5 |
 
 ## Targets against results
@@ -87,25 +99,26 @@ Slacks are at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and 35 p
 4b666b5 (runs engine-signoff-5, top-route-9, top-eco-slew-2, top-signoff-12 and `make measure
 MEASURE_STAGE=flow` on them), built with the previous clock scripts; the column "tree stage"
 holds the current scripts' figures on placement estimates (runs engine-clock-2 and
-top-clock-1).
+top-clock-1) unless marked, among them the signed-off engine (engine-slew-1) and the top's
+tree stage and global route of this build (top-route-10 and top-route-11).
 
 | target | limit | last routed, engine | last routed, top | current scripts, tree stage unless marked |
 |---|---|---|---|---|
-| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +6.3 ps, routed, sign-off (engine-build-1) |
-| hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +4.1 ps, routed, sign-off (engine-build-1) |
+| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +6.2 ps, sign-off (engine-slew-1); top +0.1 ps at its tree stage, +40.5 ps after global route's repair (aim 40 ps), -36.8 ps routed and extracted before the ECO stage (top-route-10, top-route-11) |
+| hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +6.5 ps at FF, +4.1 ps at SS, sign-off (engine-slew-1); top +4.9 ps at its tree stage, +5.0 ps after global route's repair, -0.6 ps routed and extracted before the ECO stage |
 | flat timing, both levels | not negative | | setup +8.0 ps, hold -8.8 ps (miss) | setup +0.1 ps, hold -10.7 ps (miss) |
 | sustained throughput per engine | 2.0 bytes a cycle at a copy width of 8 | 2.724 | 2.585 (slowest engine) | same RTL behaviour (`make bench`) |
 | sustained throughput, six engines | 12 bytes a cycle at a copy width of 8 | | 14.93 | same |
 | outline | 55,000 um2 engine, 710,000 um2 top | 52,900 um2 | 684,374 um2 | unchanged |
-| partition utilization | at least 52% | 54.1% | | 54.0%, routed (engine-build-1) |
+| partition utilization | at least 52% | 54.1% | | 54.0%, sign-off (engine-slew-1) |
 | channels between partitions | at most 12 um | | 10.04 um | unchanged floorplan |
 | SLVT share of cells | at most 32% | 22.2% | 3.6% | not measured |
 | hold-buffer area | under 10% of cell area | 6.2% | 5.2% | not measured |
-| router and DRC violations | 0 | 0 | 0 | engine 0 and 0 (engine-build-1); top not routed |
-| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | engine 0.325%, sign-off's worst rail (engine-build-1) |
+| router and DRC violations | 0 | 0 | 0 | engine 0 and 0, sign-off (engine-slew-1); top: router 0 (top-route-11), DRC not run |
+| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | engine 0.325%, sign-off's worst rail (engine-slew-1) |
 | flat clock insertion | 600 ps at SS | | 664.3 ps (miss) | 655.5 ps (miss) |
 | flat clock skew | 100 ps at SS, reported at FF | | 182.5 ps (miss) | 59.4 ps at SS, 120.8 ps at FF |
-| spread inside an engine | 40 ps | 99.0 ps flat (miss) | | engine alone, routed with its ECO stage: 44.0 ps at SS, 49.0 ps at FF (miss, engine-build-1); 38.0 ps before that stage in engine-clock-4 |
+| spread inside an engine | 40 ps | 99.0 ps flat (miss) | | engine alone, routed with its ECO and slew stages: 44.0 ps at SS, 49.0 ps at FF (miss, engine-slew-1, the same as engine-build-1); 38.0 ps before the ECO stage in engine-clock-4 |
 | published engine latency against flat | within 25 ps | | -5.3 ps | +5.1 ps |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 inside (engine-route-1) | | banks against their own address registers: 4 of 16 outside at SS, 7 at FF (engine-clock-2, version 6) |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 | 27 of 30 | |
@@ -114,15 +127,16 @@ top-clock-1).
 ## Open items
 
 Each measured miss is also in `signoff/pending`.
-- Neither level is signed off at this commit. The engine with its RTL repair was built by
-  `make signoff` from a clean clone (run engine-build-1) and fails sign-off only on six pins
-  over the slew limit (pending; the ECO stage repairs timing but not slew on routed wires) and
-  on the record of figures, since updated; its clock spread (44.0 ps SS, 49.0 ps FF) and
-  latest flop (313 ps) miss their shares. The top has not been
-  laid out with the repairs, and `make signoff` has never run to its end: its critical path
-  is about nine and three-quarter hours, longer than a working session, and the machine that
-  holds a build has been replaced between sessions twice, so no stage of an earlier session
-  carried over.
+- The top is not signed off at this commit. Its layout with the repairs reached detailed
+  routing in run top-route-11 (no router violation after eight iterations); its ECO stage
+  was running when this commit was made, and its final stage, sign-off, hand-off views, scan
+  checks, measurements, flat timing with the SRAM margin of the engine's own sign-off and
+  the clock report on routed layouts have not run. Its routing stage's stamp holds the
+  engine views of engine-build-1, which the slew stage's views replaced while it ran (same
+  abstract, tables within 0.007 ps), so `make top-route` runs it again. `make signoff` has
+  never run to its end: on this machine its critical path is now longer than the nine and
+  three-quarter hours below, since the top's detailed routing took 3 hours 3 minutes against
+  76 minutes in top-route-9.
 - Flat timing with the SRAM margin of the engine's own sign-off has not been run on any
   layout; the flat figures below gave the SRAM arcs 5%.
 - A reading of the reset logic, not reproduced in simulation, finds that a reset starting
@@ -130,9 +144,10 @@ Each measured miss is also in `signoff/pending`.
   `clk` cycles until that hold ends (interface, section "Clocks and resets"). With a slower or
   stopped `hclk` a `JOB_SUBMIT` accepted in a short gap in the hold could be dispatched and
   the queue pointers left wrong. No test covers it.
-- `make views`, its checks and `make clock-report` have run only on stand-ins (the engine's
-  tree stage and the placed top), where every check passed and `make views-selftest` refused
-  all 13 bad inputs; not on routed databases.
+- `make views-engine` has run on the signed-off engine (14 of 14 views built, every check
+  passes; run engine-slew-1's work tree); `make views-top` and `make clock-report` have run
+  only on stand-ins (the placed top), where every check passed and `make views-selftest`
+  refused all 13 bad inputs.
 - Flat insertion (655.5 ps at the tree stage) and skew at FF (120.8 ps): the trunk to the
   tips and the engine's latest branch are over their shares, and the pads that even out the
   branches at SS do not track at FF (review findings K1, K2, K5).
@@ -180,19 +195,20 @@ installed.
 | command | what it does |
 |---|---|
 | `make test` | what CI runs (`.ci/run`): model self-tests, a regeneration check of `tests/cases/`, both testbenches, mutants and coverage under `signoff run --only`, beside the engine flow through global placement with scan stitching and its floorplan and scan check, engine views of that placement, top synthesis, and `signoff run --early` at both levels |
-| `make check` | model self-tests, case regeneration check, the flow-stage test (`tests/flow/stage_test.sh`), the repair stage's guard tests (`tests/flow/eco_report_test.tcl`, `eco_hold_test.py`, `eco_held_test.tcl`, `eco_route_make_test.sh`), the swap's footprint guard test (`tests/flow/eco_swap_test.tcl`), the slew repeaters' test, the clock-share check's test, both testbenches and the engine port check |
+| `make check` | model self-tests, case regeneration check, the flow-stage test (`tests/flow/stage_test.sh`), the repair stage's guard tests (`tests/flow/eco_report_test.tcl`, `eco_hold_test.py`, `eco_held_test.tcl`, `eco_route_make_test.sh`), the engine slew stage's pass guard (`tests/flow/engine_slew_make_test.sh`), the swap's footprint guard test (`tests/flow/eco_swap_test.tcl`), the slew repeaters' test, the clock-share check's test, both testbenches and the engine port check |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make bench-engine-ports` | the top's 12 runs with every engine held to the rules of its own ports (`tb/xhd_engine_ports.v`, bound into each `xhd_engine`); in `make check`; `make bench-engine-ports-selftest` runs it on top mutant 10, which it must fail |
 | `make formal-mutants`, `make formal-selftest` | equivalence of each surviving mutant with the RTL (`tests/formal/`, Yosys with `read_slang`, SBY with yices and ABC), failing on any that is not proved; the selftest puts four mutants that the benches catch through the same harnesses, each of which must end in a counterexample |
-| `make engine-final engine-eco engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views and abstract; after the extraction the latency and the timing view of each corner (slow, typical, fast) are six sessions of their own, run side by side on two threads each |
-| `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS |
+| `make engine-final engine-eco engine-slew engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views and abstract; after the extraction the latency and the timing view of each corner (slow, typical, fast) are six sessions of their own, run side by side on two threads each |
+| `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS (`build/xhd_engine/eco.odb`) |
+| `make engine-slew` | the slew stage on the ECO's database (`flow/scripts/engine_slew.tcl`, its extraction in a session of its own): a buffer halfway to the far loads of each net with a data pin over 300 ps at SS or FF, listed in `engine_slew.txt` among the reports; the split nets are routed with every other net held (the top's `eco_hold.py` and `eco_route.tcl`), then the final report and GDS (`build/xhd_engine/final.odb`, which the views read) |
 | `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before; `top-eco` swaps threshold-voltage twins on the routed database (`flow/xhd_top/eco_swap.tcl`, its swaps and what is left in `5_eco_swaps.txt` among the reports), then puts repeaters on the long wires still over the slew limit (`flow/xhd_top/eco_slew.tcl`, listed in `5_eco_slew.txt`), routes the nets that they split and swaps again (`5_eco_swaps_2.txt`) |
 | `make top-eco-repair`, then `make top-final TOP_ROUTED=build/xhd_top/repaired.odb` | the repair after routing that keeps the routed wires, with its routing in up to five passes, each a session of its own, until one writes the routed database (`make top-eco-repair-route TOP_ECO_FIRST_PASS=N` resumes at pass N); not part of the build (run top-eco-repair-3) |
 | `make top-picture` | the routed top's picture, `doc/pictures/xhd_top_routed.png`, from its final DEF |
 | `make views` | the hand-off views of both levels in `build/views/`, from the final databases and without running a flow stage: the GDS of each level (the top's with the six engine layouts that its final stage merged), the engine's abstract as the top reads it and the top's own, the engine's Liberty at slow, typical and fast with its latency file, the final netlist of each level without and with fill, tap and decap cells (tie cells are in both), SPEF at each corner, and the constraints of each level in `func` and `shift` as sign-off reads them; every view is checked once it is built (`build/views/checks/`), and a view that is missing or cannot be read fails its check; `make views-engine` and `make views-top` build one level |
 | `make views-selftest` | every view check on a bad copy of its view, which it must refuse: a cut GDS, the engine's GDS given as the top's, a renamed pin in the LEF and in the Liberty, a clock-to-output arc taken out, the slow Liberty given as the fast one, a cut Liberty, a published latency 100 ps late, a renamed instance in each netlist, a SPEF cut after its first net and another clock period in the constraints |
 | `make clock-report` | flat sessions of both levels in `func` at SS and FF, then `build/measure/clock_report.txt`: insertion (minimum, mean, maximum) and skew over the whole domain, the top's registers, each engine and each of its SRAM groups (the window banks of each of the four channels, the staging memory, the two symbol tables), with each engine's published latency against its flat figure, and the published latency's own check (`engine_latency`, within 25 ps); it reads the inputs of `MEASURE_STAGE` as `make measure` does |
-| `make signoff` | both levels from a clean checkout to GDS (the engine's ECO included), full `signoff run` of each, the views of both, `scan-shift`, `scan-xcheck` and `measure` with the clock report, as steps whose branches run side by side within 15 threads (schedule below); each step's log and exit status are in `build/steps/`, and the target fails at the end if any step failed or did not run; `make signoff-build` builds the two levels one stage after another |
+| `make signoff` | both levels from a clean checkout to GDS (the engine's ECO and slew stages included), full `signoff run` of each, the views of both, `scan-shift`, `scan-xcheck` and `measure` with the clock report, as steps whose branches run side by side within 15 threads (schedule below); each step's log and exit status are in `build/steps/`, and the target fails at the end if any step failed or did not run; `make signoff-build` builds the two levels one stage after another |
 | `make scan-shift scan-xcheck` | shift patterns through every chain of the final netlists; four-state reset check in Icarus (`scan-shift-cut` and `scan-xcheck-cut` show each failing on a cut netlist) |
 | `make measure`, `make measure-selftest` | the project's own measurements on the sign-off layouts (`MEASURE_STAGE=flow` on the flow's final databases, `cts` or `placed` on the tree stage or placement with estimated parasitics); each script run on a bad input, which must fail |
 | `make engine-clock-shares`, `make top-clock-shares` | each level's clock spread against its share of the skew budget: the engine's flops and SRAMs per corner from its latency script, the top's engine pins and trunk from its tree-stage report (`tests/flow/clock_shares_test.sh` in `make check` sees the engine's check fail on the stock tree's range) |
@@ -203,7 +219,7 @@ ended, and the order keeps the threads at 15 at most: 8, 4 and 3 beside the engi
 
 | after | branch | steps | threads |
 |---|---|---|---|
-| start | engine flow | `engine-final`, `engine-eco` | 8 |
+| start | engine flow | `engine-final`, `engine-eco`, `engine-slew` | 8 |
 | engine flow | engine views | `engine-views` (extraction, then six corner sessions side by side) | 12 |
 | engine views | engine sign-off | `signoff run signoff/xhd_engine.toml -j 8` | 8 |
 | engine views | top to its tree | `top-synth`, `top-floorplan`, `top-place`, `top-cts` | 4 |
