@@ -578,10 +578,10 @@ engine's own sign-off did.
    * - top-route-11
      - ``xhd_top``
      - 1ecd7f6 (tree database of top-route-10; engine views of engine-slew-1 from detailed routing on)
-     - detailed route; ECO stage started
-     - -36.8 (extracted, before the ECO stage)
+     - detailed route; the ECO stage's swaps (its repeaters not finished in this record)
+     - -36.8 (extracted, before the ECO stage); -20.0 after its swaps
      - -103.2
-     - -0.6 at FF (extracted, before the ECO stage)
+     - -0.6 at FF (extracted, before the ECO stage); +3.0 after its swaps
      - 0 after 14 extra iterations
      - 0 (router, eight iterations, 3 h 3 min)
      - 766,021 um of wire

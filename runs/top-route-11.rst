@@ -54,7 +54,17 @@ ECO stage (not finished in this record)
 Global route's repair had ended at +40.5 ps against its 40 ps aim, so the routed wires came
 out about 77 ps slower than its estimate on the worst path (top-route-9: +36.1 ps at global
 route, +21.6 ps extracted). The first threshold-voltage swaps then listed pins up to 522 ps
-of slew (placement buffers BUFx3 on long wires) against the 320 ps limit. The ECO stage and
-the final stage had not ended when this record was written; their results, the top's
-sign-off and the flat measurements are not in it.
+of slew (placement buffers BUFx3 on long wires) against the 320 ps limit. After 320 swaps
+(clock groups among them; the clk registers' mean arrival 650.2 ps at SS),
+``5_eco_swap_after.txt``::
+
+    slow setup: worst -20.0 ps, total -35.8 ps over 3 endpoints
+    slow hold: worst 9.0 ps, total 0.0 ps over 0 endpoints
+    fast setup: worst 234.8 ps, total 0.0 ps over 0 endpoints
+    fast hold: worst 3.0 ps, total 0.0 ps over 0 endpoints
+
+The repeater step then put 105 buffers on long wires (``5_eco_slew.txt``; 210 nets lose
+their wires), whose first routing pass was running when this record was written. The rest
+of the ECO stage, the final stage, the top's sign-off and the flat measurements are not in
+it.
 

@@ -40,13 +40,14 @@ the current clock structure, whose tree nets route on M5 to M7 only, and converg
 extra iterations with lower layer adjustments (commit 1ecd7f6); its repair ended at setup
 +40.5 ps (aim 40 ps) and hold +5.0 ps. Detailed routing ended with no violation after eight
 iterations, in 3 hours 3 minutes (run top-route-11). On its own extraction the routed top
-reads setup -36.8 ps at SS on 5 endpoints and hold -0.6 ps at FF on 2, before the ECO
-stage's swaps and repeaters, which were running when this commit was made (pins up to 522 ps
-of slew among their first candidates). So the top is not signed off at this commit; its last
-routed and signed-off layout (top-signoff-12: SIGNOFF OPEN on a throughput goal that the
-lock states for a copy width of 16) is of the RTL of 893ede7 and the previous clock scripts,
-and its account is in `runs/layout-4b666b5.rst`. The top's columns of the table below are of
-that layout unless marked.
+reads setup -36.8 ps at SS on 5 endpoints and hold -0.6 ps at FF on 2 before the ECO stage,
+and -20.0 ps on 3 endpoints and +3.0 ps after its 320 threshold-voltage swaps; its 105
+repeaters on long wires (pins were up to 522 ps of slew) were being routed when this commit
+was made. So the top is not signed off at this commit; its last routed and signed-off layout
+(top-signoff-12: SIGNOFF OPEN on a throughput goal that the lock states for a copy width of
+16) is of the RTL of 893ede7 and the previous clock scripts, and its account is in
+`runs/layout-4b666b5.rst`. The top's columns of the table below are of that layout unless
+marked.
 
 Every SS and FF slack below whose paths can pass through an SRAM arc is an estimate, because
 the kit's SRAMs have a typical view only, derated by 10% at every corner (specification,
@@ -104,8 +105,8 @@ tree stage and global route of this build (top-route-10 and top-route-11).
 
 | target | limit | last routed, engine | last routed, top | current scripts, tree stage unless marked |
 |---|---|---|---|---|
-| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +6.2 ps, sign-off (engine-slew-1); top +0.1 ps at its tree stage, +40.5 ps after global route's repair (aim 40 ps), -36.8 ps routed and extracted before the ECO stage (top-route-10, top-route-11) |
-| hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +6.5 ps at FF, +4.1 ps at SS, sign-off (engine-slew-1); top +4.9 ps at its tree stage, +5.0 ps after global route's repair, -0.6 ps routed and extracted before the ECO stage |
+| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +6.2 ps, sign-off (engine-slew-1); top +0.1 ps at its tree stage, +40.5 ps after global route's repair (aim 40 ps), -36.8 ps routed and extracted before the ECO stage, -20.0 ps after its swaps (top-route-10, top-route-11) |
+| hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +6.5 ps at FF, +4.1 ps at SS, sign-off (engine-slew-1); top +4.9 ps at its tree stage, +5.0 ps after global route's repair, -0.6 ps routed and extracted before the ECO stage, +3.0 ps after its swaps |
 | flat timing, both levels | not negative | | setup +8.0 ps, hold -8.8 ps (miss) | setup +0.1 ps, hold -10.7 ps (miss) |
 | sustained throughput per engine | 2.0 bytes a cycle at a copy width of 8 | 2.724 | 2.585 (slowest engine) | same RTL behaviour (`make bench`) |
 | sustained throughput, six engines | 12 bytes a cycle at a copy width of 8 | | 14.93 | same |
