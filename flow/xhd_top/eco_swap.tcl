@@ -13,12 +13,16 @@
 #  3. data slew: a pin over TOP_SWAP_SLEW ps at any corner gets its driver, and where that
 #     reaches SL the cell before it, faster, unless hold slack through the cell would fall
 #     below zero;
-#  4. hold: each endpoint under TOP_SWAP_HOLD_MARGIN ps gets the cells of its worst path
+#  4. setup: each endpoint under TOP_SWAP_SETUP_MARGIN ps at SS gets the cells of its worst
+#     path one step faster, from the launching register forward, one step at a time, each
+#     kept only if the endpoint gains and hold slack through the cell stays at or above
+#     TOP_SWAP_HOLD_MARGIN ps (or where it was);
+#  5. hold: each endpoint under TOP_SWAP_HOLD_MARGIN ps gets the cells of its worst path
 #     from the endpoint back to the launching register one step slower, one at a time, each
 #     kept only if the endpoint gains and setup slack through the cell stays at or above
 #     TOP_SWAP_SETUP_MARGIN ps (or where it was) and its output slew within TOP_SWAP_SLEW;
-#  5. hold by the capture clock, for what step 4 left (see there);
-#  6. hold by the launch clock, for what step 5 left (see there).
+#  6. hold by the capture clock, for what step 5 left (see there);
+#  7. hold by the launch clock, for what step 6 left (see there).
 # Every swap, and each hold miss that is left, is listed in 5_eco_swaps.txt; timing before and after is in 5_eco_swap_before.txt
 # and 5_eco_swap_after.txt (with _2 before .txt in the second pass, after the repeaters of
 # eco_slew.tcl, which reads the SPEF of the first: the swaps keep every footprint).
@@ -315,7 +319,60 @@ foreach name [dict keys $slew_drivers] {
   }
 }
 
-# ---- 4. hold
+# ---- 4. setup
+# The routed top's worst setup paths run from the input router's lanes into the far
+# engines' in_data pins over long wires driven by R cells (u_engine4 at -20.0 ps at SS after
+# step 1, run top-route-11's layout); their cells are swapped towards SL, which keeps every
+# footprint, and so every wire, where a larger drive would need new routing.
+foreach round {1 2} {
+  set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  set work {}
+  foreach end $ends {
+    set endpoint [get_property $end endpoint]
+    set cells {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$pin instance]
+      if {[swap_vt [master_of $inst]] eq "" || [string match ICG* [master_of $inst]]} {
+        continue
+      }
+      lappend cells $inst
+    }
+    lappend work $endpoint $cells
+  }
+  foreach {endpoint cells} $work {
+    foreach inst $cells {
+      set slack [get_property $endpoint slack_max]
+      if {$slack >= $setup_margin} {
+        break
+      }
+      while {1} {
+        set to [swap_step [master_of $inst] faster]
+        if {$to eq ""} {
+          break
+        }
+        set out [lindex [output_pins $inst] 0]
+        set hold_before [get_property $out slack_min]
+        set from [swap $inst $to "setup [get_full_name $endpoint] [format %.1f $slack]"]
+        if {[get_property $endpoint slack_max] <= $slack ||
+            [get_property $out slack_min] < min($hold_margin, $hold_before)} {
+          unswap $inst $from
+          break
+        }
+        set slack [get_property $endpoint slack_max]
+        if {$slack >= $setup_margin} {
+          break
+        }
+      }
+    }
+  }
+}
+
+# ---- 5. hold
 foreach round {1 2} {
   set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $hold_margin]
@@ -374,7 +431,7 @@ foreach round {1 2} {
   }
 }
 
-# ---- 5. hold by the capture clock
+# ---- 6. hold by the capture clock
 # An endpoint that is still under the margin and whose path has no slower twin left (input
 # ports through R cells, mostly) gets the buffers above its register's clock pin one step
 # faster, from the last level up, each kept only if the endpoint gains, the design's worst
@@ -430,9 +487,9 @@ foreach {endpoint clock_pin} $work {
   }
 }
 
-# ---- 6. hold by the launch clock
+# ---- 7. hold by the launch clock
 # What is still under the margin gets the buffers above its launching register's clock pin
-# one step slower, from the last level up, under the same guards as step 5.
+# one step slower, from the last level up, under the same guards as step 6.
 set work {}
 foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $hold_margin] {
