@@ -35,7 +35,8 @@ Views
      - ``make top-synth`` to ``make top-final`` (``build/xhd_top/``)
      - ``6_final.odb`` and ``6_final.gds`` of the routed top after its ECO and final
        stages; the ECO stage swaps threshold-voltage twins on the routed database (no wire
-       changes; for clock balance, slew, setup and hold), then puts a repeater on each long wire whose slew is still over its limit
+       changes; for clock balance, slew, setup and hold); with ``TOP_ECO_SLEW=1`` (off by
+       default) it then puts a repeater on each long wire whose slew is still over its limit
        (data over 0.31 ns at any corner, register clock pins over 55 ps at TT), routes the
        nets that the repeaters split with every other net held, extracts again and swaps a
        second time; the repair stage that adds cells by ``repair_design`` and

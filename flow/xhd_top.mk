@@ -103,20 +103,29 @@ top-eco:
 	     $(addprefix $(TOP_HOOK)/,eco.tcl eco_slew.tcl eco_slew_extract.tcl eco_hold.py eco_route.tcl \
 	       eco_report.tcl eco_held.tcl eco_dont_use.tcl route_pre.tcl eco_slew_lib.tcl eco_swap.tcl eco_swap_lib.tcl) \
 	     $(TOP_SCRIPT)/top_paths.tcl $(TOP_SCRIPT)/port_net_names.tcl \
-	  -- $(MAKE) --no-print-directory top-eco-run
+	  -- $(MAKE) --no-print-directory top-eco-run TOP_ECO_SLEW=$(TOP_ECO_SLEW)
 
 # eco.tcl renames the nets that kept a port's name and extracts; eco_swap.tcl swaps
-# threshold voltages on that extraction, in a session of its own; eco_slew.tcl then puts
-# repeaters on the wires whose slew the swaps left over its limits, and when it does, the
-# nets that they split are routed again (eco_hold.py and eco_route.tcl, as for the repair
-# stage), the database is extracted again (eco_slew_extract.tcl) and the swaps run a second
-# time on that extraction (see the scripts).
+# threshold voltages on that extraction, in a session of its own. With TOP_ECO_SLEW = 1,
+# eco_slew.tcl then puts repeaters on the wires whose slew the swaps left over its limits,
+# and when it does, the nets that they split are routed again (eco_hold.py and
+# eco_route.tcl, as for the repair stage), the database is extracted again
+# (eco_slew_extract.tcl) and the swaps run a second time on that extraction (see the
+# scripts). The repeaters are off: on the layout of run top-route-11 their routing left 94
+# violations at the inner corner of the L, through which the output data, the clock's
+# register root and the input ports all run (run top-eco-swap-3); the swaps alone keep
+# every wire (run top-eco-swap-4).
+TOP_ECO_SLEW ?= 0
+
 top-eco-run:
 	cp $(TOP_BUILD)/routed_unfixed.odb $(TOP_RESULTS)/5_route_unfixed.odb
 	rm -f $(TOP_RESULTS)/5_4_eco_edit.odb $(TOP_RESULTS)/5_4_eco_edit.def
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew
+	if [ "$(TOP_ECO_SLEW)" = 1 ]; then \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco_slew.tcl \
+	    RUN_LOG_NAME_STEM=5_6_eco_slew || exit 1; \
+	fi
 	if [ -f $(TOP_RESULTS)/5_4_eco_edit.odb ]; then \
 	  $(MAKE) --no-print-directory top-eco-slew-route && \
 	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) TOP_SWAP_PASS=2 run RUN_SCRIPT=$(XHD_ROOT)/flow/xhd_top/eco_swap.tcl \
@@ -124,14 +133,21 @@ top-eco-run:
 	fi
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/routed.odb
 
-# the nets that eco_slew.tcl split, routed with the others held, then the extraction
+# The nets that eco_slew.tcl split, routed with the others held, then the extraction. On
+# the layout of run top-route-11 the passes went 29, 66 and 77 violations, each third and
+# later iteration ran on one thread for 20 to 30 minutes, and the last pass of the
+# configuration (sixteen iterations) would have taken hours: this stage therefore routes
+# in four passes, the last one of three iterations, each release within 0.5 um (run
+# top-eco-swap-3, whose 94 violations are left at the inner corner of the L).
+TOP_ECO_SLEW_ROUTE = TOP_ECO_ROUTE_PASSES=4 TOP_ECO_LAST_ITERATIONS=2 TOP_ECO_LAST_RELEASE_MARGIN=0.5
+
 top-eco-slew-route:
 	RESULTS_DIR=$(TOP_RESULTS) $(or $(OPENROAD_EXE),openroad) -python -exit $(TOP_HOOK)/eco_hold.py \
 	  > $(TOP_BUILD)/logs/asap7/xhd_top/base/5_4_eco_hold.log 2>&1
 	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_pass*.odb
-	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) ECO_ROUTE_PASS=1 run RUN_SCRIPT=$(TOP_HOOK)/eco_route.tcl \
+	$(TOP_ECO_SLEW_ROUTE) $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) ECO_ROUTE_PASS=1 run RUN_SCRIPT=$(TOP_HOOK)/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_route1
-	$(MAKE) --no-print-directory top-eco-route-passes
+	$(TOP_ECO_SLEW_ROUTE) $(MAKE) --no-print-directory top-eco-route-passes
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_HOOK)/eco_slew_extract.tcl RUN_LOG_NAME_STEM=5_7_eco_slew_extract
 
 # Repair of the routed database that keeps the routed wires, not yet part of the build: the

@@ -203,7 +203,7 @@ installed.
 | `make engine-final engine-eco engine-slew engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views and abstract; after the extraction the latency and the timing view of each corner (slow, typical, fast) are six sessions of their own, run side by side on two threads each |
 | `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS (`build/xhd_engine/eco.odb`) |
 | `make engine-slew` | the slew stage on the ECO's database (`flow/scripts/engine_slew.tcl`, its extraction in a session of its own): a buffer halfway to the far loads of each net with a data pin over 300 ps at SS or FF, listed in `engine_slew.txt` among the reports; the split nets are routed with every other net held (the top's `eco_hold.py` and `eco_route.tcl`), then the final report and GDS (`build/xhd_engine/final.odb`, which the views read) |
-| `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before; `top-eco` swaps threshold-voltage twins on the routed database for clock balance, slew, setup and hold (`flow/xhd_top/eco_swap.tcl`, its swaps and what is left in `5_eco_swaps.txt` among the reports), then puts repeaters on the long wires still over the slew limit (`flow/xhd_top/eco_slew.tcl`, listed in `5_eco_slew.txt`), routes the nets that they split and swaps again (`5_eco_swaps_2.txt`) |
+| `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before; `top-eco` swaps threshold-voltage twins on the routed database for clock balance, slew, setup and hold (`flow/xhd_top/eco_swap.tcl`, its swaps and what is left in `5_eco_swaps.txt` among the reports), and with `TOP_ECO_SLEW=1` (off by default, run top-eco-swap-3) then puts repeaters on the long wires still over the slew limit (`flow/xhd_top/eco_slew.tcl`, listed in `5_eco_slew.txt`), routes the nets that they split and swaps again (`5_eco_swaps_2.txt`) |
 | `make top-eco-repair`, then `make top-final TOP_ROUTED=build/xhd_top/repaired.odb` | the repair after routing that keeps the routed wires, with its routing in up to five passes, each a session of its own, until one writes the routed database (`make top-eco-repair-route TOP_ECO_FIRST_PASS=N` resumes at pass N); not part of the build (run top-eco-repair-3) |
 | `make top-picture` | the routed top's picture, `doc/pictures/xhd_top_routed.png`, from its final DEF |
 | `make views` | the hand-off views of both levels in `build/views/`, from the final databases and without running a flow stage: the GDS of each level (the top's with the six engine layouts that its final stage merged), the engine's abstract as the top reads it and the top's own, the engine's Liberty at slow, typical and fast with its latency file, the final netlist of each level without and with fill, tap and decap cells (tie cells are in both), SPEF at each corner, and the constraints of each level in `func` and `shift` as sign-off reads them; every view is checked once it is built (`build/views/checks/`), and a view that is missing or cannot be read fails its check; `make views-engine` and `make views-top` build one level |
