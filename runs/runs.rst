@@ -585,6 +585,56 @@ engine's own sign-off did.
      - 0 after 14 extra iterations
      - 0 (router, eight iterations, 3 h 3 min)
      - 766,021 um of wire
+   * - top-eco-swap-3
+     - ``xhd_top``
+     - 1ecd7f6 with e23409a's swap script (routed layout of top-route-11, engine of engine-slew-1)
+     - ECO stage with slew repeaters, resumed by hand; final stage
+     - +11.4 (extracted, after the second swaps)
+     - 0
+     - +3.0
+     - n/a
+     - 94 (router, left at the inner corner of the L)
+     - 105 repeaters; 88 swaps in the second pass, 5 for setup
+   * - top-signoff-13
+     - ``xhd_top``
+     - f5685bc (layout of top-eco-swap-3)
+     - sign-off stopped after 18 checks; flat measurements on the flow's databases
+     - n/a
+     - n/a
+     - -5.0 (sign-off, FF, 19 endpoints)
+     - n/a
+     - not run
+     - electrical fail (46 pins over 320 ps at SS); flat setup +6.2, flat hold -30.3 (u_engine1's reset removal)
+   * - top-eco-window-1
+     - ``xhd_top``
+     - 32f02a7's window scripts (routed database of top-eco-swap-3)
+     - trial: every net through the corner rerouted with the others held; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 137 after the first pass, at the window's edges
+     - 1,828 nets; FLW-0088 (held nets without guides)
+   * - top-eco-swap-4
+     - ``xhd_top``
+     - f5685bc, ECO stage as 32f02a7 runs it (routed layout of top-route-11)
+     - ECO stage of swaps only; final stage
+     - +13.3 (extracted)
+     - 0
+     - +3.0
+     - n/a
+     - 0 (router, wires of top-route-11)
+     - 327 swaps, 7 for setup
+   * - top-signoff-14
+     - ``xhd_top``
+     - f5685bc (layout of top-eco-swap-4)
+     - sign-off (drc and the later checks still running when this row was written)
+     - +13.3
+     - 0
+     - +2.7
+     - n/a
+     - 0 (router); drc not yet read
+     - electrical fail: 152 pins over 320 ps at SS, 89 at TT, 85 at FF
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.

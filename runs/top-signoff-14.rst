@@ -1,0 +1,54 @@
+top-signoff-14
+==============
+
+The whole sign-off of the top of run top-eco-swap-4 with the engine of run engine-slew-1
+(``signoff run signoff/xhd_top.toml --record -j 12``, in a clone of f5685bc with the
+engine's build and sign-off folders linked in from the clone of top-signoff-13, beside a
+CI trial for its first 27 minutes), and the hand-off views, reset check and flat
+measurements of the same layout.
+
+Sign-off
+--------
+
+Checks in the order they ended::
+
+    N/A   rebuilt, lock (no lock in the clone), frozen, antenna
+    PASS  size, structure, design, placement, bench, equiv, coverage, grid, crossings,
+          macros, parasitics
+    FAIL  electrical   7 of 13 items passed, 454 s
+          slew/func/SS: 152 pins over; worst _22795_/A 0.4912 ns (at most 0.32)
+          slew/func/TT: 89 pins over; worst _22788_/A 0.4867 ns
+          slew/func/FF: 85 pins over; worst _22788_/A 0.4869 ns
+          (the same in shift)
+    PASS  slack        36 of 36 items passed, 460 s
+    PASS  corners, gatesim, constrained, clocks, exceptions, power, sdc, rtl, mutants
+    PASS  ir           2 of 2 items passed, 1761 s
+
+Slack by corner, func mode (``timing/func/*/sta.tsv``)::
+
+    SS   setup +13.3 ps (u_engine5/in_data[3])       hold +9.0 ps
+    TT   setup +216.2 ps                             hold +6.4 ps
+    FF   setup +290.4 ps                             hold +2.7 ps (u_input_router.skid[1].word[196])
+
+Static IR drop: VDD 11.0 mV (1.57%), VSS 9.26 mV (1.32%), against 1.6%.
+
+The pins over the slew limit are the loads of long wires in the strips, driven by
+placement buffers (``_22795_/A`` and ``_22788_/A`` at the end of wires of about 180 and
+200 um up the upright strip from drivers at x 248 um, by the repeaters' report of
+top-eco-swap-3), which the ECO stage's repeaters served in run top-eco-swap-3;
+with the repeaters off the swaps (245 of them for slew) bring the count down but not to
+zero. The flow's own check had judged data pins over 0.31 ns at any corner.
+
+drc, lvs, routing, levels, goals, faults and record were still running when this record
+was written.
+
+Hand-off views and reset check
+------------------------------
+
+``make views-engine`` (14 views) and ``make views-top`` (9 views): every view built, every
+check passed, among them the GDS check (six ``xhd_engine`` with 132,473 standard cells each,
+as the engine's own GDS). ``make scan-xcheck-top``: XCHECK PASS, 585 output checks in the
+last reset cycle and 64 cycles after it.
+
+Flat measurements (``make measure MEASURE_STAGE=flow``) were running when this record was
+written.

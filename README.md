@@ -9,8 +9,9 @@ with all ports on the two notch edges. The specification is in `doc/` (`specific
 
 <img src="doc/pictures/xhd_top_routed.png" alt="routed top" width="360">
 
-The last routed top (run top-eco-slew-2, layout of commit 4b666b5): the six engines (grey) on
-the L, the top's logic in the strips along the notch, signal wires coloured by layer from M2
+The routed top of run top-eco-swap-4 (detailed route of top-route-11, commit 1ecd7f6, with
+the ECO stage's swaps and the final stage): the six engines (grey) on the L, the top's logic
+in the strips along the notch, signal wires coloured by layer from M2
 (blue) to M7 (violet) and the clock in white. The signed-off engine of run engine-slew-1 is in
 `doc/pictures/xhd_engine_routed.png`; `make top-picture` and `make engine-picture-routed` write
 them.
@@ -33,21 +34,23 @@ and SRAMs spread 44.0 ps at SS and 49.0 ps at FF, over the 40 ps share of the pr
 clock budget, and its latest flop is at 313 ps, over the 300 ps budget (`make
 engine-clock-shares` fails; sign-off's own clock checks pass with skew 42.1 ps).
 
-The top is laid out again with the repairs up to detailed routing, and not yet through its
-ECO and final stages. Its tree stage on the engine views of engine-build-1 reads setup +0.1
-ps at SS and hold +4.9 ps at FF (run top-route-10). Global routing no longer converged with
-the current clock structure, whose tree nets route on M5 to M7 only, and converges after 14
-extra iterations with lower layer adjustments (commit 1ecd7f6); its repair ended at setup
-+40.5 ps (aim 40 ps) and hold +5.0 ps. Detailed routing ended with no violation after eight
-iterations, in 3 hours 3 minutes (run top-route-11). On its own extraction the routed top
-reads setup -36.8 ps at SS on 5 endpoints and hold -0.6 ps at FF on 2 before the ECO stage,
-and -20.0 ps on 3 endpoints and +3.0 ps after its 320 threshold-voltage swaps; its 105
-repeaters on long wires (pins were up to 522 ps of slew) were being routed when this commit
-was made. So the top is not signed off at this commit; its last routed and signed-off layout
-(top-signoff-12: SIGNOFF OPEN on a throughput goal that the lock states for a copy width of
-16) is of the RTL of 893ede7 and the previous clock scripts, and its account is in
-`runs/layout-4b666b5.rst`. The top's columns of the table below are of that layout unless
-marked.
+The top is laid out with the repairs through its ECO and final stages (run top-eco-swap-4,
+on the routed layout of top-route-11 with the engine of engine-slew-1). Its ECO stage now
+swaps threshold-voltage twins only, for clock balance, slew, setup and hold, and keeps every
+routed wire of detailed routing, which ended with no violation; its slew repeaters are off
+(`TOP_ECO_SLEW`), because their routing left 94 violations at the inner corner of the L
+(run top-eco-swap-3), through which the output data, the clock's register root and the input
+ports all run. `signoff run` on it (run top-signoff-14, commit f5685bc) passes slack at every
+corner and mode (setup +13.3 ps at SS, hold +2.7 ps at FF) and fails electrical: 152 pins
+over the 320 ps slew limit at SS (up to 491 ps, on long wires of the strips that the
+repeaters served), 89 at TT and 85 at FF. Its drc, lvs, ir, routing, levels, goals and record checks were still
+running when this commit was made. So the top is not signed off.
+Flat timing of both levels with the SRAM margin of the engine's own sign-off has run on the
+layout of top-eco-swap-3 (same placement, tree and routing but at the corner): setup +6.2 ps
+at SS, and hold -30.3 ps at FF on two removal checks at `u_engine1`'s reset synchronizer,
+which the engine's views do not carry (run top-signoff-13). The top's columns of the table
+below are of the last signed-off layout (top-signoff-12, RTL of 893ede7, previous clock
+scripts, `runs/layout-4b666b5.rst`) unless marked.
 
 Every SS and FF slack below whose paths can pass through an SRAM arc is an estimate, because
 the kit's SRAMs have a typical view only, derated by 10% at every corner (specification,
@@ -90,33 +93,35 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | mutants | engine 27 of 30, top 27 of 30 (CI trials at c4292c3 and 5a603f7); engine 90% in sign-off (engine-slew-1) |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
 | engine layout | routed with the repairs (engine-build-1), ECO and slew stages (engine-slew-1); SIGNOFF PASS; views, shift and reset checks pass; clock shares miss |
-| top layout | with the repairs and the new trunk: tree stage and global route converged (top-route-10, top-route-11), detailed routing with no violation; ECO, final stage and sign-off not run |
-| project measurements | at the tree stage (`make measure MEASURE_STAGE=cts`, top-clock-1); the routed figures below are of the layouts of 4b666b5 |
+| top layout | with the repairs and the new trunk: routed with no router violation (top-route-11), ECO stage of swaps only and final stage (top-eco-swap-4); sign-off fails on slew (top-signoff-14) |
+| project measurements | flat timing, utilization, channels, SLVT share and hold buffers on the layout of top-eco-swap-3 (`make measure MEASURE_STAGE=flow`, top-signoff-13; its clock report was stopped); the clock figures are of the tree stage (top-clock-1) and of the layouts of 4b666b5 |
 
 ## Targets against results
 
 Slacks are at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and 35 ps (setup) or
 8 ps (hold) uncertainty. The column "last routed" holds the figures of the layouts of commit
 4b666b5 (runs engine-signoff-5, top-route-9, top-eco-slew-2, top-signoff-12 and `make measure
-MEASURE_STAGE=flow` on them), built with the previous clock scripts; the column "tree stage"
-holds the current scripts' figures on placement estimates (runs engine-clock-2 and
-top-clock-1) unless marked, among them the signed-off engine (engine-slew-1) and the top's
-tree stage and global route of this build (top-route-10 and top-route-11).
+MEASURE_STAGE=flow` on them), built with the previous clock scripts; the last column holds
+the current scripts' figures: the signed-off engine (engine-slew-1), the top's sign-off of
+this build (top-signoff-14 on the layout of top-eco-swap-4), the flat measurements on the
+layout of top-eco-swap-3 (top-signoff-13), and otherwise the tree stage on placement
+estimates (runs engine-clock-2 and top-clock-1), as marked.
 
-| target | limit | last routed, engine | last routed, top | current scripts, tree stage unless marked |
+| target | limit | last routed, engine | last routed, top | current scripts, as marked |
 |---|---|---|---|---|
-| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +6.2 ps, sign-off (engine-slew-1); top +0.1 ps at its tree stage, +40.5 ps after global route's repair (aim 40 ps), -36.8 ps routed and extracted before the ECO stage, -20.0 ps after its swaps (top-route-10, top-route-11) |
-| hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +6.5 ps at FF, +4.1 ps at SS, sign-off (engine-slew-1); top +4.9 ps at its tree stage, +5.0 ps after global route's repair, -0.6 ps routed and extracted before the ECO stage, +3.0 ps after its swaps |
-| flat timing, both levels | not negative | | setup +8.0 ps, hold -8.8 ps (miss) | setup +0.1 ps, hold -10.7 ps (miss) |
+| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +6.2 ps, sign-off (engine-slew-1); top +13.3 ps, sign-off (top-signoff-14); +0.1 ps at its tree stage, -36.8 ps routed and extracted before the ECO stage |
+| hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +6.5 ps at FF, +4.1 ps at SS, sign-off (engine-slew-1); top +2.7 ps at FF, sign-off (top-signoff-14); -0.6 ps routed and extracted before the ECO stage |
+| flat timing, both levels | not negative | | setup +8.0 ps, hold -8.8 ps (miss) | setup +6.2 ps, hold -30.3 ps (miss), top-eco-swap-3's layout with the flow's parasitics and the SRAM margin of the engine's sign-off (estimates) |
 | sustained throughput per engine | 2.0 bytes a cycle at a copy width of 8 | 2.724 | 2.585 (slowest engine) | same RTL behaviour (`make bench`) |
 | sustained throughput, six engines | 12 bytes a cycle at a copy width of 8 | | 14.93 | same |
 | outline | 55,000 um2 engine, 710,000 um2 top | 52,900 um2 | 684,374 um2 | unchanged |
 | partition utilization | at least 52% | 54.1% | | 54.0%, sign-off (engine-slew-1) |
-| channels between partitions | at most 12 um | | 10.04 um | unchanged floorplan |
-| SLVT share of cells | at most 32% | 22.2% | 3.6% | not measured |
-| hold-buffer area | under 10% of cell area | 6.2% | 5.2% | not measured |
-| router and DRC violations | 0 | 0 | 0 | engine 0 and 0, sign-off (engine-slew-1); top: router 0 (top-route-11), DRC not run |
-| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | engine 0.325%, sign-off's worst rail (engine-slew-1) |
+| channels between partitions | at most 12 um | | 10.04 um | 10.04 um (top-signoff-13) |
+| SLVT share of cells | at most 32% | 22.2% | 3.6% | engine 23.2%, top 3.1% (top-signoff-13) |
+| hold-buffer area | under 10% of cell area | 6.2% | 5.2% | engine 5.8%, top 3.9% (top-signoff-13) |
+| slew | 320 ps at every pin and corner | pass | pass | engine pass, sign-off (engine-slew-1); top 152 pins over at SS (up to 491 ps), 89 at TT, 85 at FF (miss, top-signoff-14) |
+| router and DRC violations | 0 | 0 | 0 | engine 0 and 0, sign-off (engine-slew-1); top: router 0 (top-route-11, wires kept by the ECO stage), sign-off's DRC still running at this commit (top-signoff-14) |
+| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | engine 0.325%, sign-off's worst rail (engine-slew-1); top: still running at this commit (top-signoff-14) |
 | flat clock insertion | 600 ps at SS | | 664.3 ps (miss) | 655.5 ps (miss) |
 | flat clock skew | 100 ps at SS, reported at FF | | 182.5 ps (miss) | 59.4 ps at SS, 120.8 ps at FF |
 | spread inside an engine | 40 ps | 99.0 ps flat (miss) | | engine alone, routed with its ECO and slew stages: 44.0 ps at SS, 49.0 ps at FF (miss, engine-slew-1, the same as engine-build-1); 38.0 ps before the ECO stage in engine-clock-4 |
@@ -127,28 +132,43 @@ tree stage and global route of this build (top-route-10 and top-route-11).
 
 ## Open items
 
-Each measured miss is also in `signoff/pending`.
-- The top is not signed off at this commit. Its layout with the repairs reached detailed
-  routing in run top-route-11 (no router violation after eight iterations); its ECO stage
-  was running when this commit was made, and its final stage, sign-off, hand-off views, scan
-  checks, measurements, flat timing with the SRAM margin of the engine's own sign-off and
-  the clock report on routed layouts have not run. Its routing stage's stamp holds the
-  engine views of engine-build-1, which the slew stage's views replaced while it ran (same
-  abstract, tables within 0.007 ps), so `make top-route` runs it again. `make signoff` has
-  never run to its end: on this machine its critical path is now longer than the nine and
-  three-quarter hours below, since the top's detailed routing took 3 hours 3 minutes against
-  76 minutes in top-route-9.
-- Flat timing with the SRAM margin of the engine's own sign-off has not been run on any
-  layout; the flat figures below gave the SRAM arcs 5%.
+Each measured miss is also in `signoff/pending`, but for the top's slew, which sign-off
+reports as a failure (top-signoff-14).
+- The top is not signed off at this commit. Its layout (top-eco-swap-4) passes slack at
+  every corner and fails electrical on 152 pins over the slew limit at SS, 89 at TT and 85
+  at FF, on long wires in the strips and at the output buffers. The ECO stage's repeaters
+  mend them only at the cost of routing violations at the inner corner of the L, where the
+  256 `out_data` nets (their buffers stand up to 70 um along the lower strip, their ports on
+  the notch's upright edge), the clock from its register root to the seven H-tree branches
+  and the input ports all cross (top-eco-swap-3: 94 violations after five passes, and
+  sign-off slews 90 ps above the flow's on the nets through the corner). Rerouting every net
+  through the corner with the others held moved the violations to the window's edges and
+  stopped on held nets without guides (top-eco-window-1). Repeaters that keep clear of the
+  corner, or ports and output buffers placed so that the corner carries less, are not yet
+  tried.
+- The ECO stage of the current layout was run by hand with the stage's own commands (its
+  first session stopped with a session, the rest resumed; the swap-only stage in a clone),
+  so `build/xhd_top/stamps` has no ECO stamp for it, and the routing stage's stamp holds the
+  engine views of engine-build-1 (replaced by the slew stage's, same abstract, tables within
+  0.007 ps): `make top-route` and `make top-eco` run again. `make signoff` has never run to
+  its end: on this machine its critical path is now longer than the nine and three-quarter
+  hours below, since the top's detailed routing took 3 hours 3 minutes against 76 minutes in
+  top-route-9.
+- Flat hold misses by 30.3 ps at FF on two removal checks at `u_engine1`'s reset
+  synchronizer (layout of top-eco-swap-3, flow parasitics). The engine's timing views give
+  `rst_n` a recovery check only and no removal check, so the top's own timing and repair do
+  not see these paths. Flat timing has not run on the layout of top-eco-swap-4, and the
+  clock report has not run on a routed layout of the current scripts.
 - A reading of the reset logic, not reproduced in simulation, finds that a reset starting
   before the last one's hold has ended relies on `hclk` running with a cycle of at most 3.5
   `clk` cycles until that hold ends (interface, section "Clocks and resets"). With a slower or
   stopped `hclk` a `JOB_SUBMIT` accepted in a short gap in the hold could be dispatched and
   the queue pointers left wrong. No test covers it.
 - `make views-engine` has run on the signed-off engine (14 of 14 views built, every check
-  passes; run engine-slew-1's work tree); `make views-top` and `make clock-report` have run
-  only on stand-ins (the placed top), where every check passed and `make views-selftest`
-  refused all 13 bad inputs.
+  passes; engine-slew-1's work tree and the clones of top-signoff-13 and top-signoff-14);
+  `make views-top` built the 9 views of the current layout with every check passing
+  (top-signoff-14); `make clock-report` has run only on stand-ins (the placed top). `make
+  views-selftest` refused all 13 bad inputs.
 - Flat insertion (655.5 ps at the tree stage) and skew at FF (120.8 ps): the trunk to the
   tips and the engine's latest branch are over their shares, and the pads that even out the
   branches at SS do not track at FF (review findings K1, K2, K5).
@@ -156,13 +176,11 @@ Each measured miss is also in `signoff/pending`.
   (K3); the published latency is the midpoint of early and late while the top balances late
   arrivals (K4); clock-gate enables lose the gate's lead from setup (K6); 30 clock cells sit
   at rail ends outside a strap pair (K7).
-- Flat hold misses by about 10 ps at FF on the paths from the top into the engines' input
-  registers. The engine's views hid it because the timing model is written without the 5%
-  derates; they now re-time every input check with them and agree with flat within 2 ps at
-  the inputs (run view-flat-1), so the top's own repair will see these paths once it is
-  rebuilt with the new views. The views' clock-to-output arcs still carry only the late
-  arrival, so they read hold at the engine outputs up to 78.8 ps more optimistic than flat
-  (flat hold there passes, +31.0 ps at SS).
+- The paths from the top into the engines' input registers, which missed flat hold by about
+  10 ps at the tree stage, pass on the layout of top-eco-swap-3 (+5.5 ps the worst crossing
+  at FF), since the views re-time every input check with the derates (run view-flat-1). The
+  views' clock-to-output arcs still carry only the late arrival, so they read hold at the
+  engine outputs up to 78.8 ps more optimistic than flat (flat hold there passes).
 - The port-register check passes at the engine but was only run by hand on the top, where
   69 of 705 ports miss: the AHB slave decodes its address phase from the pins into some 99
   registers, `out_ready` and `in_valid` fan out to 33 and 6 register pins, the scan ports
