@@ -39,6 +39,13 @@ top-eco-swap-3), which the ECO stage's repeaters served in run top-eco-swap-3;
 with the repeaters off the swaps (245 of them for slew) bring the count down but not to
 zero. The flow's own check had judged data pins over 0.31 ns at any corner.
 
+The 154 pins over the limit at some corner belong to 90 nets (read from the three SS, TT
+and FF slew reports and the final database): 52 are driven by cells already at SL (40 of
+them BUFx3), 32 are ``out_data`` nets driven by their BUFx2 R output buffers up to 70 um
+from the ports, and 6 are engine outputs into the output merge's lanes; 41 of the 90 have a
+routed shape at the inner corner of the L (253 to 279 um by 259 to 279 um), the 32 output
+nets among them.
+
 drc, lvs, routing, levels, goals, faults and record were still running when this record
 was written.
 
@@ -50,5 +57,28 @@ check passed, among them the GDS check (six ``xhd_engine`` with 132,473 standard
 as the engine's own GDS). ``make scan-xcheck-top``: XCHECK PASS, 585 output checks in the
 last reset cycle and 64 cycles after it.
 
-Flat measurements (``make measure MEASURE_STAGE=flow``) were running when this record was
-written.
+Flat measurements
+-----------------
+
+``make measure MEASURE_STAGE=flow``: both netlists with the flow's SPEF of each level and
+the SRAM derates of the engine's own sign-off (estimates wherever a path can pass through
+an SRAM arc)::
+
+    flat_timing     MISS setup +6.2 ps (func-SS), hold -36.3 ps (func-FF, 4 endpoints)
+    view_flat       MISS views more optimistic than flat: SS setup +23.9 ps at
+                    u_engine4/out_data[117], SS hold +29.2 ps at u_engine3/in_ready,
+                    FF hold +18.2 ps at u_engine3/cmd_ready
+    utilization     PASS 54.0%
+    channels        PASS widest 10.04 um
+    slvt_share      PASS engine 23.2%, top 3.2%
+    hold_buffers    PASS engine 5.8%, top 3.9% of cell area
+    clock_insertion MISS 698.6 ps (at most 600), skew 104.9 ps (at most 100); at FF 474.4
+                    and 108.9 ps
+    engine_latency  PASS published latency off by +6.3 ps at worst (SS, u_engine5)
+    clock_report    MISS trunk to u_engine1 350.3 ps (280), port to sink in u_engine5
+                    346.0 ps (300), skew in u_engine3 with its SRAMs 53.7 ps (40)
+
+The flat hold misses are the removal checks at the reset synchronizers of ``u_engine1``
+(-36.3 ps, both stages) and ``u_engine0`` (-5.2 ps), launched by
+``u_core_reset.u_reset_sync.stage2``: the engine's views give ``rst_n`` a recovery check
+only. ``signoff/pending`` holds each miss with these figures.

@@ -45,10 +45,10 @@ corner and mode (setup +13.3 ps at SS, hold +2.7 ps at FF) and fails electrical:
 over the 320 ps slew limit at SS (up to 491 ps, on long wires of the strips that the
 repeaters served), 89 at TT and 85 at FF. Its drc, lvs, ir, routing, levels, goals and record checks were still
 running when this commit was made. So the top is not signed off.
-Flat timing of both levels with the SRAM margin of the engine's own sign-off has run on the
-layout of top-eco-swap-3 (same placement, tree and routing but at the corner): setup +6.2 ps
-at SS, and hold -30.3 ps at FF on two removal checks at `u_engine1`'s reset synchronizer,
-which the engine's views do not carry (run top-signoff-13). The top's columns of the table
+Flat timing of both levels with the SRAM margin of the engine's own sign-off, on the
+flow's parasitics of this layout: setup +6.2 ps at SS, and hold -36.3 ps at FF on the
+removal checks at the reset synchronizers of `u_engine1` and `u_engine0` (-5.2 ps), which
+the engine's views do not carry (run top-signoff-14). The top's columns of the table
 below are of the last signed-off layout (top-signoff-12, RTL of 893ede7, previous clock
 scripts, `runs/layout-4b666b5.rst`) unless marked.
 
@@ -94,7 +94,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
 | engine layout | routed with the repairs (engine-build-1), ECO and slew stages (engine-slew-1); SIGNOFF PASS; views, shift and reset checks pass; clock shares miss |
 | top layout | with the repairs and the new trunk: routed with no router violation (top-route-11), ECO stage of swaps only and final stage (top-eco-swap-4); sign-off fails on slew (top-signoff-14) |
-| project measurements | flat timing, utilization, channels, SLVT share and hold buffers on the layout of top-eco-swap-3 (`make measure MEASURE_STAGE=flow`, top-signoff-13; its clock report was stopped); the clock figures are of the tree stage (top-clock-1) and of the layouts of 4b666b5 |
+| project measurements | on the current layouts with the flow's parasitics (`make measure MEASURE_STAGE=flow`, top-signoff-14): flat hold, clock insertion, skew, trunk, engine spread and the views against flat miss; utilization, channels, SLVT share, hold buffers and published latency pass |
 
 ## Targets against results
 
@@ -111,21 +111,21 @@ estimates (runs engine-clock-2 and top-clock-1), as marked.
 |---|---|---|---|---|
 | setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +6.2 ps, sign-off (engine-slew-1); top +13.3 ps, sign-off (top-signoff-14); +0.1 ps at its tree stage, -36.8 ps routed and extracted before the ECO stage |
 | hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +6.5 ps at FF, +4.1 ps at SS, sign-off (engine-slew-1); top +2.7 ps at FF, sign-off (top-signoff-14); -0.6 ps routed and extracted before the ECO stage |
-| flat timing, both levels | not negative | | setup +8.0 ps, hold -8.8 ps (miss) | setup +6.2 ps, hold -30.3 ps (miss), top-eco-swap-3's layout with the flow's parasitics and the SRAM margin of the engine's sign-off (estimates) |
+| flat timing, both levels | not negative | | setup +8.0 ps, hold -8.8 ps (miss) | setup +6.2 ps, hold -36.3 ps (miss, reset removal into u_engine1 and u_engine0), with the flow's parasitics and the SRAM margin of the engine's sign-off (estimates; top-signoff-14) |
 | sustained throughput per engine | 2.0 bytes a cycle at a copy width of 8 | 2.724 | 2.585 (slowest engine) | same RTL behaviour (`make bench`) |
 | sustained throughput, six engines | 12 bytes a cycle at a copy width of 8 | | 14.93 | same |
 | outline | 55,000 um2 engine, 710,000 um2 top | 52,900 um2 | 684,374 um2 | unchanged |
 | partition utilization | at least 52% | 54.1% | | 54.0%, sign-off (engine-slew-1) |
-| channels between partitions | at most 12 um | | 10.04 um | 10.04 um (top-signoff-13) |
-| SLVT share of cells | at most 32% | 22.2% | 3.6% | engine 23.2%, top 3.1% (top-signoff-13) |
-| hold-buffer area | under 10% of cell area | 6.2% | 5.2% | engine 5.8%, top 3.9% (top-signoff-13) |
+| channels between partitions | at most 12 um | | 10.04 um | 10.04 um (top-signoff-14) |
+| SLVT share of cells | at most 32% | 22.2% | 3.6% | engine 23.2%, top 3.2% (top-signoff-14) |
+| hold-buffer area | under 10% of cell area | 6.2% | 5.2% | engine 5.8%, top 3.9% (top-signoff-14) |
 | slew | 320 ps at every pin and corner | pass | pass | engine pass, sign-off (engine-slew-1); top 152 pins over at SS (up to 491 ps), 89 at TT, 85 at FF (miss, top-signoff-14) |
 | router and DRC violations | 0 | 0 | 0 | engine 0 and 0, sign-off (engine-slew-1); top: router 0 (top-route-11, wires kept by the ECO stage), sign-off's DRC still running at this commit (top-signoff-14) |
 | static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | engine 0.325%, sign-off's worst rail (engine-slew-1); top: still running at this commit (top-signoff-14) |
-| flat clock insertion | 600 ps at SS | | 664.3 ps (miss) | 655.5 ps (miss) |
-| flat clock skew | 100 ps at SS, reported at FF | | 182.5 ps (miss) | 59.4 ps at SS, 120.8 ps at FF |
-| spread inside an engine | 40 ps | 99.0 ps flat (miss) | | engine alone, routed with its ECO and slew stages: 44.0 ps at SS, 49.0 ps at FF (miss, engine-slew-1, the same as engine-build-1); 38.0 ps before the ECO stage in engine-clock-4 |
-| published engine latency against flat | within 25 ps | | -5.3 ps | +5.1 ps |
+| flat clock insertion | 600 ps at SS | | 664.3 ps (miss) | 698.6 ps (miss, top-signoff-14); 655.5 ps at the tree stage |
+| flat clock skew | 100 ps at SS, reported at FF | | 182.5 ps (miss) | 104.9 ps at SS, 108.9 ps at FF (miss, top-signoff-14); 59.4 ps at SS and 120.8 ps at FF at the tree stage |
+| spread inside an engine | 40 ps | 99.0 ps flat (miss) | | 53.7 ps flat in u_engine3 with its SRAMs (miss, top-signoff-14); engine alone, routed with its ECO and slew stages: 44.0 ps at SS, 49.0 ps at FF (miss, engine-slew-1, the same as engine-build-1); 38.0 ps before the ECO stage in engine-clock-4 |
+| published engine latency against flat | within 25 ps | | -5.3 ps | +6.3 ps (top-signoff-14) |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 inside (engine-route-1) | | banks against their own address registers: 4 of 16 outside at SS, 7 at FF (engine-clock-2, version 6) |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 | 27 of 30 | |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | |
@@ -136,7 +136,9 @@ Each measured miss is also in `signoff/pending`, but for the top's slew, which s
 reports as a failure (top-signoff-14).
 - The top is not signed off at this commit. Its layout (top-eco-swap-4) passes slack at
   every corner and fails electrical on 152 pins over the slew limit at SS, 89 at TT and 85
-  at FF, on long wires in the strips and at the output buffers. The ECO stage's repeaters
+  at FF, on 90 nets: 52 driven by cells already at SL (long wires in the strips), 32
+  `out_data` nets from their output buffers and 6 engine outputs; 41 of them cross the
+  inner corner of the L. The ECO stage's repeaters
   mend them only at the cost of routing violations at the inner corner of the L, where the
   256 `out_data` nets (their buffers stand up to 70 um along the lower strip, their ports on
   the notch's upright edge), the clock from its register root to the seven H-tree branches
@@ -154,11 +156,11 @@ reports as a failure (top-signoff-14).
   its end: on this machine its critical path is now longer than the nine and three-quarter
   hours below, since the top's detailed routing took 3 hours 3 minutes against 76 minutes in
   top-route-9.
-- Flat hold misses by 30.3 ps at FF on two removal checks at `u_engine1`'s reset
-  synchronizer (layout of top-eco-swap-3, flow parasitics). The engine's timing views give
-  `rst_n` a recovery check only and no removal check, so the top's own timing and repair do
-  not see these paths. Flat timing has not run on the layout of top-eco-swap-4, and the
-  clock report has not run on a routed layout of the current scripts.
+- Flat hold misses by 36.3 ps at FF on the removal checks at the reset synchronizers of
+  `u_engine1` and `u_engine0` (-5.2 ps; top-signoff-14, flow parasitics). The engine's
+  timing views give `rst_n` a recovery check only and no removal check, so the top's own
+  timing and repair do not see these paths. Flat timing has not run on sign-off's
+  parasitics.
 - A reading of the reset logic, not reproduced in simulation, finds that a reset starting
   before the last one's hold has ended relies on `hclk` running with a cycle of at most 3.5
   `clk` cycles until that hold ends (interface, section "Clocks and resets"). With a slower or
@@ -167,11 +169,15 @@ reports as a failure (top-signoff-14).
 - `make views-engine` has run on the signed-off engine (14 of 14 views built, every check
   passes; engine-slew-1's work tree and the clones of top-signoff-13 and top-signoff-14);
   `make views-top` built the 9 views of the current layout with every check passing
-  (top-signoff-14); `make clock-report` has run only on stand-ins (the placed top). `make
-  views-selftest` refused all 13 bad inputs.
-- Flat insertion (655.5 ps at the tree stage) and skew at FF (120.8 ps): the trunk to the
-  tips and the engine's latest branch are over their shares, and the pads that even out the
-  branches at SS do not track at FF (review findings K1, K2, K5).
+  (top-signoff-14), and the clock report with `make measure MEASURE_STAGE=flow` on the
+  current layouts (top-signoff-14; not on sign-off's parasitics). `make views-selftest`
+  refused all 13 bad inputs.
+- Flat insertion (698.6 ps on the current routed layout, 655.5 ps at the tree stage) and
+  skew (104.9 ps at SS, 108.9 ps at FF; 120.8 ps at FF at the tree stage): the trunk to the
+  tips (`u_engine1` at 350.3 ps against 280) and the engine's latest branch (346.0 ps
+  against 300) are over their shares, the spread inside an engine is 53.7 ps flat, and the
+  pads that even out the branches at SS do not track at FF (review findings K1, K2, K5;
+  run top-signoff-14).
 - The SRAM lead is aimed at the latest branch, not at each SRAM's own address registers
   (K3); the published latency is the midpoint of early and late while the top balances late
   arrivals (K4); clock-gate enables lose the gate's lead from setup (K6); 30 clock cells sit
