@@ -23,6 +23,8 @@ Checks in the order they ended::
     PASS  slack        36 of 36 items passed, 460 s
     PASS  corners, gatesim, constrained, clocks, exceptions, power, sdc, rtl, mutants
     PASS  ir           2 of 2 items passed, 1761 s
+    PASS  routing      6 of 6 items passed, 1871 s
+    PASS  lvs          7 of 7 items passed, 1965 s
 
 Slack by corner, func mode (``timing/func/*/sta.tsv``)::
 
@@ -46,8 +48,7 @@ from the ports, and 6 are engine outputs into the output merge's lanes; 41 of th
 routed shape at the inner corner of the L (253 to 279 um by 259 to 279 um), the 32 output
 nets among them.
 
-drc, lvs, routing, levels, goals, faults and record were still running when this record
-was written.
+drc, levels, goals, faults and record were still running when this record was written.
 
 Hand-off views and reset check
 ------------------------------
