@@ -44,13 +44,14 @@ ports all run. `signoff run` on it (run top-signoff-14, commit f5685bc) passes s
 corner and mode (setup +13.3 ps at SS, hold +2.7 ps at FF) and fails electrical: 152 pins
 over the 320 ps slew limit at SS (up to 491 ps, on long wires of the strips that the
 repeaters served), 89 at TT and 85 at FF. Routing, LVS, IR (1.57%), clocks and power pass;
-its drc, levels, goals and record checks were still running when this commit was made. So the top is not signed off.
-Flat timing of both levels with the SRAM margin of the engine's own sign-off, on the
+its drc, levels, goals and record checks were still running when this commit was made. So
+the top is not signed off. Flat timing of both levels with the SRAM margin of the engine's own sign-off, on the
 flow's parasitics of this layout: setup +6.2 ps at SS, and hold -36.3 ps at FF on the
 removal checks at the reset synchronizers of `u_engine1` and `u_engine0` (-5.2 ps), which
-the engine's views do not carry (run top-signoff-14). The top's columns of the table
-below are of the last signed-off layout (top-signoff-12, RTL of 893ede7, previous clock
-scripts, `runs/layout-4b666b5.rst`) unless marked.
+the engine's views do not carry (run top-signoff-14). The "last routed" columns of the table
+below are of the layouts of commit 4b666b5 (RTL of 893ede7, previous clock scripts; the top's
+sign-off top-signoff-12 ended SIGNOFF OPEN on the throughput goal alone,
+`runs/layout-4b666b5.rst`).
 
 Every SS and FF slack below whose paths can pass through an SRAM arc is an estimate, because
 the kit's SRAMs have a typical view only, derated by 10% at every corner (specification,
@@ -67,7 +68,10 @@ SS with small pads that speed up more at FF than the trunk does. With the engine
 to M5 and M6, the routed and extracted engine spreads 38.0 ps at SS and FF, inside its 40 ps
 share (run engine-clock-4, against 91 ps for engine-signoff-5); its latest sink stays at
 320 ps, 20 ps over the port-to-sink budget. A review of the structure by a reviewer with no
-part in it found eight faults (K1 to K8 in `doc/design_review.rst`), all open.
+part in it found eight faults (K1 to K8 in `doc/design_review.rst`), all open. On the routed
+layouts of this build, with the flow's parasitics, flat insertion is 698.6 ps, the skew
+104.9 ps at SS and 108.9 ps at FF, the trunk to `u_engine1` 350.3 ps and the spread inside
+an engine 53.7 ps (run top-signoff-14).
 
 RTL freeze: the RTL was frozen at commit 893ede7 and changed since for a review finding and for
 two failing cases, each change with a test that fails before it.
@@ -90,7 +94,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | reference model, encoder, test cases | done; 29 model self-tests pass |
 | RTL, `COPY_BYTES` = 8 | frozen at 893ede7, changed at 12f71fc, 93aff59 and a2e519f (above) |
 | testbenches (engine 6 runs, top 12 runs) | pass; the exact reset edges and the performance figures of the specification are checked |
-| mutants | engine 27 of 30, top 27 of 30 (CI trials at c4292c3 and 5a603f7); engine 90% in sign-off (engine-slew-1) |
+| mutants | engine 27 of 30, top 27 of 30 (CI trials at c4292c3 and 5a603f7); engine 90% in sign-off (engine-slew-1); the top's sign-off mutant check passes (top-signoff-14; survivors 10, 21, 23 and control 106) |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
 | engine layout | routed with the repairs (engine-build-1), ECO and slew stages (engine-slew-1); SIGNOFF PASS; views, shift and reset checks pass; clock shares miss |
 | top layout | with the repairs and the new trunk: routed with no router violation (top-route-11), ECO stage of swaps only and final stage (top-eco-swap-4); sign-off fails on slew (top-signoff-14) |
