@@ -628,12 +628,12 @@ engine's own sign-off did.
    * - top-signoff-14
      - ``xhd_top``
      - f5685bc (layout of top-eco-swap-4)
-     - sign-off (drc and the later checks still running when this row was written)
+     - whole sign-off: SIGNOFF FAIL, 27 passed, electrical failed
      - +13.3
      - 0
      - +2.7
      - n/a
-     - 0 (router); drc not yet read
+     - 0 (router); drc clean, 1,402 windows
      - electrical fail: 152 pins over 320 ps at SS, 89 at TT, 85 at FF
 
 The records are in this folder, one a run, each named after its run.

@@ -48,7 +48,22 @@ from the ports, and 6 are engine outputs into the output merge's lanes; 41 of th
 routed shape at the inner corner of the L (253 to 279 um by 259 to 279 um), the 32 output
 nets among them.
 
-drc, levels, goals, faults and record were still running when this record was written.
+Then::
+
+    PASS  drc          3 of 3 items passed, 6323 s
+          (the deck on 1,402 of the die's 7,008 windows; 608,422 markers in 19 rules
+          that stock blocks break too, not judged)
+    PASS  levels       1 of 1 items passed
+    PASS  goals        3 of 3 items passed
+    N/A   faults, record (15 figures written to runs/signoff.csv, not compared)
+
+    SIGNOFF FAIL xhd_top (not signed off): 27 passed; failed: electrical;
+    not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The clone had no lock beside it, so its lock check reads N/A. The throughput goals are the
+limits' figures at the copy width of 8 (at least 12 and 2.0 bytes a cycle), met at 14.93
+and 2.585. drc's windows ran at about 7 a minute while the CI trial and the measurements shared the machine and up to 28 a
+minute after; the whole run took 1 hour 46 minutes.
 
 Hand-off views and reset check
 ------------------------------

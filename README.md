@@ -43,9 +43,10 @@ routed wire of detailed routing, which ended with no violation; its slew repeate
 ports all run. `signoff run` on it (run top-signoff-14, commit f5685bc) passes slack at every
 corner and mode (setup +13.3 ps at SS, hold +2.7 ps at FF) and fails electrical: 152 pins
 over the 320 ps slew limit at SS (up to 491 ps, on long wires of the strips that the
-repeaters served), 89 at TT and 85 at FF. Routing, LVS, IR (1.57%), clocks and power pass;
-its drc, levels, goals and record checks were still running when this commit was made. So
-the top is not signed off. Flat timing of both levels with the SRAM margin of the engine's own sign-off, on the
+repeaters served), 89 at TT and 85 at FF; it ends in SIGNOFF FAIL with 27 checks passed
+and electrical the only one failed (DRC on 1,402 windows, LVS, routing, IR 1.57%, clocks,
+power and levels pass; its figures are in `runs/signoff.csv`). So the top is not signed
+off. Flat timing of both levels with the SRAM margin of the engine's own sign-off, on the
 flow's parasitics of this layout: setup +6.2 ps at SS, and hold -36.3 ps at FF on the
 removal checks at the reset synchronizers of `u_engine1` and `u_engine0` (-5.2 ps), which
 the engine's views do not carry (run top-signoff-14). The "last routed" columns of the table
@@ -124,7 +125,7 @@ estimates (runs engine-clock-2 and top-clock-1), as marked.
 | SLVT share of cells | at most 32% | 22.2% | 3.6% | engine 23.2%, top 3.2% (top-signoff-14) |
 | hold-buffer area | under 10% of cell area | 6.2% | 5.2% | engine 5.8%, top 3.9% (top-signoff-14) |
 | slew | 320 ps at every pin and corner | pass | pass | engine pass, sign-off (engine-slew-1); top 152 pins over at SS (up to 491 ps), 89 at TT, 85 at FF (miss, top-signoff-14) |
-| router and DRC violations | 0 | 0 | 0 | engine 0 and 0, sign-off (engine-slew-1); top: router 0 (top-route-11, wires kept by the ECO stage), sign-off's DRC still running at this commit (top-signoff-14) |
+| router and DRC violations | 0 | 0 | 0 | engine 0 and 0, sign-off (engine-slew-1); top: router 0 (top-route-11, wires kept by the ECO stage), sign-off's DRC clean on 1,402 windows (top-signoff-14) |
 | static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | engine 0.325%, sign-off's worst rail (engine-slew-1); top VDD 1.57%, VSS 1.32% (top-signoff-14) |
 | flat clock insertion | 600 ps at SS | | 664.3 ps (miss) | 698.6 ps (miss, top-signoff-14); 655.5 ps at the tree stage |
 | flat clock skew | 100 ps at SS, reported at FF | | 182.5 ps (miss) | 104.9 ps at SS, 108.9 ps at FF (miss, top-signoff-14); 59.4 ps at SS and 120.8 ps at FF at the tree stage |
