@@ -88,7 +88,7 @@ top-cts-run:
 top-route:
 	$(TOP_STAGE) top-route $(TOP_STAMPS)/route -o $(TOP_BUILD)/routed_unfixed.odb \
 	  -i $(TOP_CONFIG) $(TOP_SDC_FILE) $(TOP_BUILD)/cts.odb $(TOP_ENGINE_VIEWS) \
-	     $(addprefix $(TOP_HOOK)/,route_pre.tcl routed.tcl) \
+	     $(addprefix $(TOP_HOOK)/,route_pre.tcl grt_slew.tcl eco_slew_lib.tcl routed.tcl) \
 	  -- $(MAKE) --no-print-directory top-route-run
 
 top-route-run:

@@ -96,9 +96,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
+# Slew repair aims 30% under the limit (0.224 ns). On the routed top of run top-route-11
+# the ECO stage's extraction read up to 522 ps at placement buffers on long wires, which the
+# repair at global route had passed, and on the routed engine of run engine-build-2 the
+# extracted slew of pins over 0.2 ns was 1.08 times global route's in the median and 1.32
+# times at the ninetieth percentile.
+export SLEW_MARGIN = 30
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/route_pre.tcl
+# repeaters on global routes whose detours make slew that the repair does not see
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/grt_slew.tcl
+export TOP_GRT_SLEW_LIMIT ?= 0.24
 # The last overflows, single gcells at the notch corner, cleared after 28 and 29 extra
 # iterations in two runs, so the router gets more than the stock 30.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
