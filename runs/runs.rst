@@ -685,6 +685,36 @@ engine's own sign-off did.
      - n/a
      - 11 after pass 1
      - 97 repeaters, 7 removal buffers
+   * - engine-build-2
+     - ``xhd_engine``
+     - bd5539f, empty build folder on a replaced machine
+     - synthesis to views (final, ECO, slew stages)
+     - +6.2
+     - 0
+     - +4.1
+     - 0
+     - 0 (router)
+     - the layout of engine-slew-1 again, every router count equal; 2 h 12 min; slew at global route against extraction measured
+   * - top-grt-1
+     - ``xhd_top``
+     - bd5539f with SLEW_MARGIN 30; engine views of engine-build-2's tree stage
+     - global route, repeater step in a scratch session; detailed route stopped
+     - +34.5 (global route)
+     - n/a
+     - +5.0 (global route)
+     - 0
+     - 14,688 after the first iteration
+     - 4 repeater inputs over 0.32 ns on detoured global routes; 7 repeaters left none over 0.24 ns
+   * - engine-signoff-6
+     - ``xhd_engine``
+     - bd5539f (engine-build-2)
+     - sign-off: SIGNOFF PASS
+     - +6.2
+     - 0
+     - +4.1
+     - n/a
+     - 0
+     - 54.0% utilization; IR 0.325%; mutants 90%; record equal
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.
