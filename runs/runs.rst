@@ -715,6 +715,26 @@ engine's own sign-off did.
      - n/a
      - 0
      - 54.0% utilization; IR 0.325%; mutants 90%; record equal
+   * - top-route-12
+     - ``xhd_top``
+     - f1d04ef (engine of engine-build-2)
+     - synthesis to final stage, every stage from make
+     - +10.2 (ECO stage's extraction)
+     - 0
+     - +2.4 (ECO stage's extraction)
+     - 0 after 40 extra iterations
+     - 0 (router, after ten iterations)
+     - 4 repeaters at global route, 4 repeaters and 2 removal buffers in the ECO stage
+   * - top-signoff-15
+     - ``xhd_top``
+     - fbb67c0 (layout of top-route-12)
+     - sign-off: slack fails (hold); DRC not ended, no verdict
+     - +10.2
+     - 0
+     - -20.9 (5 scan_in paths into u_engine2; -0.7 at TT)
+     - n/a
+     - DRC not ended
+     - electrical passes; IR VDD 1.57%; flat setup +6.2, hold +1.9 ps
 
 The records are in this folder, one a run, each named after its run.
 The account of the last routed layouts, those of commit 4b666b5, is in ``layout-4b666b5.rst``.

@@ -9,12 +9,11 @@ with all ports on the two notch edges. The specification is in `doc/` (`specific
 
 <img src="doc/pictures/xhd_top_routed.png" alt="routed top" width="360">
 
-The routed top of run top-eco-swap-4 (detailed route of top-route-11, commit 1ecd7f6, with
-the ECO stage's swaps and the final stage): the six engines (grey) on the L, the top's logic
-in the strips along the notch, signal wires coloured by layer from M2
-(blue) to M7 (violet) and the clock in white. The signed-off engine of run engine-slew-1 is in
-`doc/pictures/xhd_engine_routed.png`; `make top-picture` and `make engine-picture-routed` write
-them.
+The routed top of run top-route-12 (commit f1d04ef, through its ECO and final stages): the
+six engines (grey) on the L, the top's logic in the strips along the notch, signal wires
+coloured by layer from M2 (blue) to M7 (violet) and the clock in white. The signed-off engine
+(engine-slew-1, built again in engine-build-2) is in `doc/pictures/xhd_engine_routed.png`;
+`make top-picture` and `make engine-picture-routed` write them.
 
 ## Status
 
@@ -24,47 +23,40 @@ Two faults of the laid-out design were mended in the RTL (see the freeze line be
 SRAM margin of flat timing now equals the engine's own (one constraints file,
 `constraints/sram_derates.sdc`, read at both levels).
 
-The engine with these repairs is signed off. Its layout is that of run engine-build-1
-(`make signoff` from a clean clone, through the ECO stage) with the slew stage added since
-(run engine-slew-1: one buffer halfway along a 130 um wire whose six far loads were at
-347 ps against the 320 ps limit). `signoff run` on it ends in SIGNOFF PASS: setup +6.2 ps at
-SS, hold +4.1 ps (at SS; +6.5 ps at FF), static IR drop 0.325%, DRC (106 of 529 windows) and
-LVS clean, mutants 90%; its hand-off views, shift and four-state reset checks pass. Its flops
-and SRAMs spread 44.0 ps at SS and 49.0 ps at FF, over the 40 ps share of the project's
-clock budget, and its latest flop is at 313 ps, over the 300 ps budget (`make
-engine-clock-shares` fails; sign-off's own clock checks pass with skew 42.1 ps).
+The engine with these repairs is signed off. Its layout is that of run engine-slew-1, built
+again from an empty build folder at commit bd5539f with every router count the same (run
+engine-build-2: `make engine-final engine-eco engine-slew engine-views`, 2 hours 12 minutes on
+eight threads). `signoff run` on it (run engine-signoff-6) ends in SIGNOFF PASS: setup +6.2 ps
+at SS, hold +4.1 ps (at SS; +6.5 ps at FF), static IR drop 0.325%, DRC and LVS clean,
+mutants 90%, its figures equal to the record's. Its flops and SRAMs spread 44.0 ps at SS and
+49.0 ps at FF, over the 40 ps share of the project's clock budget, and its latest flop is at
+313 ps, over the 300 ps budget (run engine-slew-1, the same layout; `make engine-clock-shares`
+fails; sign-off's own clock checks pass with skew 42.1 ps).
 
-The top's last complete layout is that of run top-eco-swap-4 (the routed layout of
-top-route-11 with the engine of engine-slew-1, threshold-voltage swaps only in its ECO stage,
-every routed wire kept, commit f5685bc). `signoff run` on it (run top-signoff-14) passes
-slack at every corner and mode (setup +13.3 ps at SS, hold +2.7 ps at FF) and fails
-electrical: 152 pins over the 320 ps slew limit at SS (up to 491 ps), 89 at TT and 85 at FF,
-on 90 nets. It ends in SIGNOFF FAIL with 27 checks passed and electrical the only one failed
-(DRC on 1,402 windows, LVS, routing, IR 1.57%, clocks, power and levels pass; its figures
-are in `runs/signoff.csv`). Flat timing of both levels with the SRAM margin of the engine's
-own sign-off, on the flow's parasitics of this layout: setup +6.2 ps at SS, and hold
--36.3 ps at FF on the removal checks at the reset synchronizers of `u_engine1` and
-`u_engine0` (-5.2 ps).
+The top's layout is that of run top-route-12: `make top-synth top-floorplan top-place top-cts
+top-route top-eco top-final` at commit f1d04ef with the engine of engine-build-2, every stage
+stamped. Slew repair aims 30% under the limit at placement and global route, and a repeater
+step after the repair at global route (`flow/xhd_top/grt_slew.tcl`) buffers the nets whose
+global routes detour round the inner corner of the L, so that detailed routing routes them
+with the rest (no violation after ten iterations). The ECO stage then swapped threshold-voltage
+twins (setup -71.4 to +10.2 ps at SS on its extraction, hold -14.7 to +1.7 ps at FF), put
+four repeaters on nets still over its limits and two buffers in front of `u_engine0/rst_n`
+(removal slack 4.4 to 18.3 ps at FF), routed the 11 nets that they split with no violation
+after its first pass, and swapped again: setup +10.2 ps, hold +2.4 ps at FF on its second
+extraction.
 
-The scripts at this commit address both but have not yet given a complete layout.
-The slew swaps now judge a port buffer at its own output pin, which takes the 32 `out_data`
-buffers over the limit from R to L or SL with no wire changed (0.218 to 0.283 ns as SL,
-against up to 0.405 ns). The engine's views carry the synchronizer's recovery and removal
-checks at `rst_n` (run view-removal-1: -36.1 ps at `u_engine1` and -5.0 ps at `u_engine0` at
-FF on the layout of top-eco-swap-4, as flat timing found), and the ECO stage puts buffers
-in front of those pins. The other 58 nets over the limit are long wires whose resistance
-makes the slew (up to 190 um of M3 behind SL drivers at 12 ps of edge at FF), and the ECO
-stage's repeaters serve them (`TOP_ECO_SLEW`, on again), kept out of the inner corner of the
-L, with their nets' guides clear of the notch corner. Detailed routing of the split nets with
-every other net held leaves 19 violations after its first pass, none at the notch corner
-(run top-eco-slew-4). Releasing only the held nets that touch them, the second and third
-passes end with 7 and 3, all in the corner square of the two strips, the last three
-spacings between two new nets and the M3 power straps, which no release reaches (run
-top-eco-slew-5, whose last pass was still running when this commit was made); releasing
-every held net within 0.5 um instead brought 361 nets and then more into that square (41
-after the second pass, run top-eco-slew-4). No layout with
-these changes has reached the final stage, so the top is not signed off at this commit, and
-`make top-eco` may end with routing violations in the database.
+`signoff run` on this layout (run top-signoff-15, with the engine's sign-off of
+engine-signoff-6) passes every check that ended but slack, and its DRC check had not ended
+after 61 minutes when this commit was made, so it has no verdict. The slew limit now holds at every pin: electrical passes,
+where the top's previous layout (top-eco-swap-4, run top-signoff-14) had 152 pins over
+it. Hold fails at FF by 20.9 ps on 5 of 13,672 endpoints, the `scan_in` ports 8 to 11 into
+`u_engine2`'s `scan_in` pins through one BUFx2 R input buffer each, and at TT by 0.7 ps on
+`scan_in[25]` into `u_merge` (the same in `func` and `shift`); the flow's own extraction read
+hold +2.4 ps at FF, and flat timing of both levels passes hold at FF (+1.9 ps), though
+whether it times these scan paths as the engine view's hold arcs do was not checked. The top is therefore not
+signed off at this commit; the miss stands in `signoff/pending`. Flat timing of both levels
+on sign-off's parasitics (`make measure`, run top-signoff-15): setup +6.2 ps at SS, hold
++1.9 ps at FF, so the removal checks at the engines' reset synchronizers now pass.
 
 The "last routed" columns of the table below are of the layouts of commit 4b666b5 (RTL of
 893ede7, previous clock scripts; the top's sign-off top-signoff-12 ended SIGNOFF OPEN on the
@@ -86,9 +78,9 @@ to M5 and M6, the routed and extracted engine spreads 38.0 ps at SS and FF, insi
 share (run engine-clock-4, against 91 ps for engine-signoff-5); its latest sink stays at
 320 ps, 20 ps over the port-to-sink budget. A review of the structure by a reviewer with no
 part in it found eight faults (K1 to K8 in `doc/design_review.rst`), all open. On the routed
-layouts of this build, with the flow's parasitics, flat insertion is 698.6 ps, the skew
-104.9 ps at SS and 108.9 ps at FF, the trunk to `u_engine1` 350.3 ps and the spread inside
-an engine 53.7 ps (run top-signoff-14).
+layouts of top-route-12 and engine-build-2, with sign-off's parasitics, flat insertion is
+676.9 ps, the skew 91.4 ps at SS and 137.7 ps at FF, the trunk to `u_engine1` 331.7 ps and
+the spread inside an engine 53.6 ps (run top-signoff-15).
 
 RTL freeze: the RTL was frozen at commit 893ede7 and changed since for a review finding and for
 two failing cases, each change with a test that fails before it.
@@ -111,11 +103,11 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | reference model, encoder, test cases | done; 29 model self-tests pass |
 | RTL, `COPY_BYTES` = 8 | frozen at 893ede7, changed at 12f71fc, 93aff59 and a2e519f (above) |
 | testbenches (engine 6 runs, top 12 runs) | pass; the exact reset edges and the performance figures of the specification are checked |
-| mutants | engine 27 of 30, top 27 of 30 (CI trials at c4292c3 and 5a603f7); engine 90% in sign-off (engine-slew-1); the top's sign-off mutant check passes (top-signoff-14; survivors 10, 21, 23 and control 106) |
+| mutants | engine 27 of 30, top 27 of 30 (CI trials at c4292c3 and 5a603f7); engine 90% in sign-off (engine-signoff-6); the top's sign-off mutant check passes (top-signoff-15; survivors 10, 21, 23 and control 106) |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
-| engine layout | routed with the repairs (engine-build-1), ECO and slew stages (engine-slew-1); SIGNOFF PASS; views, shift and reset checks pass; clock shares miss |
-| top layout | with the repairs and the new trunk: routed with no router violation (top-route-11), ECO stage of swaps only and final stage (top-eco-swap-4); sign-off fails on slew (top-signoff-14); the ECO stage with repeaters and removal buffers has left routing violations in each trial so far (top-eco-slew-3 to top-eco-slew-6) |
-| project measurements | on the current layouts with the flow's parasitics (`make measure MEASURE_STAGE=flow`, top-signoff-14): flat hold, clock insertion, skew, trunk, engine spread and the views against flat miss; utilization, channels, SLVT share, hold buffers and published latency pass |
+| engine layout | routed with the repairs, ECO and slew stages (engine-slew-1), built again from an empty folder with the same layout (engine-build-2); SIGNOFF PASS (engine-signoff-6); clock shares miss; views (14 of 14, `make views`, run top-signoff-15), shift and reset checks (engine-slew-1, the same layout) pass |
+| top layout | with the repairs, the new trunk and the slew aims of f1d04ef: routed with no router violation, ECO and final stages (top-route-12); sign-off fails hold on five `scan_in` paths, DRC not ended (top-signoff-15); views (9 of 9), shift (28 chains) and four-state reset checks pass (top-signoff-15) |
+| project measurements | on the current layouts with sign-off's parasitics (`make measure`, top-signoff-15): flat timing, skew at SS, utilization, channels, SLVT share, hold buffers and published latency pass; clock insertion, trunk, engine insertion and spread and the views against flat miss |
 
 ## Targets against results
 
@@ -123,95 +115,75 @@ Slacks are at SS (0.63 V, 100 C) for setup and FF for hold, with 5% OCV and 35 p
 8 ps (hold) uncertainty. The column "last routed" holds the figures of the layouts of commit
 4b666b5 (runs engine-signoff-5, top-route-9, top-eco-slew-2, top-signoff-12 and `make measure
 MEASURE_STAGE=flow` on them), built with the previous clock scripts; the last column holds
-the current scripts' figures: the signed-off engine (engine-slew-1), the top's sign-off of
-this build (top-signoff-14 on the layout of top-eco-swap-4), the flat measurements on the
-layout of top-eco-swap-3 (top-signoff-13), and otherwise the tree stage on placement
-estimates (runs engine-clock-2 and top-clock-1), as marked.
+the current scripts' figures: the signed-off engine (engine-signoff-6 on the layout of
+engine-build-2, the same as engine-slew-1), the top's sign-off of this build and the flat
+measurements on sign-off's parasitics (top-signoff-15 on the layout of top-route-12), and
+otherwise the tree stage on placement estimates (runs engine-clock-2 and top-clock-1), as
+marked.
 
 | target | limit | last routed, engine | last routed, top | current scripts, as marked |
 |---|---|---|---|---|
-| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +6.2 ps, sign-off (engine-slew-1); top +13.3 ps, sign-off (top-signoff-14); +0.1 ps at its tree stage, -36.8 ps routed and extracted before the ECO stage |
-| hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +6.5 ps at FF, +4.1 ps at SS, sign-off (engine-slew-1); top +2.7 ps at FF, sign-off (top-signoff-14); -0.6 ps routed and extracted before the ECO stage |
-| flat timing, both levels | not negative | | setup +8.0 ps, hold -8.8 ps (miss) | setup +6.2 ps, hold -36.3 ps (miss, reset removal into u_engine1 and u_engine0, which the engine's views now carry and the ECO stage buffers, view-removal-1), with the flow's parasitics and the SRAM margin of the engine's sign-off (estimates; top-signoff-14) |
+| setup slack, SS, 1.111 ns | not negative | +8.2 ps | +28.0 ps | engine +6.2 ps, sign-off (engine-signoff-6); top +10.2 ps, sign-off (top-signoff-15); +0.3 ps at its tree stage, -71.4 ps routed and extracted before the ECO stage's swaps (top-route-12) |
+| hold slack, FF | not negative | +3.5 ps | +2.2 ps | engine +6.5 ps at FF, +4.1 ps at SS, sign-off (engine-signoff-6); top -20.9 ps at FF on 5 `scan_in` paths into `u_engine2` (miss, pending), -0.7 ps at TT, +6.2 ps at SS, sign-off (top-signoff-15); +2.4 ps at FF on the ECO stage's extraction |
+| flat timing, both levels | not negative | | setup +8.0 ps, hold -8.8 ps (miss) | setup +6.2 ps, hold +1.9 ps, on sign-off's parasitics with the SRAM margin of the engine's sign-off (estimates; top-signoff-15) |
 | sustained throughput per engine | 2.0 bytes a cycle at a copy width of 8 | 2.724 | 2.585 (slowest engine) | same RTL behaviour (`make bench`) |
 | sustained throughput, six engines | 12 bytes a cycle at a copy width of 8 | | 14.93 | same |
 | outline | 55,000 um2 engine, 710,000 um2 top | 52,900 um2 | 684,374 um2 | unchanged |
-| partition utilization | at least 52% | 54.1% | | 54.0%, sign-off (engine-slew-1) |
-| channels between partitions | at most 12 um | | 10.04 um | 10.04 um (top-signoff-14) |
-| SLVT share of cells | at most 32% | 22.2% | 3.6% | engine 23.2%, top 3.2% (top-signoff-14) |
-| hold-buffer area | under 10% of cell area | 6.2% | 5.2% | engine 5.8%, top 3.9% (top-signoff-14) |
-| slew | 320 ps at every pin and corner | pass | pass | engine pass, sign-off (engine-slew-1); top 152 pins over at SS (up to 491 ps), 89 at TT, 85 at FF (miss, top-signoff-14); the ECO stage at this commit swaps the 32 `out_data` buffers under the limit and puts repeaters on the other nets, but no layout with them has been routed clean and extracted (top-eco-slew-3 to top-eco-slew-6) |
-| router and DRC violations | 0 | 0 | 0 | engine 0 and 0, sign-off (engine-slew-1); top: router 0 (top-route-11, wires kept by the ECO stage), sign-off's DRC clean on 1,402 windows (top-signoff-14) |
-| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | engine 0.325%, sign-off's worst rail (engine-slew-1); top VDD 1.57%, VSS 1.32% (top-signoff-14) |
-| flat clock insertion | 600 ps at SS | | 664.3 ps (miss) | 698.6 ps (miss, top-signoff-14); 655.5 ps at the tree stage |
-| flat clock skew | 100 ps at SS, reported at FF | | 182.5 ps (miss) | 104.9 ps at SS, 108.9 ps at FF (miss, top-signoff-14); 59.4 ps at SS and 120.8 ps at FF at the tree stage |
-| spread inside an engine | 40 ps | 99.0 ps flat (miss) | | 53.7 ps flat in u_engine3 with its SRAMs (miss, top-signoff-14); engine alone, routed with its ECO and slew stages: 44.0 ps at SS, 49.0 ps at FF (miss, engine-slew-1, the same as engine-build-1); 38.0 ps before the ECO stage in engine-clock-4 |
-| published engine latency against flat | within 25 ps | | -5.3 ps | +6.3 ps (top-signoff-14) |
+| partition utilization | at least 52% | 54.1% | | 54.0%, sign-off (engine-signoff-6) |
+| channels between partitions | at most 12 um | | 10.04 um | 10.04 um (top-signoff-15) |
+| SLVT share of cells | at most 32% | 22.2% | 3.6% | engine 23.2%, top 2.5% (top-signoff-15) |
+| hold-buffer area | under 10% of cell area | 6.2% | 5.2% | engine 5.8%, top 2.7% (top-signoff-15) |
+| slew | 320 ps at every pin and corner | pass | pass | engine pass, sign-off (engine-signoff-6); top pass at every pin, corner and mode, sign-off (top-signoff-15) |
+| router and DRC violations | 0 | 0 | 0 | engine 0 and 0, sign-off (engine-signoff-6); top: router 0 (top-route-12), sign-off's DRC not ended at this commit (top-signoff-15) |
+| static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | engine 0.325%, sign-off's worst rail (engine-signoff-6); top VDD 1.57%, VSS 1.34% (top-signoff-15) |
+| flat clock insertion | 600 ps at SS | | 664.3 ps (miss) | 676.9 ps (miss, top-signoff-15); 655.5 ps at the tree stage (top-clock-1) |
+| flat clock skew | 100 ps at SS, reported at FF | | 182.5 ps (miss) | 91.4 ps at SS, 137.7 ps at FF (top-signoff-15); 59.4 ps at SS and 120.8 ps at FF at the tree stage |
+| spread inside an engine | 40 ps | 99.0 ps flat (miss) | | 53.6 ps flat in u_engine5 with its SRAMs (miss, top-signoff-15); engine alone, routed with its ECO and slew stages: 44.0 ps at SS, 49.0 ps at FF (miss, engine-slew-1, the same layout as engine-build-2); 38.0 ps before the ECO stage in engine-clock-4 |
+| published engine latency against flat | within 25 ps | | -5.3 ps | +6.5 ps (top-signoff-15) |
 | SRAM clock lead | 0 to 15 ps ahead of neighbouring flops | 12 of 19 inside (engine-route-1) | | banks against their own address registers: 4 of 16 outside at SS, 7 at FF (engine-clock-2, version 6) |
 | mutants caught | 26 of 30 and 14 of 20 | 27 of 30 | 27 of 30 | |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | |
 
 ## Open items
 
-Each measured miss is also in `signoff/pending`, but for the top's slew, which sign-off
-reports as a failure (top-signoff-14).
-- The top is not signed off at this commit. Its last complete layout (top-eco-swap-4) passes
-  slack at every corner and fails electrical on 152 pins over the slew limit at SS, 89 at TT
-  and 85 at FF, on 90 nets: 52 driven by cells already at SL (long wires in the strips), 32
-  `out_data` nets from their output buffers and 6 engine outputs; 41 of them cross the inner
-  corner of the L, where the 256 `out_data` nets (their buffers stand up to 70 um along the
-  lower strip, their ports on the notch's upright edge), the clock from its register root to
-  the seven H-tree branches and the input ports all cross. The swaps now take the 32
-  `out_data` nets under the limit on the stage's extraction, and the repeaters serve the
-  others, but the repeaters' routing with the other nets held has not yet ended clean: the first pass leaves 19 violations (12 single M2 shorts
-  along the lower strip, 6 in the corner square), and the second and third, releasing only
-  the held nets that touch them, 7 and 3 in the corner square, the last three spacings
-  between two new nets and the M3 power straps (run top-eco-slew-5). Eight of the repeaters' nets lie wholly inside the corner keep-out
-  (the AHB read data's select nets among them, with 25 to 70 loads); without their repeaters
-  the first pass leaves 11, none in the corner square, but four of them stay over the limit
-  (run top-eco-slew-6). A last pass with every net plain takes up the whole top in the
-  router (run top-eco-slew-4). Sign-off slews on the corner's nets ran 90 ps above the
-  flow's in run top-signoff-13.
+Each measured miss is also in `signoff/pending`.
+- The top is not signed off at this commit: on the layout of top-route-12 sign-off fails
+  hold at FF by 20.9 ps on the `scan_in` ports 8 to 11 into `u_engine2`'s `scan_in` pins (5
+  endpoints), each through one BUFx2 R input buffer, and at TT by 0.7 ps on `scan_in[25]`
+  into `u_merge` (run top-signoff-15). The ECO stage's own extraction read hold +2.4 ps at
+  FF, so its swaps left these paths alone; the cause of the 23 ps between the two readings is
+  not traced (the flow times its three corners in one session, sign-off one corner a session).
+  A repair is hold buffers on those nets, with their routing and a new sign-off.
+- Global route converged only after 40 of its 50 extra iterations on this layout (14 on the
+  layout before the slew aims), and its repair reached setup +10.5 ps against its 40 ps aim;
+  the routed and extracted top read -71.4 ps before the ECO stage's swaps, which took it to
+  +10.2 ps (run top-route-12).
 - The ECO session's TT corner pairs the kit's TT cells with the engine's slow view (for the
   clock slew at TT), and the swaps' hold steps take the worst of all three corners, so they
   judge hold at engine pins on a mixed corner (`u_engine1/rst_n` read -51.9 ps there against
   -36.1 ps at FF, run top-eco-slew-3). The removal buffers read SS and FF only.
-- The ECO stage of the current layout was run by hand with the stage's own commands (its
-  first session stopped with a session, the rest resumed; the swap-only stage in a clone),
-  so `build/xhd_top/stamps` has no ECO stamp for it, and the routing stage's stamp holds the
-  engine views of engine-build-1 (replaced by the slew stage's, same abstract, tables within
-  0.007 ps): `make top-route` and `make top-eco` run again. `make signoff` has never run to
-  its end: on this machine its critical path is now longer than the nine and three-quarter
-  hours below, since the top's detailed routing took 3 hours 3 minutes against 76 minutes in
-  top-route-9.
-- Flat hold misses by 36.3 ps at FF on the removal checks at the reset synchronizers of
-  `u_engine1` and `u_engine0` (-5.2 ps; top-signoff-14, flow parasitics). The engine's views
-  now carry the removal check at `rst_n`, so the top's own timing reads the same misses
-  (-36.1 and -5.0 ps, run view-removal-1), and the ECO stage puts 5 and 2 BUFx2 R in front of
-  the two pins (+14.5 and +8.0 ps before routing, runs top-eco-slew-3 and top-eco-slew-4); no
-  complete layout has them yet. Flat timing has not run on sign-off's parasitics.
+- `make signoff` has never run to its end. On the machine of runs engine-build-2 and
+  top-route-12 the stages that it runs took 2 hours 12 minutes for the engine to its views
+  and 2 hours 30 minutes for the top from synthesis to its final stage, each stage from
+  `make` with its stamp, and the two sign-off runs 14 minutes and over an hour (the top's DRC check had not ended after
+  61 minutes).
 - A reading of the reset logic, not reproduced in simulation, finds that a reset starting
   before the last one's hold has ended relies on `hclk` running with a cycle of at most 3.5
   `clk` cycles until that hold ends (interface, section "Clocks and resets"). With a slower or
   stopped `hclk` a `JOB_SUBMIT` accepted in a short gap in the hold could be dispatched and
   the queue pointers left wrong. No test covers it.
-- `make views-engine` has run on the signed-off engine (14 of 14 views built, every check
-  passes; engine-slew-1's work tree and the clones of top-signoff-13 and top-signoff-14);
-  `make views-top` built the 9 views of the current layout with every check passing
-  (top-signoff-14), and the clock report with `make measure MEASURE_STAGE=flow` on the
-  current layouts (top-signoff-14; not on sign-off's parasitics). `make views-selftest`
-  refused all 13 bad inputs. It now has 14 (the new one a removal arc at `rst_n` written as
-  hold); on a views folder put together from the engine views of run view-removal-1 and the
-  layout of top-eco-swap-4 it refused all 14, the one of another clock period only because
-  that folder had no timing file. The Liberty check now asks for recovery and removal at
-  `rst_n`: it fails on the engine's Liberty as built before, and passes on the views rebuilt
-  at the three corners in run view-removal-1; `make views-engine` has not run in full since.
-- Flat insertion (698.6 ps on the current routed layout, 655.5 ps at the tree stage) and
-  skew (104.9 ps at SS, 108.9 ps at FF; 120.8 ps at FF at the tree stage): the trunk to the
-  tips (`u_engine1` at 350.3 ps against 280) and the engine's latest branch (346.0 ps
-  against 300) are over their shares, the spread inside an engine is 53.7 ps flat, and the
+- `make views` built all 14 engine and 9 top views of the current layouts with every check
+  passing, the Liberty check's recovery and removal at `rst_n` among them (run
+  top-signoff-15). `make views-selftest` refused all
+  14 bad inputs when it last ran (the views of run view-removal-1 with the layout of
+  top-eco-swap-4; the one of another clock period only because that folder had no timing
+  file).
+- Flat insertion (676.9 ps on the current routed layouts, 655.5 ps at the tree stage) and
+  skew at FF (137.7 ps; 91.4 ps at SS, 120.8 ps at FF at the tree stage): the trunk to the
+  tips (`u_engine1` at 331.7 ps against 280) and the engine's latest branch (346.2 ps
+  against 300) are over their shares, the spread inside an engine is 53.6 ps flat, and the
   pads that even out the branches at SS do not track at FF (review findings K1, K2, K5;
-  run top-signoff-14).
+  run top-signoff-15, sign-off's parasitics).
 - The SRAM lead is aimed at the latest branch, not at each SRAM's own address registers
   (K3); the published latency is the midpoint of early and late while the top balances late
   arrivals (K4); clock-gate enables lose the gate's lead from setup (K6); 30 clock cells sit
@@ -261,7 +233,7 @@ installed.
 | `make engine-final engine-eco engine-slew engine-views` | the engine from synthesis to GDS, then its SPEF, latency file, timing views and abstract; after the extraction the latency and the timing view of each corner (slow, typical, fast) are six sessions of their own, run side by side on two threads each |
 | `make engine-eco` | the ECO stage on the routed engine: `scan_out` gates and buffers, hold repair, every signal net routed again, then the final report and GDS (`build/xhd_engine/eco.odb`) |
 | `make engine-slew` | the slew stage on the ECO's database (`flow/scripts/engine_slew.tcl`, its extraction in a session of its own): a buffer halfway to the far loads of each net with a data pin over 300 ps at SS or FF, listed in `engine_slew.txt` among the reports; the split nets are routed with every other net held (the top's `eco_hold.py` and `eco_route.tcl`), then the final report and GDS (`build/xhd_engine/final.odb`, which the views read) |
-| `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before; `top-eco` swaps threshold-voltage twins on the routed database for clock balance, slew, setup and hold (`flow/xhd_top/eco_swap.tcl`, its swaps and what is left in `5_eco_swaps.txt` among the reports), then puts repeaters on the long wires still over the slew limit, clear of the inner corner of the L, and buffers in front of engine `rst_n` pins short of removal slack (`flow/xhd_top/eco_slew.tcl`, listed in `5_eco_slew.txt`), routes the nets that they split and swaps again (`5_eco_swaps_2.txt`); `TOP_ECO_SLEW=0` leaves the new cells out |
+| `make top-synth top-floorplan top-place top-cts top-route top-eco top-final` | the top on the L with the engine views; each stage restarts from the saved database of the one before; placement and global route repair slew 30% under the limit, and after the repair at global route `flow/xhd_top/grt_slew.tcl` puts a repeater half way along each net still over 0.24 ns on global route's parasitics (`5_1_grt_slew.txt` among the reports); `top-eco` swaps threshold-voltage twins on the routed database for clock balance, slew, setup and hold (`flow/xhd_top/eco_swap.tcl`, its swaps and what is left in `5_eco_swaps.txt` among the reports), then puts repeaters on the long wires still over the slew limit, clear of the inner corner of the L, and buffers in front of engine `rst_n` pins short of removal slack (`flow/xhd_top/eco_slew.tcl`, listed in `5_eco_slew.txt`), routes the nets that they split and swaps again (`5_eco_swaps_2.txt`); `TOP_ECO_SLEW=0` leaves the new cells out |
 | `make top-eco-repair`, then `make top-final TOP_ROUTED=build/xhd_top/repaired.odb` | the repair after routing that keeps the routed wires, with its routing in up to five passes, each a session of its own, until one writes the routed database (`make top-eco-repair-route TOP_ECO_FIRST_PASS=N` resumes at pass N); not part of the build (run top-eco-repair-3) |
 | `make top-picture` | the routed top's picture, `doc/pictures/xhd_top_routed.png`, from its final DEF |
 | `make views` | the hand-off views of both levels in `build/views/`, from the final databases and without running a flow stage: the GDS of each level (the top's with the six engine layouts that its final stage merged), the engine's abstract as the top reads it and the top's own, the engine's Liberty at slow, typical and fast with its latency file, the final netlist of each level without and with fill, tap and decap cells (tie cells are in both), SPEF at each corner, and the constraints of each level in `func` and `shift` as sign-off reads them; every view is checked once it is built (`build/views/checks/`), and a view that is missing or cannot be read fails its check; `make views-engine` and `make views-top` build one level |
