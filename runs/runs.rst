@@ -728,12 +728,12 @@ engine's own sign-off did.
    * - top-signoff-15
      - ``xhd_top``
      - fbb67c0 (layout of top-route-12)
-     - sign-off: slack fails (hold); DRC not ended, no verdict
+     - sign-off: SIGNOFF FAIL on slack (hold) alone
      - +10.2
      - 0
      - -20.9 (5 scan_in paths into u_engine2; -0.7 at TT)
      - n/a
-     - DRC not ended
+     - 0 (DRC clean)
      - electrical passes; IR VDD 1.57%; flat setup +6.2, hold +1.9 ps
 
 The records are in this folder, one a run, each named after its run.

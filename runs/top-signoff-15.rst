@@ -28,8 +28,13 @@ Checks in the order they ended::
     PASS  mutants      2 of 2 items passed, 869 s (survivors 10, 21, 23, control 106)
     PASS  rtl, routing, lvs
     PASS  ir           2 of 2 items passed, 1074 s
-    drc, levels, goals, record: not ended. The DRC check was still running 61 minutes into
-    the run when the record was written, so the run has no verdict here.
+    PASS  drc          3 of 3 items passed, 3716 s
+    PASS  levels, goals
+    N/A   faults, record (15 figures written to runs/signoff.csv, not compared)
+
+    SIGNOFF FAIL xhd_top (not signed off): 28 passed; failed: slack
+
+The run took 1 hour 2 minutes.
 
 Slack by corner, func mode (``timing/func/*/sta.tsv``)::
 

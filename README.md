@@ -46,8 +46,8 @@ after its first pass, and swapped again: setup +10.2 ps, hold +2.4 ps at FF on i
 extraction.
 
 `signoff run` on this layout (run top-signoff-15, with the engine's sign-off of
-engine-signoff-6) passes every check that ended but slack, and its DRC check had not ended
-after 61 minutes when this commit was made, so it has no verdict. The slew limit now holds at every pin: electrical passes,
+engine-signoff-6) ends in SIGNOFF FAIL with 28 checks passed and slack the only one failed (DRC,
+LVS, routing, IR, clocks, power, mutants and levels pass; figures in `runs/signoff.csv`). The slew limit now holds at every pin: electrical passes,
 where the top's previous layout (top-eco-swap-4, run top-signoff-14) had 152 pins over
 it. Hold fails at FF by 20.9 ps on 5 of 13,672 endpoints, the `scan_in` ports 8 to 11 into
 `u_engine2`'s `scan_in` pins through one BUFx2 R input buffer each, and at TT by 0.7 ps on
@@ -106,7 +106,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | mutants | engine 27 of 30, top 27 of 30 (CI trials at c4292c3 and 5a603f7); engine 90% in sign-off (engine-signoff-6); the top's sign-off mutant check passes (top-signoff-15; survivors 10, 21, 23 and control 106) |
 | coverage (in CI) | 100% of lines and branches at both levels with reasoned exclusions |
 | engine layout | routed with the repairs, ECO and slew stages (engine-slew-1), built again from an empty folder with the same layout (engine-build-2); SIGNOFF PASS (engine-signoff-6); clock shares miss; views (14 of 14, `make views`, run top-signoff-15), shift and reset checks (engine-slew-1, the same layout) pass |
-| top layout | with the repairs, the new trunk and the slew aims of f1d04ef: routed with no router violation, ECO and final stages (top-route-12); sign-off fails hold on five `scan_in` paths, DRC not ended (top-signoff-15); views (9 of 9), shift (28 chains) and four-state reset checks pass (top-signoff-15) |
+| top layout | with the repairs, the new trunk and the slew aims of f1d04ef: routed with no router violation, ECO and final stages (top-route-12); SIGNOFF FAIL on hold alone, five `scan_in` paths (top-signoff-15); views (9 of 9), shift (28 chains) and four-state reset checks pass (top-signoff-15) |
 | project measurements | on the current layouts with sign-off's parasitics (`make measure`, top-signoff-15): flat timing, skew at SS, utilization, channels, SLVT share, hold buffers and published latency pass; clock insertion, trunk, engine insertion and spread and the views against flat miss |
 
 ## Targets against results
@@ -134,7 +134,7 @@ marked.
 | SLVT share of cells | at most 32% | 22.2% | 3.6% | engine 23.2%, top 2.5% (top-signoff-15) |
 | hold-buffer area | under 10% of cell area | 6.2% | 5.2% | engine 5.8%, top 2.7% (top-signoff-15) |
 | slew | 320 ps at every pin and corner | pass | pass | engine pass, sign-off (engine-signoff-6); top pass at every pin, corner and mode, sign-off (top-signoff-15) |
-| router and DRC violations | 0 | 0 | 0 | engine 0 and 0, sign-off (engine-signoff-6); top: router 0 (top-route-12), sign-off's DRC not ended at this commit (top-signoff-15) |
+| router and DRC violations | 0 | 0 | 0 | engine 0 and 0, sign-off (engine-signoff-6); top: router 0 (top-route-12), sign-off's DRC clean (top-signoff-15) |
 | static IR drop | 0.4% engine, 1.6% top | VDD 0.342%, VSS 0.396% | VDD 1.571%, VSS 1.209% | engine 0.325%, sign-off's worst rail (engine-signoff-6); top VDD 1.57%, VSS 1.34% (top-signoff-15) |
 | flat clock insertion | 600 ps at SS | | 664.3 ps (miss) | 676.9 ps (miss, top-signoff-15); 655.5 ps at the tree stage (top-clock-1) |
 | flat clock skew | 100 ps at SS, reported at FF | | 182.5 ps (miss) | 91.4 ps at SS, 137.7 ps at FF (top-signoff-15); 59.4 ps at SS and 120.8 ps at FF at the tree stage |
@@ -165,8 +165,7 @@ Each measured miss is also in `signoff/pending`.
 - `make signoff` has never run to its end. On the machine of runs engine-build-2 and
   top-route-12 the stages that it runs took 2 hours 12 minutes for the engine to its views
   and 2 hours 30 minutes for the top from synthesis to its final stage, each stage from
-  `make` with its stamp, and the two sign-off runs 14 minutes and over an hour (the top's DRC check had not ended after
-  61 minutes).
+  `make` with its stamp, and the two sign-off runs 14 minutes and 1 hour 2 minutes.
 - A reading of the reset logic, not reproduced in simulation, finds that a reset starting
   before the last one's hold has ended relies on `hclk` running with a cycle of at most 3.5
   `clk` cycles until that hold ends (interface, section "Clocks and resets"). With a slower or
